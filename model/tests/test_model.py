@@ -281,3 +281,16 @@ def test_kept_overflow_through_the_word_packer():
     assert engine.errors == {"overflow"}
     assert engine.output() == sorted(kept + received)[:4 * BANK_WORDS]
     assert engine.merged_count() == 280 + 256
+
+
+# workload estimate
+
+def test_workload_keeps_its_shape():
+    import workload
+    engine, load_beats = workload.run_segment(4)
+    assert not engine.errors and load_beats == 384
+    for step in range(workload.STEPS):
+        for lane in range(4):
+            assert len(engine.received[step][lane]) == workload.FILL
+            assert engine.equal[step][lane] == workload.FILL // workload.EQUAL_EVERY
+    assert [len(k) for k in engine.kept[0]] == [workload.FILL] * 4
