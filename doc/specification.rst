@@ -3,8 +3,8 @@ Ixia-RSE specification
 
 Ixia-RSE (``ixia_rse``) is the recursive-halving sparse reduce-scatter engine of the NIC. It takes a
 node's sparse vector from DMA as sorted 64-bit pairs, exchanges halves of the key range with a partner
-at each step over the packet engine's TX and RX links, adds the values of equal indices in four merge
-lanes, and returns the node's final range to DMA. It is one hardened block on ASAP7, implemented flat,
+at each step over the packet engine's TX and RX links, adds the values of equal indices in L merge
+lanes (4 or 5), and returns the node's final range to DMA. It is one hardened block on ASAP7, implemented flat,
 with 4L + 2 SRAM macros and about 50,000 standard cells, clocked at 900 MHz. The NIC places two copies,
 one per 200G port.
 
@@ -83,7 +83,9 @@ straddles two child lanes is written to both.
 Only a bank's first word can start with pairs below the lane's range, and only its last word can end
 with pairs above the range or absent pairs. The lane keeps a start offset and an end count for each
 bank and skips those pairs when it reads. A bank that holds n of its lane's pairs therefore uses at
-most ceil(n / 4) + 1 words.
+most ceil(n / 4) + 1 words. The one exception is a step-0 kept bank fed with partial DMA beats other
+than the last, which the Ixia-RSE interface specification (DMA input) allows at the cost of storage.
+Each such beat takes a word of its own.
 
 A write that would need a 65th word is dropped and sets the overflow error. The segment does not stall,
 credits are still returned, and it completes with ``dma_out_error``.
@@ -609,7 +611,8 @@ kept one. It prints ``FIGURE pairs_per_cycle`` over the segments' step phases an
    * - RX latency
      - An RX beat that finds the FIFO empty and its bank free is written at the fourth edge
    * - Bank word count
-     - A bank holding n of its lane's pairs uses at most ceil(n / 4) + 1 words
+     - A bank holding n of its lane's pairs uses at most ceil(n / 4) + 1 words, except a step-0 kept
+       bank after a partial DMA beat other than the last
    * - Reset handshake
      - No port handshake completes while the internal reset behind it is asserted
 
