@@ -264,12 +264,13 @@ Workload estimate
 -----------------
 
 ``model/workload.py`` builds the sustained workload of a 16-step segment with evenly spread keys. At
-step 0 each lane keeps 192 pairs (three quarters of a bank), and at every step the partner sends 192
-pairs into each lane's range, one in eight of them on a kept index. Later kept banks hold what the
-model's merges leave, which settles at about 168 pairs a lane. The step phase is taken as the slowest
-lane's merged pairs at each step plus one gap between steps, at one pair a cycle. These are estimates
-from the model, not measurements, and leave out the pipeline latency at both ends of the step phase,
-which the testbench's window includes.
+step 0 each lane keeps 192 pairs (three quarters of a bank), and at every step one in eight received
+indices equals a kept one. The partner is in step with the engine, so it sends each lane as many pairs
+as the lane keeps, and both sides shrink by about 0.9375 a step. Later kept banks hold what the
+model's merges leave. The step phase is taken as the slowest lane's merged pairs at each step plus one
+gap between steps, at one pair a cycle. These are estimates from the model, not measurements. They
+leave out the pipeline latency at both ends of the step phase, which the testbench's window includes,
+so a measured figure will be slightly lower.
 
 .. list-table::
    :header-rows: 1
@@ -279,20 +280,27 @@ which the testbench's window includes.
      - Gap 26 cycles
      - Gap 32 cycles
    * - Merged pairs per segment
-     - 21,688
-     - 21,688
+     - 14,818
+     - 14,818
+   * - Merge cycles of the slowest lanes
+     - 3,731
+     - 3,731
    * - Step phase, cycles
-     - 5,819
-     - 5,909
+     - 4,121
+     - 4,211
    * - Pairs per cycle over the step phase
-     - 3.73
-     - 3.67
+     - 3.60
+     - 3.52
    * - Pairs per cycle over 4 segments with loads
-     - 3.45
-     - 3.40
+     - 3.27
+     - 3.20
 
 The whole-run figure assumes that each load of 384 DMA beats follows the previous segment's last merge
-and that each unload overlaps the next load.
+and that each unload overlaps the next load. At this workload the figure reaches 3.5 with a step gap
+of up to 33 cycles, and every cycle of window latency lowers it further. With a partner that sends 192
+pairs into every lane's range at every step, the kept banks settle at about 168 pairs, a segment merges
+21,688 pairs, and the figure is 3.73 at a 26-cycle gap and 3.67 at 32 cycles. The script also prints
+both workloads for LANES = 5.
 
 Choices where the specification is open
 ---------------------------------------

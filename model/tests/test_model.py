@@ -285,12 +285,15 @@ def test_kept_overflow_through_the_word_packer():
 
 # workload estimate
 
-def test_workload_keeps_its_shape():
+@pytest.mark.parametrize("mirror", [True, False])
+def test_workload_keeps_its_shape(mirror):
     import workload
-    engine, load_beats = workload.run_segment(4)
+    engine, load_beats = workload.run_segment(4, mirror)
     assert not engine.errors and load_beats == 384
+    assert [len(k) for k in engine.kept[0]] == [workload.FILL] * 4
     for step in range(workload.STEPS):
         for lane in range(4):
-            assert len(engine.received[step][lane]) == workload.FILL
-            assert engine.equal[step][lane] == workload.FILL // workload.EQUAL_EVERY
-    assert [len(k) for k in engine.kept[0]] == [workload.FILL] * 4
+            kept = len(engine.kept[step][lane])
+            received = len(engine.received[step][lane])
+            assert received == (kept if mirror else workload.FILL)
+            assert engine.equal[step][lane] == received // workload.EQUAL_EVERY
