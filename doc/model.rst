@@ -147,6 +147,13 @@ case holds for either value of ``LANES``.
      - 31
      - 0
      - Beats across every lane boundary for 4 and 5 lanes
+   * - interleave
+     - 2
+     - 30
+     - 27
+     - 81
+     - 0
+     - Beats of two source lanes interleaved at step 1
    * - fp_special
      - 2
      - 10
@@ -232,7 +239,7 @@ case holds for either value of ``LANES``.
      - 0
      - ``rx_error`` on a beat that is not last, ignored
 
-The 21 segments hold 800 input beats in all.
+The 22 segments hold 857 input beats in all.
 
 Running
 -------

@@ -188,6 +188,21 @@ def case_lane_straddle():
                           "and 5 lanes, so most beats lie across a boundary.", rng)]
 
 
+def case_interleave():
+    steps, base, span, rank = 2, 0x00700000, 10, 1
+    rng = random.Random(521)
+    low, high = Config(rank, steps, base, span).kept_range(1)
+    width = high - low
+    band = range(low + 2 * width // 5, low + 3 * width // 5)
+    pool = [i for i in range(base, base + (1 << span)) if i not in band]
+    inputs = {r: pooled_pairs(rng, pool, 120) for r in range(4)}
+    return [group_segment("interleave", steps, base, span, rank, inputs, 522,
+                          "The partner's two source lanes of step 1 send about a dozen beats "
+                          "each, interleaved at random. No pair lies in the middle fifth of "
+                          "the kept range, so no lane of a 4- or 5-lane engine takes pairs "
+                          "from both sources.", rng)]
+
+
 def case_back_to_back():
     rng = random.Random(601)
     segments = []
@@ -438,7 +453,7 @@ def case_partner():
 
 
 CASES = [case_s2_basic, case_s1, case_s16_top, case_s16_span_min, case_span_min, case_s3_random,
-         case_lane_straddle, case_back_to_back, case_empty, case_fp_special, case_overflow_dma,
+         case_lane_straddle, case_interleave, case_back_to_back, case_empty, case_fp_special, case_overflow_dma,
          case_overflow_rx, case_overflow_kept, case_dma_errors, case_rx_step, case_rx_data,
          case_partner]
 
