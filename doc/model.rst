@@ -262,6 +262,9 @@ The commands are run from the top of the checkout.
      - Runs the model's own tests (a few seconds, needs pytest)
    * - ``python3 model/workload.py``
      - Prints the workload estimate below
+   * - ``python3 model/show_case.py tests/cases/<case> [--lanes 5]``
+     - Prints each step's kept range, lane bounds, bank words and pairs, and merged pairs for a
+       stored case
 
 The tests check every group result against a dense float32 sum taken in the order of recursive
 halving, show that the lane bounds nest for 4 and 5 lanes over every span and step count, cover each

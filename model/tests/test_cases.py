@@ -52,3 +52,10 @@ def test_case_files_replay(name, lanes):
     tx = [(w >> 64, ((w >> 32) & 0xFFFFFFFF, w & 0xFFFFFFFF)) for w in files["tx.hex"]]
     assert tx == [(s, pair) for s in range(steps) for pair in engine.tx_pairs(s)]
     assert "gen_cases.py" in (folder / "README.rst").read_text()
+
+
+def test_show_case_prints_every_step(capsys):
+    import show_case
+    assert show_case.main([str(CASES / "s16_span_min"), "--lanes", "5"]) == 0
+    text = capsys.readouterr().out
+    assert text.count("\nstep ") == 16 and "errors: none" in text
