@@ -583,14 +583,20 @@ def compare(segments, out):
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0],
-                                     usage=__doc__.split("\n\n")[1].split("usage: ")[1],
-                                     epilog="\n\n".join(__doc__.split("\n\n")[2:]),
+    paragraphs = __doc__.split("\n\n")
+    parser = argparse.ArgumentParser(description=paragraphs[0],
+                                     usage=paragraphs[1].split("usage: ")[1],
+                                     epilog="\n\n".join(paragraphs[3:]),
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--check", action="store_true")
-    parser.add_argument("--list", action="store_true")
-    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases", metavar="DIR",
+                        help="write the cases under DIR (default: tests/cases of this checkout)")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with DIR, exit 1 on "
+                             "any difference")
+    parser.add_argument("--list", action="store_true",
+                        help="print the case names and sizes, write nothing")
+    parser.add_argument("cases", nargs="*", metavar="CASE",
+                        help="write only these cases (default: all)")
     args = parser.parse_args(argv)
 
     segments = build(set(args.cases))
