@@ -1,0 +1,23 @@
+module rse_sync #(
+  parameter int STAGES = 2,
+  parameter bit RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic d,
+  output logic q
+);
+
+  logic [STAGES-1:0] stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage <= {STAGES{RESET_VALUE}};
+    end else begin
+      stage <= {stage[STAGES-2:0], d};
+    end
+  end
+
+  assign q = stage[STAGES-1];
+
+endmodule
