@@ -63,7 +63,9 @@ r XOR 2^(S-1-s) at that step, which is the partner's DMA far half at step 0 and 
 merged pairs of step s-1 after that. Each stream is packed as a partner's TX would be: every beat holds
 pairs of one source, beats are full but for each source's last, sources interleave at random, and the
 step ends with a last beat that holds the final pairs or none. Sources whose pairs would share a lane
-of a 5-lane receiver are not interleaved, so a stream is accepted at either lane count. ``rx_error`` on
+of a 4- or 5-lane receiver are packed together, densely and in index order, so a stream is accepted at
+either lane count and no bank needs more than ceil(n / 4) + 1 words for n pairs. The generator checks
+that bound on every bank of every case without overflow, at both lane counts. ``rx_error`` on
 a last beat carries the partner's errors as they stand when its step's TX ends.
 
 Nodes are created when they first hold or receive a pair, so a 16-step group with sparse inputs stays
@@ -108,7 +110,7 @@ case holds for either value of ``LANES``.
    * - s2_basic
      - 2
      - 12
-     - 13
+     - 11
      - 29
      - 0
      - Two steps, many equal indices
@@ -122,28 +124,28 @@ case holds for either value of ``LANES``.
    * - span_min
      - 4
      - 22
-     - 28
+     - 26
      - 8
      - 0
      - Smallest span (N - S = 3), dense keys
    * - s16_top
      - 16
      - 11
-     - 33
+     - 34
      - 11
      - 0
      - Span 32, final range at the top of the index space
    * - s16_span_min
      - 16
      - 10
-     - 38
+     - 34
      - 8
      - 0
      - Sixteen steps at the smallest span
    * - lane_straddle
      - 3
      - 24
-     - 28
+     - 27
      - 31
      - 0
      - Beats across every lane boundary for 4 and 5 lanes
@@ -178,7 +180,7 @@ case holds for either value of ``LANES``.
    * - b2b_seg0 to b2b_seg2
      - 3, 3, 2
      - 8 each
-     - 12, 14, 8
+     - 13, 13, 8
      - 25, 26, 26
      - 0
      - Back-to-back segments with new ranges
@@ -220,7 +222,7 @@ case holds for either value of ``LANES``.
    * - err_rx_data
      - 3
      - 15
-     - 26
+     - 27
      - 54
      - 1
      - Malformed keep, pair outside the kept range, repeated beat
@@ -234,12 +236,12 @@ case holds for either value of ``LANES``.
    * - rx_error_not_last
      - 2
      - 10
-     - 13
+     - 12
      - 33
      - 0
      - ``rx_error`` on a beat that is not last, ignored
 
-The 22 segments hold 857 input beats in all.
+The 22 segments hold 849 input beats in all.
 
 Running
 -------
@@ -334,5 +336,8 @@ port-visible result.
 * The ``tx_error`` of a step holds the errors of the load and of every earlier step. Errors of RX
   beats that arrive early may also reach it, depending on timing, so the golden vectors carry no
   expected ``tx_error``.
+* The RX streams are packed by a 4-lane partner. Where a lane of a 5-lane receiver would take pairs of
+  two of the partner's lanes, those lanes are packed as one source, so a beat can hold pairs of both.
+  The engine does not check a beat's source, and this keeps every case valid at both lane counts.
 * CONTROL.abort is not modelled, because its effect on TX and RX depends on the cycle in which it
   arrives.

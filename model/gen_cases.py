@@ -481,6 +481,15 @@ def check_segment(segment):
         raise AssertionError(f"{segment.name}: errors {sorted(engine.errors)}, "
                              f"expected {sorted(segment.errors)}")
 
+    # every bank within its pairs over four plus one word, partial DMA beats aside
+    if "overflow" not in engine.errors:
+        for step in range(segment.config.steps):
+            for lanes_engine in (engine, expected(segment, 5)[0]):
+                for words, pairs in zip(lanes_engine.received_words[step] + lanes_engine.kept_words[step],
+                                        lanes_engine.received[step] + lanes_engine.kept[step]):
+                    if words > -(-len(pairs) // 4) + 1:
+                        raise AssertionError(f"{segment.name}: {words} words for {len(pairs)} pairs")
+
     # keep the vectors clear of a non-canonical NaN passing a merge unmatched
     for step in range(segment.config.steps):
         for lane in range(segment.config.lanes):

@@ -372,18 +372,16 @@ def _conflict_groups(sources, receiver_bounds):
 def pack_stream(sources, step, rng=None, error=False, receiver_bounds=(), empty_last=None):
     """Pack the TX pairs of one step into beats of one source each.
 
-    Sources interleave at random, except that sources whose pairs share a
-    receiver lane under any of receiver_bounds are sent in index order, so the
-    stream is accepted whatever the receiver's lane count.
+    Sources interleave at random.  Sources whose pairs share a receiver lane
+    under any of receiver_bounds are packed together, densely and in index
+    order, so the stream is accepted whatever the receiver's lane count and no
+    receiver bank needs more than one word beyond its pairs divided by four.
     """
     chains = []
     for members in _conflict_groups(sources, receiver_bounds):
-        chain = []
-        for position in members:
-            pairs = sources[position][1]
-            for start in range(0, len(pairs), PAIRS_PER_BEAT):
-                chain.append(make_beat(pairs[start:start + PAIRS_PER_BEAT], False, rng, step))
-        chains.append(chain)
+        pairs = [pair for position in members for pair in sources[position][1]]
+        chains.append([make_beat(pairs[start:start + PAIRS_PER_BEAT], False, rng, step)
+                       for start in range(0, len(pairs), PAIRS_PER_BEAT)])
     chains.sort(key=lambda chain: chain[0].slots[0][0])
 
     beats = []
