@@ -126,12 +126,14 @@ module rse_dma_in (
   assign dma_in_ready = ready_q;
 
   // input checks
+  // The range is sampled in every cycle that can accept a first beat, so a segment takes the
+  // copy held in the cycle its first beat is accepted.
   for (genvar b = 0; b < 32; b++) begin : g_mask
     assign cfg_mask[b] = ({26'd0, cfg_span} <= b);
   end
 
-  assign base_used = pin_first ? cfg_base : base_q;
-  assign mask_used = pin_first ? cfg_mask : mask_q;
+  assign base_used = base_q;
+  assign mask_used = mask_q;
 
   for (genvar p = 0; p < 4; p++) begin : g_pair
     logic out_of_range;
@@ -177,9 +179,11 @@ module rse_dma_in (
       err_q <= 1'b0;
     end else begin
       err_q <= move & bad & ~drop;
-      if (move & pin_first) begin
+      if (ready_q & ~loading) begin
         base_q <= cfg_base;
         mask_q <= cfg_mask;
+      end
+      if (move & pin_first) begin
         prev_valid <= 1'b0;
       end
       if (move & ~bad & (pin_keep != 4'd0)) begin
