@@ -701,6 +701,42 @@ module rse_ring_tb;
     wait_commit_taken();
     expect_value("commit after the dropped ones", cfg_valid, 1'b1);
 
+    // both resets together, at random offsets, in mid-traffic
+    for (int k = 0; k < 8; k++) begin
+      configure(16'h0040 + k, 5'd2, 32'h0, 6'd6);
+      // the ring reset can cut this frame, so its reply is not checked
+      fork
+        frame(8'h00, 1'b1, 8'h04, 32'h0000_0003, 7);
+        pulse_events(6, 1);
+        begin
+          ring_cycles($urandom % 8);
+          clk_cycles($urandom % 5);
+          fork
+            core_reset(32 + $urandom % 8);
+            begin
+              clk_cycles($urandom % 40);
+              ring_reset(4 + $urandom % 3);
+            end
+          join
+        end
+      join
+      ring_cycles(16);
+      expect_value("copy invalid after both resets", cfg_valid, 1'b0);
+      expect_register(8'h05, 32'h0);
+      expect_register(8'h06, 32'h0);
+      ring_write(8'h01, 32'h2);
+      ring_write(8'h03, 32'h6);
+      ring_write(8'h04, 32'h0000_0003);
+      wait_commit_taken();
+      expect_copy(1'b1, 1'b1, 16'h0000, 5'd2, 32'h0, 6'd6);
+      sent_segments = 0;
+      sent_errors = '0;
+      pulse_events(3, 5);
+      ring_cycles(10);
+      expect_register(8'h06, 32'd3);
+      expect_register(8'h05, {16'd0, 1'b0, sent_errors, 8'h02});
+    end
+
     // test mode takes each internal reset straight from its pin
     test_mode = 1'b1;
     #1;
