@@ -1,0 +1,57 @@
+export PLATFORM = asap7
+export DESIGN_NAME = ixia_rse
+export DESIGN_NICKNAME = ixia_rse
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# cell list
+# every Liberty view comes from the approved copy that flow/scripts/cell_list.py writes
+export CELL_LIST_DIR ?= $(PROJECT_ROOT)/build/flow/lib
+export LIB_DIR = $(CELL_LIST_DIR)
+export ASAP7_USE_VT = LVT RVT SLVT
+export BANK_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(BANK_LIB)
+export GDS_ALLOW_EMPTY = fakeram7_64x256
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_LIB)
+
+# synthesis
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/ixia_rse_func.sdc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
+
+# clock tree
+# the port budgets follow the built tree, so the constraints are read again before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export IXIA_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# finish
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -1,0 +1,85 @@
+ORFS_FLOW ?= /opt/orfs/flow
+FLOW_VARIANT_NAME ?=
+FLOW_WORK = $(CURDIR)/build/flow$(if $(FLOW_VARIANT_NAME),-$(FLOW_VARIANT_NAME))
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ixia_rse/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ixia_rse/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/ixia_rse/base
+FLOW_LIB = $(CURDIR)/build/flow/lib
+FLOW_THREADS = 8
+
+# the platform sets its own list after reading flow/config.mk, so this one goes on make's command line
+FLOW_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG*
+
+ORFS = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(FLOW_WORK) \
+	CELL_LIST_DIR=$(FLOW_LIB) \
+	NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	ADDER_MAP_FILE=
+
+FLOW_SOURCES = $(wildcard rtl/*.sv) constraints/ixia_rse_func.sdc flow/config.mk
+
+.PHONY: flow-lib flow-synth flow-cells flow-floorplan flow-place flow-gp flow-placed-timing
+.PHONY: flow-checks ci-flow floorplan-check floorplan-check-bad flow-clean
+
+# approved cell list
+$(FLOW_LIB)/approved_cells.txt: flow/scripts/cell_list.py
+	python3 flow/scripts/cell_list.py $(ORFS_FLOW)/platforms/asap7/lib/NLDM $(FLOW_LIB)
+
+flow-lib: $(FLOW_LIB)/approved_cells.txt
+
+# synthesis
+flow-synth: flow-lib
+	$(ORFS) synth
+	$(MAKE) --no-print-directory flow-cells
+
+flow-cells:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report \
+		CELL_REPORT_ODB=1_synth.odb CELL_REPORT_OUT=$(FLOW_REPORTS)/synth_cells.rpt
+
+# floorplan and placement
+flow-floorplan: flow-synth
+	$(ORFS) floorplan
+
+flow-gp: flow-floorplan
+	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+
+flow-place: flow-floorplan
+	$(ORFS) place
+
+flow-placed-timing:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
+		TIMING_ODB=$(or $(TIMING_ODB),3_3_place_gp.odb)
+
+# checks of the placed design
+flow-checks:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
+		CHECK_ODB=3_3_place_gp.odb
+	$(MAKE) --no-print-directory floorplan-check
+	signoff run signoff/ixia_rse.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+
+floorplan-check:
+	openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl \
+		$(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk
+
+# the check must reject the bad case in tests/cases, and this target passes only when it does
+floorplan-check-bad:
+	@if openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl \
+		tests/cases/floorplan_bad.def flow/config.mk; then \
+		echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; \
+	else \
+		echo "floorplan-check-bad: the check rejected the bad floorplan, as it must"; \
+	fi
+
+ci-flow: flow-gp flow-checks
+
+flow-clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
+
+# the whole flow to the GDS
+.PHONY: flow-final
+flow-final: flow-floorplan
+	$(ORFS) finish
+	$(ORFS) gds
