@@ -1,0 +1,295 @@
+module rse_steer #(
+  parameter int LANES = 4
+) (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               seg_begin,
+  input  logic [4:0]         seg_steps,
+  input  logic [31:0]        first_base,
+  input  logic [4:0]         first_log,
+  input  logic [15:0]        rank_bits,
+  input  logic               aborting,
+
+  input  logic               head_valid,
+  input  logic [255:0]       head_data,
+  input  logic [3:0]         head_keep,
+  input  logic               head_last,
+  input  logic [3:0]         head_step,
+  input  logic               head_error,
+  output logic               head_pop,
+
+  input  logic               kept_valid,
+  input  logic [255:0]       kept_data,
+  input  logic [3:0]         kept_mask,
+  input  logic               kept_last,
+  output logic               kept_ready,
+
+  input  logic [LANES-1:0]   recv_free,
+  input  logic [LANES-1:0]   kept_free,
+
+  output logic [LANES-1:0]   recv_write,
+  output logic               recv_end,
+  output logic [255:0]       recv_data,
+  output logic [LANES-1:0]   kept_write,
+  output logic               kept_end,
+  output logic [255:0]       kept_word,
+
+  output logic               err_rx_step,
+  output logic               err_rx_data,
+  output logic               err_partner
+);
+
+  localparam logic [LANES:0] INNER = {1'b0, {(LANES-1){1'b1}}, 1'b0};
+
+  // rx head to steering register
+  logic         open;
+  logic [3:0]   expect_head;
+  logic         steer_valid;
+  logic [255:0] steer_data;
+  logic [3:0]   steer_keep;
+  logic         steer_last;
+  logic [3:0]   steer_step;
+  logic         steer_error;
+  logic [3:0]   steer_expect;
+
+  // the lanes flip their receive set one edge after a last beat leaves, so pops pause for that cycle
+  assign head_pop = head_valid & open & (&recv_free) & ~(steer_valid & steer_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open <= 1'b0;
+      expect_head <= '0;
+    end else if (seg_begin) begin
+      open <= 1'b1;
+      expect_head <= '0;
+    end else if (head_pop & head_last) begin
+      expect_head <= expect_head + 4'd1;
+      if ({1'b0, expect_head} == seg_steps - 5'd1) begin
+        open <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      steer_valid <= 1'b0;
+      steer_data <= '0;
+      steer_keep <= '0;
+      steer_last <= 1'b0;
+      steer_step <= '0;
+      steer_error <= 1'b0;
+      steer_expect <= '0;
+    end else begin
+      steer_valid <= head_pop;
+      if (head_pop) begin
+        steer_data <= head_data;
+        steer_keep <= head_keep;
+        steer_last <= head_last;
+        steer_step <= head_step;
+        steer_error <= head_error;
+        steer_expect <= expect_head;
+      end
+    end
+  end
+
+  // bounds of the step in the steering register
+  logic [31:0]             rx_base;
+  logic [31:0]             rx_high_mask;
+  logic [LANES:0][31:0]    rx_bound;
+  logic [31:0]             unused_rx_next_base;
+  logic [31:0]             unused_rx_next_mask;
+  logic                    unused_rx_next_upper;
+  logic [LANES:0][31:0]    unused_rx_next_bound;
+
+  rse_step_range #(
+    .LANES(LANES),
+    .BOUND_MASK(INNER),
+    .NEXT_MASK('0)
+  ) u_rx_range (
+    .clk(clk),
+    .rst(rst),
+    .load(seg_begin),
+    .advance(steer_valid & steer_last),
+    .first_base(first_base),
+    .first_log(first_log),
+    .rank_bits(rank_bits),
+    .base(rx_base),
+    .high_mask(rx_high_mask),
+    .next_base(unused_rx_next_base),
+    .next_high_mask(unused_rx_next_mask),
+    .next_upper(unused_rx_next_upper),
+    .bound(rx_bound),
+    .next_bound(unused_rx_next_bound)
+  );
+
+  // rx checks
+  logic                        keep_ok;
+  logic                        step_ok;
+  logic [3:0]                  present;
+  logic [3:0][31:0]            index;
+  logic [3:0]                  in_kept;
+  logic [3:0][LANES-1:0]       in_lane;
+  logic [3:0][LANES-1:0]       above_last;
+  logic [3:0]                  ordered;
+  logic [3:0]                  pair_ok;
+  logic                        data_ok;
+  logic [LANES-1:0][31:0]      last_index;
+  logic [LANES-1:0]            seen;
+  logic [LANES-1:0]            lane_hit;
+  logic [31:0]                 sentinel;
+
+  assign keep_ok = (steer_keep == 4'b0000) | (steer_keep == 4'b0001) | (steer_keep == 4'b0011) | (steer_keep == 4'b0111) | (steer_keep == 4'b1111);
+  assign step_ok = steer_step == steer_expect;
+  assign present = steer_keep;
+  assign sentinel = rx_base ^ (rx_high_mask & ~(rx_high_mask << 1));
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair
+    assign index[p] = steer_data[64*p+32 +: 32];
+    assign in_kept[p] = (index[p] & rx_high_mask) == rx_base;
+
+    for (genvar j = 0; j < LANES; j++) begin : g_lane
+      logic above_low;
+      logic below_high;
+
+      if (j == 0) begin : g_first
+        assign above_low = 1'b1;
+      end else begin : g_above
+        assign above_low = index[p] >= rx_bound[j];
+      end
+
+      if (j == LANES - 1) begin : g_final
+        assign below_high = 1'b1;
+      end else begin : g_below
+        assign below_high = index[p] < rx_bound[j+1];
+      end
+
+      assign in_lane[p][j] = in_kept[p] & above_low & below_high;
+      assign above_last[p][j] = ~seen[j] | (index[p] > last_index[j]);
+    end
+
+    if (p == 0) begin : g_first_pair
+      assign ordered[p] = 1'b1;
+    end else begin : g_later_pair
+      assign ordered[p] = index[p] > index[p-1];
+    end
+
+    assign pair_ok[p] = ~present[p] | (in_kept[p] & ordered[p] & (|(in_lane[p] & above_last[p])));
+    assign recv_data[64*p +: 32] = steer_data[64*p +: 32];
+    assign recv_data[64*p+32 +: 32] = present[p] ? index[p] : sentinel;
+  end
+
+  assign data_ok = keep_ok & (&pair_ok);
+
+  for (genvar j = 0; j < LANES; j++) begin : g_write
+    logic [3:0]  hit;
+    logic [31:0] top_index;
+
+    for (genvar p = 0; p < 4; p++) begin : g_hit
+      assign hit[p] = present[p] & in_lane[p][j];
+    end
+
+    assign lane_hit[j] = |hit;
+
+    always_comb begin
+      top_index = index[0];
+      for (int p = 1; p < 4; p++) begin
+        if (hit[p]) begin
+          top_index = index[p];
+        end
+      end
+    end
+
+    assign recv_write[j] = steer_valid & step_ok & data_ok & lane_hit[j] & ~aborting;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen[j] <= 1'b0;
+        last_index[j] <= '0;
+      end else if (steer_valid & steer_last) begin
+        seen[j] <= 1'b0;
+      end else if (recv_write[j]) begin
+        seen[j] <= 1'b1;
+        last_index[j] <= top_index;
+      end
+    end
+  end
+
+  assign recv_end = steer_valid & steer_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_rx_step <= 1'b0;
+      err_rx_data <= 1'b0;
+      err_partner <= 1'b0;
+    end else begin
+      err_rx_step <= steer_valid & ~step_ok;
+      err_rx_data <= steer_valid & step_ok & ~data_ok;
+      err_partner <= steer_valid & steer_last & steer_error;
+    end
+  end
+
+  // dma kept beats of step 0
+  logic [31:0]             unused_dma_base;
+  logic [31:0]             unused_dma_mask;
+  logic [LANES:0][31:0]    dma_bound;
+  logic [31:0]             unused_dma_next_base;
+  logic [31:0]             unused_dma_next_mask;
+  logic                    unused_dma_next_upper;
+  logic [LANES:0][31:0]    unused_dma_next_bound;
+
+  rse_step_range #(
+    .LANES(LANES),
+    .BOUND_MASK(INNER),
+    .NEXT_MASK('0)
+  ) u_dma_range (
+    .clk(clk),
+    .rst(rst),
+    .load(seg_begin),
+    .advance(1'b0),
+    .first_base(first_base),
+    .first_log(first_log),
+    .rank_bits(rank_bits),
+    .base(unused_dma_base),
+    .high_mask(unused_dma_mask),
+    .next_base(unused_dma_next_base),
+    .next_high_mask(unused_dma_next_mask),
+    .next_upper(unused_dma_next_upper),
+    .bound(dma_bound),
+    .next_bound(unused_dma_next_bound)
+  );
+
+  assign kept_ready = &kept_free;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_kept
+    logic [3:0] hit;
+
+    for (genvar p = 0; p < 4; p++) begin : g_hit
+      logic [31:0] kept_index;
+      logic        above_low;
+      logic        below_high;
+
+      assign kept_index = kept_data[64*p+32 +: 32];
+
+      if (j == 0) begin : g_first
+        assign above_low = 1'b1;
+      end else begin : g_above
+        assign above_low = kept_index >= dma_bound[j];
+      end
+
+      if (j == LANES - 1) begin : g_final
+        assign below_high = 1'b1;
+      end else begin : g_below
+        assign below_high = kept_index < dma_bound[j+1];
+      end
+
+      assign hit[p] = kept_mask[p] & above_low & below_high;
+    end
+
+    assign kept_write[j] = kept_valid & kept_ready & (|hit) & ~aborting;
+  end
+
+  assign kept_end = kept_valid & kept_ready & kept_last;
+  assign kept_word = kept_data;
+
+endmodule
