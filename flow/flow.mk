@@ -55,19 +55,25 @@ flow-placed-timing:
 
 # checks of the placed design
 flow-checks:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
-		CHECK_ODB=3_3_place_gp.odb
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
+			CHECK_ODB=3_3_place_gp.odb CHECK_MODE=$$mode || exit 1; \
+		if grep -E "STA-0(366|367|368|369|370|371)|not found" $(FLOW_LOGS)/check_placed_$$mode.log; then \
+			echo "flow-checks: a constraint of mode $$mode matches nothing"; exit 1; \
+		fi; \
+	done
 	$(MAKE) --no-print-directory floorplan-check
 	signoff run signoff/ixia_rse.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
 
+FLOORPLAN_CHECK = FLOW_CONFIG=flow/config.mk PLATFORM_LEF_DIR=$(ORFS_FLOW)/platforms/asap7/lef \
+	openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl
+
 floorplan-check:
-	openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl \
-		$(FLOW_RESULTS)/3_3_place_gp.odb flow/config.mk
+	FLOORPLAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
 
 # the check must reject the bad case in tests/cases, and this target passes only when it does
 floorplan-check-bad:
-	@if openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl \
-		tests/cases/floorplan_bad.def flow/config.mk; then \
+	@if FLOORPLAN_DB=tests/cases/floorplan_bad.def $(FLOORPLAN_CHECK); then \
 		echo "floorplan-check-bad: the check passed a bad floorplan"; exit 1; \
 	else \
 		echo "floorplan-check-bad: the check rejected the bad floorplan, as it must"; \
@@ -83,3 +89,9 @@ flow-clean:
 flow-final: flow-floorplan
 	$(ORFS) finish
 	$(ORFS) gds
+
+# packet engine pin order, generated from the placed database and committed beside its generator
+.PHONY: pin-order
+pin-order:
+	PIN_ORDER_DB=$(FLOW_RESULTS)/3_3_place_gp.odb PIN_ORDER_OUT=flow/pin_order.csv \
+		openroad -no_init -no_splash -exit -threads 1 flow/scripts/pin_order.tcl

@@ -1,0 +1,66 @@
+include = "signoff/ixia_rse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/ixia_rse/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ixia_rse/base/6_final.odb"
+gds = "build/flow/results/asap7/ixia_rse/base/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ixia_rse_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ixia_rse_shift.sdc"]
+
+# banks
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL with the outputs tied low, and the chains are stitched after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchronizer clocked by its own domain"
+
+# configuration handshake, ring_clk to clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_cfg_sync*config_request", "*u_cfg_sync*config_ack"]
+reason = "four-phase request and acknowledge of the configuration set, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_cfg_sync*held_*"]
+reason = "the configuration set is held on the ring side from the request until the acknowledge, and the core loads it when the synchronized request rises"
+
+# status and events, clk to ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_cfg_sync*event_request", "*u_cfg_sync*event_ack", "*u_cfg_sync*core_busy_held", "*u_cfg_sync*core_usable"]
+reason = "event handshake and status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_cfg_sync*event_errors*", "*u_cfg_sync*event_segments*"]
+reason = "the gathered events are held in the core until the acknowledge, and the ring side takes them when the synchronized request toggles"
+
+# reset state of the other domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_core_reset*second", "*u_ring_reset*second"]
+reason = "each domain sees the other's internal reset through a two-flop synchronizer"
+
+# function
+# the bench, coverage and mutant settings follow here
