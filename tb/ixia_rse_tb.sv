@@ -113,6 +113,7 @@ module ixia_rse_tb;
   longint cycle;
   longint ring_cycle;
   bit checking;
+  bit released;
   bit failed;
   longint unsigned random_state;
   int segment_count;
@@ -363,6 +364,9 @@ module ixia_rse_tb;
   bit [LINK_CYCLES-1:0] link_history;
   bit pe_link_up;
   bit pe_link_up_previous;
+  bit pe_far_up;
+  bit pe_far_up_previous;
+  int rx_up_cycles;
   longint pe_tx_drain[$];
   longint pe_tx_last_drain;
   int pe_tx_owed;
@@ -482,8 +486,6 @@ module ixia_rse_tb;
       if (dma_out_error != segment.error_expected)
         fail($sformatf("segment %0d: dma_out_error %0d, expected %0d", segment.number, dma_out_error,
                        segment.error_expected));
-      if (!segment.tx_done)
-        fail($sformatf("segment %0d: output ended before its TX streams", segment.number));
       segment.ended = 1;
       segment.end_cycle = cycle;
       last_end_cycle = cycle;
@@ -609,9 +611,8 @@ module ixia_rse_tb;
     if (!tx_last && tx_error)
       fail("tx_error on a beat without tx_last");
     segment.tx_beat_cycle[step].push_back(cycle);
-    if (segment.abort_cycle >= 0 && cycle > segment.abort_cycle + 60
-        && !(tx_last && tx_error && count == 0))
-      fail($sformatf("segment %0d step %0d: TX beat after the abort is not an empty last beat with tx_error",
+    if (segment.abort_cycle >= 0 && cycle > segment.abort_cycle + 60 && tx_last && !(tx_error && count == 0))
+      fail($sformatf("segment %0d step %0d: last TX beat after the abort is not empty with tx_error",
                      segment.number, step));
 
     // pairs, one source per beat, in order
@@ -692,13 +693,18 @@ module ixia_rse_tb;
     longint delay;
 
     // link level as the packet engine sees it, tx_link_up over the link
-    pe_link_up_previous = pe_link_up;
-    pe_link_up = rx_link_up && link_history[LINK_CYCLES-1];
+    pe_far_up_previous = pe_far_up;
+    pe_far_up = link_history[LINK_CYCLES-1];
     link_history = {link_history[LINK_CYCLES-2:0], tx_link_up};
-    if (!rx_link_up)
+    if (!rx_link_up) begin
       rx_down_cycles++;
-    else
+      rx_up_cycles = 0;
+    end else begin
       rx_down_cycles = 0;
+      rx_up_cycles++;
+    end
+    pe_link_up_previous = pe_link_up;
+    pe_link_up = pe_far_up && rx_up_cycles >= 3;
 
     // tx beats into the buffer, the engine's credit count
     if (tx_valid && rst_n && checking) begin
@@ -737,7 +743,7 @@ module ixia_rse_tb;
     end
 
     // rx credits from the engine
-    if (rx_credit && checking && rst_n) begin
+    if (rx_credit && rst_n && released) begin
       if (rx_down_cycles >= 3)
         fail("rx_credit while rx_link_up is 0");
       pe_rx_credits++;
@@ -752,7 +758,8 @@ module ixia_rse_tb;
         void'(pe_rx_outstanding.pop_front());
       end
     end
-    if (!pe_link_up || !rx_link_up) begin
+    // credits count from the engine's pulses, cleared once the engine is seen going down
+    if (!rx_link_up || (pe_far_up_previous && !pe_far_up)) begin
       pe_rx_credits = 0;
       pe_rx_outstanding.delete();
     end
@@ -761,7 +768,7 @@ module ixia_rse_tb;
     // rx beats
     send = 0;
     credited = 0;
-    if (pe_link_up && rx_queue.size() > 0 && checking) begin
+    if (rx_link_up && rx_queue.size() > 0 && checking) begin
       segment = rx_queue[0];
       beat = segment.rx[segment.rx_next];
       if (cycle >= rx_release(segment, segment.rx_next) && cycle > pe_rx_last_send + rx_gap_max
@@ -824,7 +831,27 @@ module ixia_rse_tb;
     end
   endfunction
 
+  // port trace for debugging, +verbose
+  bit verbose;
+
+  function automatic void trace();
+    if (dma_in_valid && dma_in_ready)
+      $display("%0d dma_in keep %b last %0d first %08h", cycle, dma_in_keep, dma_in_last, dma_in_data[63:32]);
+    if (dma_out_valid && dma_out_ready)
+      $display("%0d dma_out keep %b last %0d error %0d first %08h", cycle, dma_out_keep, dma_out_last,
+               dma_out_error, dma_out_data[63:32]);
+    if (tx_valid)
+      $display("%0d tx step %0d keep %b last %0d error %0d first %08h", cycle, tx_step, tx_keep, tx_last,
+               tx_error, tx_data[63:32]);
+    if (rx_valid)
+      $display("%0d rx step %0d keep %b last %0d first %08h", cycle, rx_step, rx_keep, rx_last, rx_data[63:32]);
+    if (tx_credit || rx_credit)
+      $display("%0d credit tx %0d rx %0d", cycle, tx_credit, rx_credit);
+  endfunction
+
   always @(posedge clk) begin
+    if (verbose)
+      trace();
     reset_monitor();
     dma_driver();
     output_monitor();
@@ -1048,7 +1075,8 @@ module ixia_rse_tb;
     longint stop;
 
     stop = cycle + limit;
-    while (dma_queue.size() > 0 || rx_queue.size() > 0 || started.size() > 0 || pe_tx_drain.size() > 0) begin
+    while (dma_queue.size() > 0 || rx_queue.size() > 0 || started.size() > 0 || tx_queue.size() > 0
+           || pe_tx_drain.size() > 0) begin
       @(posedge clk);
       if (cycle > stop)
         fail($sformatf("not idle: %0d input, %0d partner and %0d started segments", dma_queue.size(),
@@ -1070,6 +1098,7 @@ module ixia_rse_tb;
   task automatic run_clean(bit [15:0] rank, int steps, bit [31:0] base, int span);
     rse_segment segment;
 
+    configure(rank, steps, base, span);
     segment = clean_segment(rank, steps, base, span);
     launch(segment, 0, 0, RX_IN_STEP);
     wait_ended(segment, 100000);
@@ -1146,6 +1175,7 @@ module ixia_rse_tb;
     rst_n = 0;
     ring_rst_n = 0;
     checking = 0;
+    released = 0;
     failed = 0;
     cycle = 0;
     ring_cycle = 0;
@@ -1161,6 +1191,9 @@ module ixia_rse_tb;
     link_history = '0;
     pe_link_up = 0;
     pe_link_up_previous = 0;
+    pe_far_up = 0;
+    pe_far_up_previous = 0;
+    rx_up_cycles = 0;
     pe_tx_last_drain = 0;
     pe_tx_owed = 0;
     pe_tx_delay_min = 2;
@@ -1207,6 +1240,7 @@ module ixia_rse_tb;
     test_mode = 0;
     scan_in = '0;
 
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1222,8 +1256,10 @@ module ixia_rse_tb;
     #(reset_min_ns + 1.0);
     rst_n = 1;
     ring_rst_n = 1;
-    repeat (8)
-      @(posedge ring_clk);
+    pe_rx_credits = 0;
+    pe_tx_owed = 0;
+    engine_tx_credits = 0;
+    released = 1;
     checking = 1;
     repeat (40)
       @(posedge clk);

@@ -470,6 +470,7 @@
     clean_after(8'h40);
 
     // during the merge of step 0
+    configure(16'h0005, 4, 32'h0800_0000, 20);
     segment = build_segment(16'h0005, 4, 32'h0800_0000, 20, 800, 300, 1, 0, 1);
     require_capacity(segment);
     launch(segment, 0, 0, RX_EAGER);
@@ -673,7 +674,6 @@
     repeat (12)
       @(posedge ring_clk);
     random_configuration(rank, steps, base, span);
-    configure(rank, steps, base, span);
     run_clean(rank, steps, base, span);
     check_status(0, 4'b0010);
   endtask
@@ -709,6 +709,7 @@
     recover(1, 1);
 
     // core reset at each cycle of a commit handshake
+    configure(16'h0003, 2, 32'h0c00_0000, 10);
     for (int k = 0; k < 36; k++) begin
       ring_mark_time = -1.0;
       fork
