@@ -1148,14 +1148,17 @@ module ixia_rse_tb;
   // clocks
   initial begin
     real high;
+    real low;
 
     clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
-    high = period_ns / 2.0;
+    // whole picoseconds, so the period is exact at the 1 ps precision
+    high = real'(longint'(period_ns * 1000.0 + 0.5) / 2) / 1000.0;
+    low = real'(longint'(period_ns * 1000.0 + 0.5)) / 1000.0 - high;
     forever begin
       #(high) clk = 1;
-      #(period_ns - high) clk = 0;
+      #(low) clk = 0;
     end
   end
 

@@ -1,0 +1,257 @@
+Ixia-RSE verification plan
+==========================
+
+The self-checking testbench ``ixia_rse_tb`` drives the engine only through its ports. It is written
+from the Ixia-RSE interface specification, independently of the RTL and of the Python reference model,
+and checks every port transfer against its own pair-level reference of the reduce-scatter. The design
+is instantiated once, as ``dut``, with its default parameters. The testbench reads the golden vectors in
+``tests/cases`` with ``$readmemh`` and writes no file.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/ixia_rse_tb.sv``
+     - Top module, clocks, port agents, protocol checks and scoreboard comparisons
+   * - ``tb/ixia_rse_tb_segment.svh``
+     - Segment class and the pair-level reference model
+   * - ``tb/ixia_rse_tb_float.svh``
+     - Integer binary32 adder of the reference
+   * - ``tb/ixia_rse_tb_tests.svh``
+     - The twelve runs
+
+Each run is selected by ``+test=NAME``. ``clk`` runs at ``+period_ns`` (1.111 ns by default), rounded to
+whole picoseconds, and ``ring_clk`` at 5.0 ns. Both resets are held low from time 0 for the minimum
+reset length. Stimulus comes from the testbench's own xorshift generator, seeded from the run name and
+``+seed`` (1 by default), so a run repeats exactly whatever the simulator's own seed is. Every variable
+is set before the first clock edge. ``+verbose`` prints every port transfer.
+
+A run prints ``BENCH PASS`` as its last line when every check held, and ``BENCH FAIL`` with the run,
+the time, the cycle and the broken rule at the first failure, after which it stops. A watchdog ends
+every run at 400 us of simulated time, and each wait for a segment, a ring frame or a commit has its own
+limit.
+
+Port agents
+-----------
+
+DMA input
+  Presents each segment's beats in order, keeps a beat unchanged while ``dma_in_ready`` is 0, and
+  starts the next segment's first beat right after the previous segment's last beat. A run can delay a
+  segment, pause it at a beat, or drop ``dma_in_valid`` at random.
+
+DMA output
+  Drives ``dma_out_ready`` at 1 or at random in every cycle.
+
+Packet engine, TX side
+  Holds 8 TX buffer entries. Each TX beat takes an entry, and the entry drains after a delay (2 cycles
+  by default, random in order between 4 and 160 cycles under back-pressure, which gives both starvation
+  and bursts). A drained entry returns one ``tx_credit`` pulse. The packet engine sees ``tx_link_up``
+  over the 8-cycle link. Each time the link comes up in its view it advertises only its free entries.
+
+Packet engine, RX side
+  Counts the ``rx_credit`` pulses it holds and sends an RX beat only with a credit, except for a beat
+  that a run marks as uncredited, which it sends after holding no credit for 20 cycles. It drives
+  ``rx_link_up`` at 1 except where a run takes the link down. Its credit count clears when it sees
+  ``tx_link_up`` fall or drops ``rx_link_up`` itself.
+
+Partner
+  Sends each segment's RX streams in step order, whole steps and whole segments, in one of three modes.
+  In step: RX beat k of n in step s leaves 8 cycles after the engine's own TX beat of step s at the
+  same relative position, and the step's last beat 8 cycles after the engine's last TX beat of step s.
+  Eager: beats leave as soon as credits allow, so step s+1 arrives during step s and step s+2 right after
+  it. Lead: step 0 leaves at a set time before the segment's DMA input, later steps in step.
+
+Ring host
+  Sends 7-byte frames with one idle cycle after each, and reads back each frame as it leaves
+  ``ring_out``. ``configure`` writes RANK, STEPS, RANGE_BASE and RANGE_SPAN, writes CONTROL with
+  enable and commit, and reads STATUS until commit_pending is 0.
+
+Stimulus
+--------
+
+Keys are spread evenly over a range: the range is cut into as many equal slots as pairs, and each pair
+takes a random index within its slot, so every lane's sub-range holds the same count within one pair
+for 4 or 5 lanes. The received pairs of each step are generated from the kept pairs that the reference
+holds at that step. A chosen share of the slots (1 in 8 for the workload) takes a kept index, and with
+special values a quarter of those take the kept value negated, so exact cancellations occur. Special
+values add zeros of both signs, subnormals, infinities, NaNs and values near the largest exponent.
+RX beats are packed per lane or straight through, and every step ends either on a partial beat with
+``rx_last`` or on an extra empty last beat.
+
+Reference model
+---------------
+
+The reference works on pairs, from the beats that the agents send.
+
+1. DMA input beats pass the input checks in order. A beat is dropped when its keep is not a run from
+   pair 0, a pair lies outside the range, its pairs are not strictly increasing, or its first pair is
+   not above the last index accepted in the segment.
+2. Pairs in the far half of step 0 are expected on TX at step 0. The kept pairs are stored one beat per
+   word in every lane that the beat's first to last kept pair lies across.
+3. RX beats are taken in order against an expected step that advances on every last flag. A beat with
+   the wrong ``rx_step``, a malformed keep, a pair outside the step's kept range, or a pair not above
+   the last index stored for its lane is dropped, and ``rx_error`` on a last beat sets the partner error.
+   Accepted beats are stored one beat per word.
+4. Each step merges the kept and received pairs in index order and adds equal indices. Merged pairs in
+   the far half of the next step are expected on TX with the next step's tag, and the rest are packed
+   four to a word per source lane into the next step's kept banks, a word going to every lane it lies
+   across. At the last step the merged pairs are packed the same way into each lane's result words.
+5. A word beyond 64 in a bank, or beyond 128 result words in a lane, is dropped with its pairs and sets
+   the overflow error.
+
+The add is an integer implementation of binary32 with round to nearest even and subnormals kept. A NaN
+result is ``0x7FC00000``, and an exact cancellation gives +0. The reference also counts the merged pairs
+of every step for the throughput figure, and gives each error the step or the time from which it must
+show on ``tx_error``.
+
+The testbench's lane bounds use ``LANES`` = 4, the design's default. Lane bounds matter to the storage
+limit, the per-lane RX order check and the TX source checks below. The reference agrees with every
+golden case of the Python model, which states that its cases hold for 4 and 5 lanes.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Port
+     - Rule checked
+   * - DMA output
+     - Every result pair equal and in order, every beat but the last with keep ``1111``, the last with 0
+       to 4 pairs, ``dma_out_error`` equal to the segment error on the last beat and 0 elsewhere, the
+       beat held unchanged while ``dma_out_ready`` is 0, no beat outside a segment, segments ending in
+       the order they started
+   * - TX
+     - Tag equal to the expected step, steps and segments in order, the pairs of each step equal to the
+       expected ones as a sorted multiset, keep a run from pair 0, pairs in the far half and increasing
+       within a beat, all pairs of a beat from one source (one lane of the previous step, or the DMA
+       input at step 0), beats of one source in index order, no beat of a source after its partial beat,
+       ``tx_error`` 0 on beats without ``tx_last``, no beat without a credit or with ``rx_link_up`` at 0
+   * - ``tx_error``
+     - On each last beat, 1 when an error that must have reached the engine came earlier (a DMA error
+       from step 1 on, an RX error of step s from step s+2 on, an uncredited beat 30 cycles before),
+       and 0 when no error at all came before it at the ports
+   * - Credits
+     - The packet engine never holds more than 8 RX credits, no ``rx_credit`` while the link is down,
+       8 RX and 8 TX credits back whenever the engine is idle
+   * - Resets
+     - From the fourth ``clk`` edge with ``rst_n`` low, ``dma_in_ready``, ``dma_out_valid``,
+       ``tx_valid``, ``tx_link_up`` and ``rx_credit`` are 0, and from the fourth ``ring_clk`` edge with
+       ``ring_rst_n`` low, ``ring_out_frame`` and ``ring_out_data`` are 0
+   * - Ring
+     - Every byte leaves one ``ring_clk`` cycle after it entered, byte 0 with its hop count less one or
+       as ``0x80`` when executed, data bytes unchanged except on an executed read, frames of their own
+       length
+   * - Registers
+     - STATUS bits 3:0 and the sticky bits after every segment of interest, sticky bits cleared by a
+       write of ones, SEGMENTS equal to the segments ended since the ring reset
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - Four back-to-back 16-step segments (RANGE_SPAN 28) of evenly spread keys, 1,536 input pairs and
+       768 received pairs at every step (about 48 words in every kept and received bank), 1 in 8
+       received indices equal to a kept one, partner in step, ``dma_out_ready`` at 1. Prints both
+       throughput figures.
+   * - ``directed``
+     - The golden cases of the reference model, each after a commit of its configuration, with the
+       partner in step and eager in turn, and the three back-to-back cases with each commit made while
+       the previous segment runs. The testbench's reference must equal the golden TX pairs, results,
+       error and merged count before the engine is compared with them.
+   * - ``steps``
+     - S = 1, S = 16 at the smallest span (N = 19), the smallest span N - S = 3 with every index present
+       and equal indices on special values, an eager partner (step s+1 during step s, step s+2 right
+       after), a segment started between two configuration writes (it runs on the committed copy), and
+       a commit during a segment (it applies to the next one).
+   * - ``partner_lead``
+     - Back-to-back segments with a new RANGE_BASE and RANK each time, committed while the previous
+       segment runs, with the partner's step 0 leading the first DMA beat by 1, 20 and 200 cycles.
+   * - ``errors``
+     - Bank overflow from keys clustered in one lane, DMA beats unsorted, out of order, out of range,
+       malformed and a malformed last beat, a wrong ``rx_step`` on a last beat, an out-of-range pair on
+       a last beat and an out-of-order beat, an uncredited beat before a segment starts (credit bit
+       only) and during a segment (segment error), ``rx_error`` on a last beat, and commits of three
+       invalid configurations (no segment starts until a valid commit). Each is followed by a clean
+       segment, and the sticky bits are checked and cleared.
+   * - ``abort``
+     - CONTROL.abort during the load of step 0 (input paused) and during the merge of step 0, S = 4, with
+       the partner eager. Checks the TX pairs as a subset of the expected ones, one empty last beat with
+       ``tx_error`` for each step not yet ended, one output beat with keep ``0000``, last and error, the
+       RX steps consumed with their credits, the aborted bit, then an abort with no segment in flight.
+   * - ``backpressure``
+     - Three 5-step segments with TX credits returned slowly and in bursts, ``dma_out_ready`` at 45%,
+       ``dma_in_valid`` at 60% and random gaps on RX.
+   * - ``core_reset``
+     - Core reset alone in step 2 of an 8-step segment: STATUS during and after, the segment lost,
+       ``dma_in_valid`` held from the first cycle after the reset with no transfer until a new commit,
+       8 RX and 8 TX credits back, then a full segment. Then ``rx_link_up`` down and up while the RX FIFO
+       holds five beats: exactly 3 credits advertised, and the segment completes.
+   * - ``ring_reset``
+     - Ring reset alone in mid-segment: the segment completes, a write in the first ring cycle after
+       the internal reset ends takes effect, registers read their reset values, the core keeps its copy.
+   * - ``reset_min``
+     - Resets at their minimum length from random traffic: core alone, ring alone, both together and
+       7.3 cycles apart, the core reset at each of 36 ``clk`` cycles after a commit reaches the ring
+       station, and the ring reset at each of 8 ``ring_clk`` cycles of that commit, each followed by a
+       clean segment.
+   * - ``reset_random``
+     - Eight resets (core, ring or both) at random phases and lengths in random traffic, each followed
+       by a clean segment.
+   * - ``latency``
+     - Register reset values, unused bits and unmapped addresses, frames for other stations, finished
+       frames, short and long frames, frame round trips, commit_pending two frames after a commit, and
+       the RX credit latency of beats sent one at a time into free banks (at most 5 cycles).
+
+Throughput
+----------
+
+The step phase is not visible at the ports. For each segment the testbench counts the cycles from the
+end of its load, which is the later of its last DMA input beat and its last RX beat of step 0, to its
+first output beat, and takes the pairs from the reference: the distinct indices merged at every step.
+``FIGURE pairs_per_cycle`` is the workload's total pairs over the total of these windows.
+``FIGURE pairs_per_cycle_overall`` divides the same pairs by the cycles from the first segment's first
+DMA beat to the last segment's last output beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Target
+   * - ``pairs_per_cycle``
+     - 3.68
+     - at least 3.5
+   * - ``pairs_per_cycle_overall``
+     - 3.41
+     - reported
+
+These values were measured with the RTL of this revision in the ``workload`` run. The power
+activity is taken from the same run.
+
+Limits
+------
+
+The following are not checked:
+
+- the bank and word layout inside the engine, beyond the pairs that the storage limit drops,
+- ``tx_error`` on a last beat sent between an error's arrival at the ports and the point at which it
+  must have reached the engine,
+- the time from an error to its STATUS bit,
+- a commit and a segment's first DMA beat in the same cycle, and an abort in the cycle that the last
+  merge ends,
+- the scan ports and test modes, which the scan shift simulation covers,
+- lane-dependent rules at 5 lanes, because the testbench's lane bounds assume 4.
