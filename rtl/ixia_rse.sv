@@ -377,6 +377,7 @@ module ixia_rse #(
   logic [LANES-1:0] steer_kept_write;
   logic             steer_kept_end;
   logic [255:0]     steer_kept_word;
+  logic             rx_open;
 
   for (genvar j = 0; j < LANES; j++) begin : g_dma_free
     assign dma_kept_free[j] = kept_free[j] & (kept_step[j] == 4'd0);
@@ -415,7 +416,8 @@ module ixia_rse #(
     .kept_word(steer_kept_word),
     .err_rx_step(err_rx_step),
     .err_rx_data(err_rx_data),
-    .err_partner(err_partner)
+    .err_partner(err_partner),
+    .rx_open(rx_open)
   );
 
   // kept words from each parent lane to its two child lanes
@@ -572,5 +574,20 @@ module ixia_rse #(
   assign tx_valid = tx_valid_unit & ~rst;
   assign tx_link_up = tx_link_up_unit & ~rst;
   assign rx_credit = rx_credit_unit & ~rst;
+
+  // no port handshake completes while the core is in reset
+  assert property (@(posedge clk) rst |-> !(dma_in_valid && dma_in_ready));
+  assert property (@(posedge clk) rst |-> !(dma_out_valid && dma_out_ready));
+  assert property (@(posedge clk) rst |-> !tx_valid);
+  assert property (@(posedge clk) rst |-> !rx_credit);
+
+  // rx beat to bank write in four edges: pin register, steering register, lane write register, bank
+  assert property (@(posedge clk) disable iff (rst)
+    ($past(rx_valid && !head_valid) && head_valid && rx_open && (&recv_free)) |-> head_pop);
+
+  for (genvar j = 0; j < LANES; j++) begin : g_rx_latency
+    assert property (@(posedge clk) disable iff (rst)
+      recv_write[j] |=> (u_lane[j].u_lane.recv_bank_write || lane_overflow[j]));
+  end
 
 endmodule

@@ -333,6 +333,10 @@ module rse_lane #(
     assign recv_addr[x] = recv_we[x] ? recv_reg_addr : (state == UNLOAD) ? res_addr[5:0] : recv_read_addr;
   end
 
+  logic recv_bank_write;
+
+  assign recv_bank_write = |recv_we;
+
   rse_sram u_bank_kept_a (
     .clk(clk),
     .scan_en(scan_en),
@@ -541,6 +545,22 @@ module rse_lane #(
     end
 
     assign shift[x] = (pop[x] | ~head_full[x]) & next_full[x];
+  end
+
+  // a bank holds at most one word more than its own pairs need; the step-0 kept bank may hold partial dma beats
+  logic [1:0][8:0] stream_pairs;
+
+  for (genvar x = 0; x < 2; x++) begin : g_word_bound
+    always_ff @(posedge lane_clk) begin
+      if (rst | merge_start) begin
+        stream_pairs[x] <= '0;
+      end else if (take[x]) begin
+        stream_pairs[x] <= stream_pairs[x] + 9'd1;
+      end
+    end
+
+    assert property (@(posedge lane_clk) disable iff (rst)
+      (merge_over && (x == 1 || merge_step != 4'd0)) |-> ({2'd0, stream_words[x]} <= ((stream_pairs[x] + 9'd3) >> 2) + 9'd1));
   end
 
   assign kept_read = read_go[0];

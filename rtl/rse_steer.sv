@@ -37,7 +37,8 @@ module rse_steer #(
 
   output logic               err_rx_step,
   output logic               err_rx_data,
-  output logic               err_partner
+  output logic               err_partner,
+  output logic               rx_open
 );
 
   localparam logic [LANES:0] INNER = {1'b0, {(LANES-1){1'b1}}, 1'b0};
@@ -70,6 +71,8 @@ module rse_steer #(
       end
     end
   end
+
+  assign rx_open = open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
