@@ -889,5 +889,26 @@
       fail($sformatf("RX credit latency %0d cycles over %0d beats", rx_latency_max, rx_latency_count));
     check_credits();
     check_status(0, 4'b0010);
+
+    // an input error reaches STATUS within 8 ring cycles, while the segment is busy
+    segment = build_segment(16'h0011, 2, 32'h0d00_0000, 16, 120, 60, 1, 0, 1);
+    segment.dma[5].data[63:32] = 32'h0e00_0000;
+    segment.predict();
+    segment.dma_pause_beat = 6;
+    segment.dma_resume_cycle = NEVER;
+    launch(segment, 0, 0, RX_IN_STEP);
+    while (segment.dma_next < 6)
+      @(posedge clk);
+    repeat (10)
+      @(posedge clk);
+    #(8.0 * RING_PERIOD);
+    ring_frame(8'h00, 8'h00, STATUS, 32'd0, 7, response);
+    value = {response.bytes[3], response.bytes[4], response.bytes[5], response.bytes[6]};
+    if (value[15:8] != 8'h02 || value[3:0] != 4'b0011)
+      fail($sformatf("STATUS %04h with a segment paused after a DMA error", value[15:0]));
+    segment.dma_resume_cycle = cycle;
+    wait_ended(segment, 50000);
+    check_credits();
+    check_status(8'h02, 4'b0010);
     check_segments();
   endtask
