@@ -149,7 +149,14 @@ set report {}
 for {set k 0} {$k < [llength $chains]} {incr k} {
   lassign [lindex $chains $k] domain members
   set net [scan_in_net $block "scan_in\[$k\]"]
+  set wire 0
+  set previous ""
   foreach inst $members {
+    set box [$inst getBBox]
+    if {$previous ne ""} {
+      set wire [expr {$wire + abs([$box xMin] - [$previous xMin]) + abs([$box yMin] - [$previous yMin])}]
+    }
+    set previous $box
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     if {$net eq "NULL"} {
@@ -164,7 +171,8 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   set length [llength $members]
   set inverting [expr {$length % 2}]
   lappend lines "chain $k $domain $length $inverting scan_in\[$k\] scan_out\[$k\]"
-  lappend report [format "  chain %2d  %-8s %5d flops  %s" $k $domain $length [expr {$inverting ? "inverting" : "non-inverting"}]]
+  lappend report [format "  chain %2d  %-8s %5d flops  %-13s %7.0f um" $k $domain $length \
+    [expr {$inverting ? "inverting" : "non-inverting"}] [expr {double($wire) / $dbu}]]
   set position 0
   foreach inst $members {
     lappend lines "flop $k $position [$inst getName]"
