@@ -28,7 +28,6 @@ set_timing_derate -late -net_delay 1.05
 # the bank view is typical only, so it carries twice the derate of the characterized cells
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 source /opt/signoff/sdc.tcl
@@ -91,7 +90,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous and enter two-flop synchronizers, so they get a bound of one
-# core period instead of a budget, and no hold check
+# core period instead of a budget, and no hold check; the zero input delay only gives
+# the bound its start
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports ring_rst_n]

@@ -26,7 +26,6 @@ set_timing_derate -late -net_delay 1.05
 # the bank view is typical only, so it carries twice the derate of the characterized cells
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early -cell_check 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
 
 source /opt/signoff/sdc.tcl

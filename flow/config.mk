@@ -44,7 +44,7 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed_timing.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # clock tree
 # the port budgets follow the built tree, so the constraints are read again before repair

@@ -35,9 +35,10 @@ flow-synth: flow-lib
 	$(ORFS) synth
 	$(MAKE) --no-print-directory flow-cells
 
+CELL_STAGE ?= 1_synth
 flow-cells:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report \
-		CELL_REPORT_ODB=1_synth.odb CELL_REPORT_OUT=$(FLOW_REPORTS)/synth_cells.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cell_report.tcl RUN_LOG_NAME_STEM=cell_report_$(CELL_STAGE) \
+		CELL_REPORT_ODB=$(CELL_STAGE).odb CELL_REPORT_OUT=$(FLOW_REPORTS)/$(CELL_STAGE)_cells.rpt
 
 # floorplan and placement
 flow-floorplan: flow-synth

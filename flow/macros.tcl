@@ -49,6 +49,14 @@ soft_blockage [expr {$x + $macro_width}] [expr {$y - $mouth}] $right $y
 soft_blockage [expr {$x + $macro_width}] [expr {$y + $macro_height}] $right [expr {$y + $macro_height + $mouth}]
 puts [format "macros: repacker pair at (%.3f, %.3f)" $x $y]
 
+# notch keep-out
+# The die's polygon already leaves the notch without rows and obstructs every layer there, but the
+# global placer and the buffers that timing-driven placement inserts see only the rows' bounding box,
+# so a hard blockage keeps them out too.
+set die_box [$block getDieArea]
+odb::dbBlockage_create $block [expr {round($core_nx * $dbu)}] [expr {round($core_ny * $dbu)}] \
+  [$die_box xMax] [$die_box yMax]
+
 # every bank must lie inside the core's L and clear of the others
 set placed [concat {*}[dict values [dict map {lane roles} $banks {dict values $roles}]] [dict values $repack_banks]]
 foreach inst $placed {

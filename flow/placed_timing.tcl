@@ -1,2 +1,0 @@
-source $::env(FLOW_DIR)/scripts/timing_report.tcl
-timing_report $::env(REPORTS_DIR)/3_3_placed_timing.rpt
