@@ -187,10 +187,10 @@ Runs
        invalid configurations (no segment starts until a valid commit). Each is followed by a clean
        segment, and the sticky bits are checked and cleared.
    * - ``abort``
-     - CONTROL.abort during the load of step 0 (input paused) and during the merge of step 0, S = 4, with
-       the partner eager. Checks the TX pairs as a subset of the expected ones, one empty last beat with
-       ``tx_error`` for each step not yet ended, one output beat with keep ``0000``, last and error, the
-       RX steps consumed with their credits, the aborted bit, then an abort with no segment in flight.
+     - CONTROL.abort during the load of step 0 (input paused), with no segment in flight, and during the
+       merge of step 0, with S = 4 and the partner eager. Checks the TX pairs as a subset of the expected
+       ones, one empty last beat with ``tx_error`` for each step not yet ended, one output beat with keep
+       ``0000``, last and error, the RX steps consumed with their credits, and the aborted bit.
    * - ``backpressure``
      - Three 5-step segments with TX credits returned slowly and in bursts, ``dma_out_ready`` at 45%,
        ``dma_in_valid`` at 60% and random gaps on RX.
@@ -204,8 +204,9 @@ Runs
        the internal reset ends takes effect, registers read their reset values, the core keeps its copy.
    * - ``reset_min``
      - Resets at their minimum length from random traffic: core alone, ring alone, both together and
-       7.3 cycles apart, the core reset at each of 36 ``clk`` cycles after a commit reaches the ring
-       station, and the ring reset at each of 8 ``ring_clk`` cycles of that commit, each followed by a
+       7.3 cycles apart, the core reset at each of 60 ``clk`` cycles after a commit reaches the ring
+       station (the whole four-phase handshake), and the ring reset at each of 14 ``ring_clk`` cycles
+       of that commit, each followed by a
        clean segment.
    * - ``reset_random``
      - Eight resets (core, ring or both) at random phases and lengths in random traffic, each followed

@@ -469,6 +469,11 @@
         fail($sformatf("aborted in the load: %0d TX beats at step %0d", segment.tx_beat_cycle[s].size(), s));
     clean_after(8'h40);
 
+    // with no segment in flight the request does nothing
+    ring_write(CONTROL, 32'h5);
+    wait_commit(1);
+    clean_after(8'h00);
+
     // during the merge of step 0
     configure(16'h0005, 4, 32'h0800_0000, 20);
     segment = build_segment(16'h0005, 4, 32'h0800_0000, 20, 800, 300, 1, 0, 1);
@@ -481,11 +486,6 @@
     if (segment.tx_beat_cycle[2].size() != 1 || segment.tx_beat_cycle[3].size() != 1)
       fail("aborted in step 0: steps 2 and 3 must each be one empty last beat");
     clean_after(8'h40);
-
-    // with no segment in flight the request does nothing
-    ring_write(CONTROL, 32'h5);
-    wait_commit(1);
-    clean_after(8'h00);
     check_segments();
   endtask
 
@@ -710,7 +710,7 @@
 
     // core reset at each cycle of a commit handshake
     configure(16'h0003, 2, 32'h0c00_0000, 10);
-    for (int k = 0; k < 36; k++) begin
+    for (int k = 0; k < 60; k++) begin
       ring_mark_time = -1.0;
       fork
         ring_frame(8'h00, 8'h01, CONTROL, 32'h3, 7, response);
@@ -736,7 +736,7 @@
     configure(16'h0003, 2, 32'h0c00_0000, 10);
 
     // ring reset at each ring cycle of a commit handshake, committing the copy the core holds
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 14; k++) begin
       ring_mark_time = -1.0;
       fork
         begin
