@@ -362,6 +362,8 @@
       end
     segment.predict();
     expect_errors(segment, 8'h08);
+    if (position == 0 || segment.events.size() != 2)
+      fail("bench stimulus: the out-of-order RX beat was not placed");
     launch(segment, 0, 0, RX_IN_STEP);
     wait_ended(segment, 50000);
     clean_after(8'h08);
