@@ -209,7 +209,7 @@ Runs
        of that commit, each followed by a
        clean segment.
    * - ``reset_random``
-     - Eight resets (core, ring or both) at random phases and lengths in random traffic, each followed
+     - Sixteen resets (core, ring or both) at random phases and lengths in random traffic, each followed
        by a clean segment.
    * - ``latency``
      - Register reset values, unused bits and unmapped addresses, frames for other stations, finished

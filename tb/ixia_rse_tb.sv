@@ -1125,6 +1125,10 @@ module ixia_rse_tb;
     tx_queue.delete();
     rx_queue.delete();
     dma_flush = 1;
+    for (int s = 0; s < 10; s++) begin
+      source_last[s] = -1;
+      source_partial[s] = 0;
+    end
   endtask
 
   task automatic core_reset(real length);

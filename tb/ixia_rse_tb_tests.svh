@@ -780,7 +780,7 @@
     int choice;
     real length;
 
-    for (int k = 0; k < 8; k++) begin
+    for (int k = 0; k < 16; k++) begin
       random_traffic(segment);
       choice = random_below(3);
       length = reset_min_ns * (1.0 + real'(random_below(200)) / 100.0);
