@@ -173,7 +173,8 @@ Runs
        error and merged count before the engine is compared with them.
    * - ``steps``
      - S = 1, S = 16 at the smallest span (N = 19), the smallest span N - S = 3 with every index present
-       and equal indices on special values, an eager partner (step s+1 during step s, step s+2 right
+       and equal indices on special values, partial and empty DMA beats before the last at N = 32, an
+       eager partner (step s+1 during step s, step s+2 right
        after), a segment started between two configuration writes (it runs on the committed copy), and
        a commit during a segment (it applies to the next one).
    * - ``partner_lead``
@@ -187,8 +188,9 @@ Runs
        invalid configurations (no segment starts until a valid commit). Each is followed by a clean
        segment, and the sticky bits are checked and cleared.
    * - ``abort``
-     - CONTROL.abort during the load of step 0 (input paused), with no segment in flight, and during the
-       merge of step 0, with S = 4 and the partner eager. Checks the TX pairs as a subset of the expected
+     - CONTROL.abort during the load of step 0 (input paused), abort and commit in one write (the abort
+       ends the running segment and the next segment runs on the new copy), abort with no segment in
+       flight, and abort during the merge of step 0, with S = 4 and the partner eager. Checks the TX pairs as a subset of the expected
        ones, one empty last beat with ``tx_error`` for each step not yet ended, one output beat with keep
        ``0000``, last and error, the RX steps consumed with their credits, and the aborted bit.
    * - ``backpressure``

@@ -222,16 +222,32 @@ module ixia_rse_tb;
     return pairs;
   endfunction
 
+  // ragged_dma cuts beats short at random, which only costs storage
+  bit ragged_dma;
+
   function automatic void pack_dma(rse_segment segment, pair_queue_t pairs);
     dma_beat_t beat;
     int count;
+    int size;
 
     beat = '0;
     count = 0;
+    size = ragged_dma ? random_range(0, 4) : 4;
     foreach (pairs[i]) begin
+      while (ragged_dma && size == 0) begin
+        beat.keep = 4'b0000;
+        segment.dma.push_back(beat);
+        size = random_range(0, 4);
+      end
       beat.data[64 * count +: 64] = pairs[i];
       count++;
-      if (count == 4 && (i < pairs.size() - 1 || random_below(2) == 0)) begin
+      if (ragged_dma && count == size && i < pairs.size() - 1) begin
+        beat.keep = keep_of(count);
+        segment.dma.push_back(beat);
+        beat = '0;
+        count = 0;
+        size = random_range(0, 4);
+      end else if (count == 4 && (i < pairs.size() - 1 || random_below(2) == 0)) begin
         beat.keep = 4'b1111;
         beat.last = (i == pairs.size() - 1);
         segment.dma.push_back(beat);
@@ -1194,6 +1210,7 @@ module ixia_rse_tb;
     dma_flush = 0;
     dma_valid_percent = 100;
     out_ready_percent = 100;
+    ragged_dma = 0;
     out_hold = 0;
     link_history = '0;
     pe_link_up = 0;

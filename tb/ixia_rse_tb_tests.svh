@@ -202,6 +202,15 @@
     launch(segment, 0, 0, RX_EAGER);
     wait_ended(segment, 50000);
 
+    // partial and empty DMA beats before the last
+    configure(16'h000a, 3, 32'h0000_0000, 32);
+    ragged_dma = 1;
+    segment = build_segment(16'h000a, 3, 32'h0000_0000, 32, 160, 100, 2, 0, 1);
+    ragged_dma = 0;
+    require_capacity(segment);
+    launch(segment, 0, 0, RX_IN_STEP);
+    wait_ended(segment, 50000);
+
     // partner as early as the credits allow: step s+1 during step s, step s+2 right after
     configure(16'h0002, 4, 32'h4000_0000, 24);
     segment = build_segment(16'h0002, 4, 32'h4000_0000, 24, 900, 500, 1, 0, 1);
@@ -470,6 +479,33 @@
       if (segment.tx_beat_cycle[s].size() != 1)
         fail($sformatf("aborted in the load: %0d TX beats at step %0d", segment.tx_beat_cycle[s].size(), s));
     clean_after(8'h40);
+
+    // abort and commit in one write: the abort applies to the running segment, the copy to the next
+    configure(16'h0005, 4, 32'h0800_0000, 20);
+    segment = build_segment(16'h0005, 4, 32'h0800_0000, 20, 300, 100, 1, 0, 1);
+    require_capacity(segment);
+    segment.dma_pause_beat = 20;
+    segment.dma_resume_cycle = NEVER;
+    launch(segment, 0, 0, RX_EAGER);
+    while (segment.dma_next < 20)
+      @(posedge clk);
+    write_configuration(16'h0009, 2, 32'h0900_0000, 12);
+    segment.abort_cycle = cycle + 60;
+    segment.add_event(99, -1, -1, 120);
+    segment.events[segment.events.size() - 1].cycle = cycle;
+    segment.out_expected.delete();
+    segment.error_expected = 1;
+    ring_write(CONTROL, 32'h7);
+    wait_commit(1);
+    segment.dma_resume_cycle = cycle;
+    wait_ended(segment, 50000);
+    check_credits();
+    check_status(8'h40, 4'b0010);
+    segment = clean_segment(16'h0009, 2, 32'h0900_0000, 12);
+    launch(segment, 0, 0, RX_IN_STEP);
+    wait_ended(segment, 50000);
+    check_credits();
+    check_status(0, 4'b0010);
 
     // with no segment in flight the request does nothing
     ring_write(CONTROL, 32'h5);
