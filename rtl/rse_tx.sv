@@ -29,6 +29,7 @@ module rse_tx #(
   output logic [LANES-1:0]       far_ready,
 
   input  logic                   seg_error,
+  input  logic                   aborting,
   output logic                   local_up,
   output logic                   tx_step_done,
   output logic                   tx_seg_done
@@ -90,9 +91,35 @@ module rse_tx #(
 
   assign lanes_on = active & (step != 4'd0);
 
+  // abort of the segment on the link
+  // While a newer segment waits behind the one on the link, an abort belongs to the newer one.
+  logic cur_aborted;
+  logic pend_aborted;
+  logic abort_now;
+
+  assign abort_now = cur_aborted | (aborting & active & ~pending);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_aborted <= 1'b0;
+      pend_aborted <= 1'b0;
+    end else if (seg_end) begin
+      cur_aborted <= pending & (pend_aborted | aborting);
+      pend_aborted <= 1'b0;
+    end else begin
+      if (aborting & active & ~pending) begin
+        cur_aborted <= 1'b1;
+      end
+      if (aborting & pending) begin
+        pend_aborted <= 1'b1;
+      end
+    end
+  end
+
   // dma source at step 0
   logic [63:0] dma_res [3];
   logic [1:0]  dma_rc;
+  logic [1:0]  dma_held;
   logic        dma_flush;
   logic        dma_ended;
   logic        dma_take;
@@ -124,8 +151,10 @@ module rse_tx #(
     end
   end
 
+  // an aborted step 0 keeps no pair, so only its empty last beat goes out
+  assign dma_held = abort_now ? 2'd0 : dma_rc;
   assign dma_shift = dma_first - dma_rc;
-  assign dma_total = {1'b0, dma_rc} + dma_count;
+  assign dma_total = abort_now ? 3'd0 : ({1'b0, dma_rc} + dma_count);
 
   for (genvar p = 0; p < 4; p++) begin : g_dma_pair
     assign dma_in[p] = dfar_data[64*p+63:64*p];
@@ -146,7 +175,7 @@ module rse_tx #(
     if (dma_flush) begin
       dma_emit = have_credit;
       dma_emit_last = 1'b1;
-      dma_keep = {1'b0, dma_rc == 2'd3, dma_rc >= 2'd2, dma_rc != 2'd0};
+      dma_keep = {1'b0, dma_held == 2'd3, dma_held >= 2'd2, dma_held != 2'd0};
     end else if (dma_take) begin
       if (dma_total >= 3'd4) begin
         dma_emit = 1'b1;
@@ -214,7 +243,7 @@ module rse_tx #(
         lane_count[j] <= 3'd0;
         lane_ended[j] <= 1'b0;
       end else begin
-        lane_count[j] <= base + {2'd0, take & ~far_end[j]};
+        lane_count[j] <= abort_now ? 3'd0 : (base + {2'd0, take & ~far_end[j]});
         if (clear_ended) begin
           lane_ended[j] <= 1'b0;
         end else if (take & far_end[j]) begin
@@ -226,7 +255,7 @@ module rse_tx #(
     for (genvar k = 0; k < 4; k++) begin : g_slot
       logic write;
 
-      assign write = ~rst & take & ~far_end[j] & (base == k);
+      assign write = ~rst & take & ~far_end[j] & ~abort_now & (base == k);
 
       always_ff @(posedge clk) begin
         lane_slot[j][k] <= ({64{write}} & far_pair[j])
@@ -234,8 +263,8 @@ module rse_tx #(
       end
     end
 
-    assign lane_req[j] = lanes_on & ((lane_count[j] == 3'd4) | (lane_ended[j] & (lane_count[j] != 3'd0)));
-    assign lane_done[j] = lane_ended[j] & (lane_count[j] == 3'd0);
+    assign lane_req[j] = lanes_on & ~abort_now & ((lane_count[j] == 3'd4) | (lane_ended[j] & (lane_count[j] != 3'd0)));
+    assign lane_done[j] = lane_ended[j] & ((lane_count[j] == 3'd0) | abort_now);
     assign lane_keep[j] = {lane_count[j] == 3'd4, lane_count[j] >= 3'd3, lane_count[j] >= 3'd2, lane_count[j] != 3'd0};
   end
 
@@ -338,7 +367,7 @@ module rse_tx #(
         tx_keep <= beat_keep;
         tx_last <= beat_last;
         tx_step <= step;
-        tx_error <= beat_last & seg_error;
+        tx_error <= beat_last & (seg_error | abort_now);
       end
     end
   end

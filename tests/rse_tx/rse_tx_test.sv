@@ -26,6 +26,7 @@ module rse_tx_test;
   logic [LANES-1:0][63:0] far_pair = '0;
   logic [LANES-1:0]       far_ready;
   logic                   seg_error = 1'b0;
+  logic                   aborting = 1'b0;
   logic                   local_up;
   logic                   tx_step_done;
   logic                   tx_seg_done;
@@ -54,6 +55,11 @@ module rse_tx_test;
   int           seg_steps_of [$];
   int           lane_count [$][LANES][16];
   int           dma_count [$];
+  logic         seg_abort [$];
+  int           abort_seg = -1;
+  int           abort_edge = 0;
+  int           aborts = 0;
+  logic         abort_allowed = 1'b1;
   int           seg_started = 0;
   int           seg_planned = 0;
   int           valid_percent = 70;
@@ -106,6 +112,7 @@ module rse_tx_test;
     end
     lane_count.push_back(counts);
     dma_count.push_back($urandom_range(1, 12));
+    seg_abort.push_back(abort_allowed && $urandom_range(99) < 15);
     seg_planned++;
   endfunction
 
@@ -134,11 +141,26 @@ module rse_tx_test;
     end else begin
       // segment starts, the next one once the sources of the previous are done
       seg_start <= 1'b0;
-      if (seg_started < seg_planned && !seg_start
+      if (seg_started < seg_planned && !seg_start && !aborting
           && (seg_started == 0 || segment_sources_done(seg_started - 1)) && $urandom_range(99) < 40) begin
         seg_start <= 1'b1;
         seg_steps <= 5'(seg_steps_of[seg_started]);
         seg_started++;
+      end
+
+      // abort of the segment at the sources
+      if (aborting && segment_sources_done(abort_seg)) begin
+        aborting <= 1'b0;
+      end
+      if (!aborting && abort_seg < seg_started - 1 + 1 && seg_started > 0) begin
+        int k;
+        k = seg_started - 1;
+        if (seg_abort[k] && k > abort_seg && !segment_sources_done(k) && $urandom_range(99) < 5) begin
+          aborting <= 1'b1;
+          abort_seg = k;
+          abort_edge = cycle;
+          aborts++;
+        end
       end
 
       // dma items
@@ -160,7 +182,7 @@ module rse_tx_test;
           int left;
           logic [255:0] data;
           logic [3:0]   mask;
-          left = dma_count[dma_seg] - dma_seq;
+          left = (dma_seg == abort_seg) ? 0 : (dma_count[dma_seg] - dma_seq);
           first = $urandom_range(0, 3);
           width = $urandom_range(0, 4 - first);
           if (width > left) begin
@@ -176,7 +198,7 @@ module rse_tx_test;
           dfar_valid <= 1'b1;
           dfar_data <= data;
           dfar_mask <= mask;
-          dfar_last <= (dma_seq == dma_count[dma_seg]) && ($urandom_range(99) < 50 || width == 0);
+          dfar_last <= ((dma_seq == dma_count[dma_seg]) || dma_seg == abort_seg) && ($urandom_range(99) < 50 || width == 0);
         end
       end
 
@@ -204,7 +226,7 @@ module rse_tx_test;
           end
           if (lane_seg[j] < seg_started && $urandom_range(99) < valid_percent) begin
             far_valid[j] <= 1'b1;
-            if (lane_seq[j] < lane_count[lane_seg[j]][j][lane_step[j]]) begin
+            if (lane_seq[j] < lane_count[lane_seg[j]][j][lane_step[j]] && lane_seg[j] != abort_seg) begin
               far_end[j] <= 1'b0;
               far_pair[j] <= pair_of(j, lane_step[j], lane_seg[j], lane_seq[j]);
             end else begin
@@ -273,7 +295,11 @@ module rse_tx_test;
       beats_seen++;
       check(tx_keep inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}, "malformed keep");
       check(int'(tx_step) == rx_step, $sformatf("step %0d, expected %0d", tx_step, rx_step));
-      check(tx_error == (tx_last & error_prev), "tx_error");
+      if (rx_seg == abort_seg && cycle >= abort_edge + 2) begin
+        check(tx_last && tx_keep == 4'b0000 && tx_error, "beat after an abort is not an empty last beat with tx_error");
+      end else if (rx_seg != abort_seg) begin
+        check(tx_error == (tx_last & error_prev), "tx_error");
+      end
       count = $countones(tx_keep);
       source = (count > 0) ? int'(tx_data[63:60]) : -1;
       for (int p = 0; p < count; p++) begin
@@ -300,7 +326,8 @@ module rse_tx_test;
       end
       if (tx_last) begin
         last_beats++;
-        if (rx_step == 0) begin
+        if (rx_seg == abort_seg) begin
+        end else if (rx_step == 0) begin
           check(rx_dma_seq == dma_count[rx_seg], "dma pairs missing from step 0");
         end else begin
           for (int j = 0; j < LANES; j++) begin
@@ -329,6 +356,9 @@ module rse_tx_test;
     seg_steps_of.delete();
     lane_count.delete();
     dma_count.delete();
+    seg_abort.delete();
+    abort_seg = -1;
+    aborting <= 1'b0;
     seg_started = 0;
     seg_planned = 0;
     dma_seg = 0;
@@ -379,6 +409,7 @@ module rse_tx_test;
     check(seg_done_seen == rx_seg, "tx_seg_done pulses differ from segments");
 
     // reset in mid-traffic
+    abort_allowed = 1'b0;
     plan_segment(5, 60);
     repeat ($urandom_range(30, 120)) @(posedge clk);
     rst <= 1'b1;
@@ -386,7 +417,9 @@ module rse_tx_test;
     reset_models();
     rst <= 1'b0;
     check(!tx_valid, "beat right after reset");
+    abort_allowed = 1'b1;
     run(3, 30);
+    abort_allowed = 1'b0;
 
     // the credit count saturates at 15
     pe_credit_on = 1'b0;
@@ -415,9 +448,9 @@ module rse_tx_test;
       check(sent == 15, "credit count did not saturate at 15");
     end
 
-    $display("rse_tx_test: %0d beats, %0d step ends, %0d starts while busy, %0d link drops, %0d lane items at step 0",
-             beats_seen, last_beats, early_starts, link_drops, early_lane_items);
-    check(early_starts > 0 && link_drops > 0 && early_lane_items > 0, "a case was not reached");
+    $display("rse_tx_test: %0d beats, %0d step ends, %0d starts while busy, %0d link drops, %0d lane items at step 0, %0d aborts",
+             beats_seen, last_beats, early_starts, link_drops, early_lane_items, aborts);
+    check(early_starts > 0 && link_drops > 0 && early_lane_items > 0 && aborts > 0, "a case was not reached");
     if (errors == 0) begin
       $display("PASS");
     end else begin
