@@ -184,8 +184,9 @@ Runs
      - Bank overflow from keys clustered in one lane, DMA beats unsorted, out of order, out of range,
        malformed and a malformed last beat, a wrong ``rx_step`` on a last beat, an out-of-range pair on
        a last beat and an out-of-order beat, an uncredited beat before a segment starts (credit bit
-       only) and during a segment (segment error), ``rx_error`` on a last beat, and commits of three
-       invalid configurations (no segment starts until a valid commit). Each is followed by a clean
+       only) and during a segment (segment error), ``rx_error`` on a last beat, commits of three
+       invalid configurations and of a valid one with enable 0 (no segment starts until a valid, enabled
+       commit). Each is followed by a clean
        segment, and the sticky bits are checked and cleared.
    * - ``abort``
      - CONTROL.abort during the load of step 0 (input paused), abort and commit in one write (the abort
@@ -198,7 +199,8 @@ Runs
        ``dma_in_valid`` at 60% and random gaps on RX.
    * - ``core_reset``
      - Core reset alone in step 2 of an 8-step segment: STATUS during and after, the segment lost,
-       ``dma_in_valid`` held from the first cycle after the reset with no transfer until a new commit,
+       a commit written during the reset and ignored, ``dma_in_valid`` held from the first cycle after
+       the reset with no transfer until a new commit,
        8 RX and 8 TX credits back, then a full segment. Then ``rx_link_up`` down and up while the RX FIFO
        holds five beats: exactly 3 credits advertised, and the segment completes.
    * - ``ring_reset``

@@ -441,7 +441,17 @@
       @(posedge clk);
     if (segment.started)
       fail("a segment started on an invalid configuration");
-    configure(16'h0007, 3, 32'h0700_0000, 18);
+
+    // a valid copy committed with enable 0 starts no segment either
+    write_configuration(16'h0007, 3, 32'h0700_0000, 18);
+    ring_write(CONTROL, 32'h2);
+    wait_commit(0);
+    repeat (200)
+      @(posedge clk);
+    if (segment.started)
+      fail("a segment started on a disabled configuration");
+    ring_write(CONTROL, 32'h3);
+    wait_commit(1);
     wait_ended(segment, 50000);
     clean_after(8'h80);
     check_segments();
@@ -578,6 +588,7 @@
     ring_read(STATUS, status);
     if (status[3:0] != 4'b1000)
       fail($sformatf("STATUS %04h during the core reset", status[15:0]));
+    ring_write(CONTROL, 32'h3);
 
     // the next segment's first beat is presented from the first cycle after the reset
     next = build_segment(16'h0021, 8, 32'h0a00_0000, 24, 800, 300, 1, 0, 1);
