@@ -178,6 +178,7 @@ module ixia_rse #(
   logic [4:0]       first_log;
   logic [31:0]      first_high_mask;
   logic [15:0]      rank_bits;
+  logic [LANES:0][31:0] first_bound;
   logic             aborting;
   logic             seg_error;
   logic [LANES-1:0] lane_final;
@@ -216,6 +217,7 @@ module ixia_rse #(
     .first_log(first_log),
     .first_high_mask(first_high_mask),
     .rank_bits(rank_bits),
+    .first_bound(first_bound),
     .aborting(aborting),
     .seg_error(seg_error),
     .lane_final(lane_final),
@@ -267,11 +269,13 @@ module ixia_rse #(
   logic         dfar_ready;
   logic         split_kept_valid;
   logic [255:0] split_kept_data;
-  logic [3:0]   split_kept_mask;
+  logic [LANES-1:0] split_kept_hit;
   logic         split_kept_last;
   logic         split_kept_ready;
 
-  rse_partition u_partition (
+  rse_partition #(
+    .LANES(LANES)
+  ) u_partition (
     .clk(clk),
     .rst(rst),
     .in_valid(load_valid),
@@ -281,6 +285,7 @@ module ixia_rse #(
     .in_ready(load_ready),
     .first_base(first_base),
     .first_high_mask(first_high_mask),
+    .first_bound(first_bound),
     .dfar_valid(dfar_valid),
     .dfar_data(dfar_data),
     .dfar_mask(dfar_mask),
@@ -288,7 +293,7 @@ module ixia_rse #(
     .dfar_ready(dfar_ready),
     .kept_valid(split_kept_valid),
     .kept_data(split_kept_data),
-    .kept_mask(split_kept_mask),
+    .kept_hit(split_kept_hit),
     .kept_last(split_kept_last),
     .kept_ready(split_kept_ready)
   );
@@ -330,6 +335,7 @@ module ixia_rse #(
     .far_pair(far_pair),
     .far_ready(far_ready),
     .seg_error(seg_error),
+    .aborting(aborting),
     .local_up(local_up),
     .tx_step_done(tx_step_done),
     .tx_seg_done(tx_seg_done)
@@ -403,7 +409,7 @@ module ixia_rse #(
     .head_pop(head_pop),
     .kept_valid(split_kept_valid),
     .kept_data(split_kept_data),
-    .kept_mask(split_kept_mask),
+    .kept_hit(split_kept_hit),
     .kept_last(split_kept_last),
     .kept_ready(split_kept_ready),
     .recv_free(recv_free),

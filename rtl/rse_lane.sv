@@ -142,13 +142,8 @@ module rse_lane #(
       kept_reg_end <= kept_end | result_end;
       kept_reg_result <= result_end;
       kept_reg_set <= kept_set;
-      if (result_keep_bank) begin
-        kept_reg_addr <= result_words[5:0];
-        kept_reg_data <= word_data;
-      end else if (kept_write) begin
-        kept_reg_addr <= kept_count[kept_set][5:0];
-        kept_reg_data <= kept_data;
-      end
+      kept_reg_addr <= result_write ? result_words[5:0] : kept_count[kept_set][5:0];
+      kept_reg_data <= result_write ? word_data : kept_data;
     end
   end
 
@@ -163,13 +158,8 @@ module rse_lane #(
       recv_reg_write <= (recv_write & ~recv_overflow) | result_recv_bank;
       recv_reg_end <= recv_end;
       recv_reg_set <= recv_set;
-      if (result_recv_bank) begin
-        recv_reg_addr <= result_words[5:0];
-        recv_reg_data <= word_data;
-      end else if (recv_write) begin
-        recv_reg_addr <= recv_count[recv_set][5:0];
-        recv_reg_data <= recv_data;
-      end
+      recv_reg_addr <= result_write ? result_words[5:0] : recv_count[recv_set][5:0];
+      recv_reg_data <= result_write ? word_data : recv_data;
     end
   end
 
@@ -272,28 +262,43 @@ module rse_lane #(
     .next_bound(child_bound)
   );
 
-  function automatic logic in_own_range(input logic [31:0] index);
-    logic above_low;
-    logic below_high;
-    above_low = (INDEX == 0) ? 1'b1 : (index >= own_bound[INDEX]);
-    below_high = (INDEX == LANES - 1) ? 1'b1 : (index < own_bound[INDEX + 1]);
-    return ((index & range_mask) == range_base) & above_low & below_high;
+  // own range of the merge step
+  function automatic logic in_block(input logic [31:0] index);
+    return (index & range_mask) == range_base;
   endfunction
 
   // far or kept at the next step, and which child lane
-  function automatic logic [1:0] route(input logic [31:0] index);
-    logic far;
+  logic [1:0][31:0] route_index;
+  logic [1:0][1:0]  route;
+
+  for (genvar x = 0; x < 2; x++) begin : g_route
+    logic split_less;
+    logic split_equal;
     logic high;
-    far = (index & child_mask) != child_base;
-    if (child_upper) begin
-      high = (HIGH_CHILD_SPLIT == 0) ? 1'b1 : (HIGH_CHILD_SPLIT >= 1) ? (index >= child_bound[HIGH_SPLIT_INDEX]) : 1'b0;
-    end else begin
-      high = (LOW_CHILD_SPLIT <= LANES - 1) ? (index >= child_bound[LOW_SPLIT_INDEX]) : 1'b0;
+
+    rse_compare #(
+      .WIDTH(32)
+    ) u_split (
+      .a(route_index[x]),
+      .b(child_upper ? child_bound[HIGH_SPLIT_INDEX] : child_bound[LOW_SPLIT_INDEX]),
+      .less(split_less),
+      .equal(split_equal)
+    );
+
+    if (HIGH_CHILD_SPLIT == 0) begin : g_upper_all
+      assign high = child_upper | ((LOW_CHILD_SPLIT <= LANES - 1) & ~split_less);
+    end else if (HIGH_CHILD_SPLIT >= 1) begin : g_upper_split
+      assign high = ~split_less;
+    end else begin : g_lower_only
+      assign high = ~child_upper & (LOW_CHILD_SPLIT <= LANES - 1) & ~split_less;
     end
-    return {far, high};
-  endfunction
+
+    assign route[x] = {(route_index[x] & child_mask) != child_base, high};
+  end
 
   // bank pins
+  logic         res_read_late;
+  logic [6:0]   res_addr_late;
   logic [255:0] kept_a_out;
   logic [255:0] kept_b_out;
   logic [255:0] recv_a_out;
@@ -309,8 +314,8 @@ module rse_lane #(
 
   assign kept_out = read_set ? kept_b_out : kept_a_out;
   assign recv_out = read_set ? recv_b_out : recv_a_out;
-  assign unload_kept = res_rd & ~res_addr[6];
-  assign unload_recv = res_rd & res_addr[6];
+  assign unload_kept = res_read_late & ~res_addr_late[6];
+  assign unload_recv = res_read_late & res_addr_late[6];
 
   logic [1:0]      kept_ce;
   logic [1:0]      kept_we;
@@ -329,8 +334,8 @@ module rse_lane #(
     assign recv_we[x] = recv_reg_write & (recv_reg_set == x);
     assign kept_ce[x] = kept_we[x] | kept_reading;
     assign recv_ce[x] = recv_we[x] | recv_reading;
-    assign kept_addr[x] = kept_we[x] ? kept_reg_addr : (state == UNLOAD) ? res_addr[5:0] : kept_read_addr;
-    assign recv_addr[x] = recv_we[x] ? recv_reg_addr : (state == UNLOAD) ? res_addr[5:0] : recv_read_addr;
+    assign kept_addr[x] = kept_we[x] ? kept_reg_addr : (state == UNLOAD) ? res_addr_late[5:0] : kept_read_addr;
+    assign recv_addr[x] = recv_we[x] ? recv_reg_addr : (state == UNLOAD) ? res_addr_late[5:0] : recv_read_addr;
   end
 
   logic recv_bank_write;
@@ -469,7 +474,46 @@ module rse_lane #(
     logic [3:0] in_range;
 
     for (genvar p = 0; p < 4; p++) begin : g_pair
-      assign in_range[p] = in_own_range(stream_word[x][64*p+32 +: 32]);
+      logic [31:0] index;
+      logic        above_low;
+      logic        below_high;
+
+      assign index = stream_word[x][64*p+32 +: 32];
+
+      if (INDEX == 0) begin : g_first
+        assign above_low = 1'b1;
+      end else begin : g_above
+        logic low_less;
+        logic low_equal;
+
+        rse_compare #(
+          .WIDTH(32)
+        ) u_low (
+          .a(index),
+          .b(own_bound[INDEX]),
+          .less(low_less),
+          .equal(low_equal)
+        );
+
+        assign above_low = ~low_less;
+      end
+
+      if (INDEX == LANES - 1) begin : g_last
+        assign below_high = 1'b1;
+      end else begin : g_below
+        logic high_equal;
+
+        rse_compare #(
+          .WIDTH(32)
+        ) u_high (
+          .a(index),
+          .b(own_bound[INDEX + 1]),
+          .less(below_high),
+          .equal(high_equal)
+        );
+      end
+
+      assign in_range[p] = in_block(index) & above_low & below_high;
     end
 
     assign remaining[x] = word_live[x] ? (in_range & ~consumed[x]) : 4'b0000;
@@ -586,12 +630,32 @@ module rse_lane #(
   assign pop[0] = merging & advance & both_full & kept_first & ~head_key[0][32];
   assign pop[1] = merging & advance & both_full & recv_first & ~head_key[1][32];
 
-  assign next_head_less = next_key[0] < head_key[1];
-  assign next_head_equal = next_key[0] == head_key[1];
-  assign head_next_less = head_key[0] < next_key[1];
-  assign head_next_equal = head_key[0] == next_key[1];
-  assign next_next_less = next_key[0] < next_key[1];
-  assign next_next_equal = next_key[0] == next_key[1];
+  rse_compare #(
+    .WIDTH(33)
+  ) u_next_head (
+    .a(next_key[0]),
+    .b(head_key[1]),
+    .less(next_head_less),
+    .equal(next_head_equal)
+  );
+
+  rse_compare #(
+    .WIDTH(33)
+  ) u_head_next (
+    .a(head_key[0]),
+    .b(next_key[1]),
+    .less(head_next_less),
+    .equal(head_next_equal)
+  );
+
+  rse_compare #(
+    .WIDTH(33)
+  ) u_next_next (
+    .a(next_key[0]),
+    .b(next_key[1]),
+    .less(next_next_less),
+    .equal(next_next_equal)
+  );
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -625,8 +689,10 @@ module rse_lane #(
   logic        out_high;
   logic [31:0] out_value;
 
-  assign kept_route = route(head_key[0][31:0]);
-  assign recv_route = route(head_key[1][31:0]);
+  assign route_index[0] = head_key[0][31:0];
+  assign route_index[1] = head_key[1][31:0];
+  assign kept_route = route[0];
+  assign recv_route = route[1];
   assign add_valid = pop[0] | pop[1] | (merge_over & advance);
   assign add_tag = {pop[0] ? head_key[0][31:0] : head_key[1][31:0],
                     pop[0] ? head_value[0] : head_value[1],
@@ -744,22 +810,22 @@ module rse_lane #(
 
   assign res_pairs = result_pairs;
 
-  logic res_read_late;
-  logic res_addr_late;
+  // result reads: the request is registered and the data comes from the bank one cycle later
+  logic res_from_recv;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       res_read_late <= 1'b0;
-      res_addr_late <= 1'b0;
-      res_data <= '0;
+      res_addr_late <= '0;
+      res_from_recv <= 1'b0;
     end else begin
       res_read_late <= res_rd & (state == UNLOAD);
-      res_addr_late <= res_addr[6];
-      if (res_read_late) begin
-        res_data <= res_addr_late ? recv_out : kept_out;
-      end
+      res_addr_late <= res_addr;
+      res_from_recv <= res_addr_late[6];
     end
   end
+
+  assign res_data = res_from_recv ? recv_out : kept_out;
 
   // lane clock runs whenever anything can change
   assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end

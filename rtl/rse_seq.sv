@@ -25,6 +25,7 @@ module rse_seq #(
   output logic [4:0]       first_log,
   output logic [31:0]      first_high_mask,
   output logic [15:0]      rank_bits,
+  output logic [LANES:0][31:0] first_bound,
   output logic             aborting,
   output logic             seg_error,
 
@@ -74,6 +75,26 @@ module rse_seq #(
       first_log <= span_log;
       first_high_mask <= 32'hffff_ffff << span_log;
       rank_bits <= rank_wide[15:0];
+    end
+  end
+
+  // step-0 lane bounds, floor(j * 2^log / LANES) from the binary fraction j / LANES
+  for (genvar j = 0; j <= LANES; j++) begin : g_bound
+    localparam logic [63:0] FRACTION = (64'(j) << 32) / 64'(LANES);
+    logic [63:0] offset;
+
+    assign offset = FRACTION >> (6'd32 - {1'b0, span_log});
+
+    if (j == 0 || j == LANES) begin : g_outer
+      assign first_bound[j] = '0;
+    end else begin : g_inner
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          first_bound[j] <= '0;
+        end else if (seg_start) begin
+          first_bound[j] <= cfg_base | ({31'd0, rank_first} << span_log) | offset[31:0];
+        end
+      end
     end
   end
 

@@ -21,7 +21,7 @@ module rse_steer #(
 
   input  logic               kept_valid,
   input  logic [255:0]       kept_data,
-  input  logic [3:0]         kept_mask,
+  input  logic [LANES-1:0]   kept_hit,
   input  logic               kept_last,
   output logic               kept_ready,
 
@@ -155,26 +155,68 @@ module rse_steer #(
       logic above_low;
       logic below_high;
 
+      logic last_less;
+      logic last_equal;
+
       if (j == 0) begin : g_first
         assign above_low = 1'b1;
       end else begin : g_above
-        assign above_low = index[p] >= rx_bound[j];
+        logic low_less;
+        logic low_equal;
+
+        rse_compare #(
+          .WIDTH(32)
+        ) u_low (
+          .a(index[p]),
+          .b(rx_bound[j]),
+          .less(low_less),
+          .equal(low_equal)
+        );
+
+        assign above_low = ~low_less;
       end
 
       if (j == LANES - 1) begin : g_final
         assign below_high = 1'b1;
       end else begin : g_below
-        assign below_high = index[p] < rx_bound[j+1];
+        logic high_equal;
+
+        rse_compare #(
+          .WIDTH(32)
+        ) u_high (
+          .a(index[p]),
+          .b(rx_bound[j+1]),
+          .less(below_high),
+          .equal(high_equal)
+        );
       end
 
+      rse_compare #(
+        .WIDTH(32)
+      ) u_last (
+        .a(last_index[j]),
+        .b(index[p]),
+        .less(last_less),
+        .equal(last_equal)
+      );
+
       assign in_lane[p][j] = in_kept[p] & above_low & below_high;
-      assign above_last[p][j] = ~seen[j] | (index[p] > last_index[j]);
+      assign above_last[p][j] = ~seen[j] | last_less;
     end
 
     if (p == 0) begin : g_first_pair
       assign ordered[p] = 1'b1;
     end else begin : g_later_pair
-      assign ordered[p] = index[p] > index[p-1];
+      logic order_equal;
+
+      rse_compare #(
+        .WIDTH(32)
+      ) u_order (
+        .a(index[p-1]),
+        .b(index[p]),
+        .less(ordered[p]),
+        .equal(order_equal)
+      );
     end
 
     assign pair_ok[p] = ~present[p] | (in_kept[p] & ordered[p] & (|(in_lane[p] & above_last[p])));
@@ -232,64 +274,11 @@ module rse_steer #(
     end
   end
 
-  // dma kept beats of step 0
-  logic [31:0]             unused_dma_base;
-  logic [31:0]             unused_dma_mask;
-  logic [LANES:0][31:0]    dma_bound;
-  logic [31:0]             unused_dma_next_base;
-  logic [31:0]             unused_dma_next_mask;
-  logic                    unused_dma_next_upper;
-  logic [LANES:0][31:0]    unused_dma_next_bound;
-
-  rse_step_range #(
-    .LANES(LANES),
-    .BOUND_MASK(INNER),
-    .NEXT_MASK('0)
-  ) u_dma_range (
-    .clk(clk),
-    .rst(rst),
-    .load(seg_begin),
-    .advance(1'b0),
-    .first_base(first_base),
-    .first_log(first_log),
-    .rank_bits(rank_bits),
-    .base(unused_dma_base),
-    .high_mask(unused_dma_mask),
-    .next_base(unused_dma_next_base),
-    .next_high_mask(unused_dma_next_mask),
-    .next_upper(unused_dma_next_upper),
-    .bound(dma_bound),
-    .next_bound(unused_dma_next_bound)
-  );
-
+  // dma kept beats of step 0, with their lanes found by the partitioner
   assign kept_ready = &kept_free;
 
   for (genvar j = 0; j < LANES; j++) begin : g_kept
-    logic [3:0] hit;
-
-    for (genvar p = 0; p < 4; p++) begin : g_hit
-      logic [31:0] kept_index;
-      logic        above_low;
-      logic        below_high;
-
-      assign kept_index = kept_data[64*p+32 +: 32];
-
-      if (j == 0) begin : g_first
-        assign above_low = 1'b1;
-      end else begin : g_above
-        assign above_low = kept_index >= dma_bound[j];
-      end
-
-      if (j == LANES - 1) begin : g_final
-        assign below_high = 1'b1;
-      end else begin : g_below
-        assign below_high = kept_index < dma_bound[j+1];
-      end
-
-      assign hit[p] = kept_mask[p] & above_low & below_high;
-    end
-
-    assign kept_write[j] = kept_valid & kept_ready & (|hit) & ~aborting;
+    assign kept_write[j] = kept_valid & kept_ready & kept_hit[j] & ~aborting;
   end
 
   assign kept_end = kept_valid & kept_ready & kept_last;
