@@ -2,10 +2,11 @@
 """Four-state reset simulation in Icarus: from an all-unknown start, with both clocks running and
 both resets held for their minimum length, no control output may be unknown after the release.
 
-Usage: reset4.py --work DIR [--netlist NETLIST.v [--drop-reset FLOP]] [--lib-dir DIR]
+Usage: reset4.py --work DIR [--slang] [--rtl-dir DIR | --netlist NETLIST.v [--drop-reset FLOP]] [--lib-dir DIR]
 
-Without --netlist the RTL is simulated. --drop-reset copies the netlist with the named flop's D
-input taken from its own QN, so that flop never leaves the unknown state (the bad case).
+Without --netlist the RTL is simulated, as written or, with --slang, as Yosys elaborates it through
+slang. --drop-reset copies the netlist with the named flop's D input taken from its own QN, so that
+flop never leaves the unknown state (the bad case).
 """
 
 import argparse
@@ -50,10 +51,37 @@ def drop_reset(netlist, flop, work):
     return copy
 
 
+STUBS = """(* blackbox *)
+module fakeram7_64x256 (output [255:0] rd_out, input [5:0] addr_in, input we_in, input [255:0] wd_in,
+  input clk, input ce_in);
+endmodule
+(* blackbox *)
+module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+endmodule
+"""
+
+
+def elaborate(work, rtl_dir):
+    # the bank and the clock gate stay instances, so the simulation uses their models
+    stubs = work / "stubs.v"
+    stubs.write_text(STUBS)
+    design = work / "rtl_slang.v"
+    files = " ".join(str(path) for path in sorted(rtl_dir.glob("*.sv")))
+    script = (f"read_verilog {stubs}; read_slang --ignore-assertions --top ixia_rse {files}; "
+              f"hierarchy -top ixia_rse; proc; bwmuxmap; opt_clean; write_verilog -noattr {design}")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    (work / "yosys.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0:
+        fail(f"Yosys did not elaborate the RTL, see {work / 'yosys.log'}")
+    return design
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist")
+    parser.add_argument("--slang", action="store_true")
+    parser.add_argument("--rtl-dir", default=str(ROOT / "rtl"))
     parser.add_argument("--drop-reset")
     parser.add_argument("--lib-dir", default=str(ROOT / "build/flow/lib"))
     args = parser.parse_args()
@@ -74,7 +102,11 @@ def main():
     else:
         # the kit's clock gate model is read where it lies
         kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-        sources = sorted((ROOT / "rtl").glob("*.sv")) + ["-l", kit / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
+        rtl_dir = Path(args.rtl_dir)
+        design = [elaborate(work, rtl_dir)] if args.slang else sorted(rtl_dir.glob("*.sv"))
+        if not design:
+            fail(f"no RTL in {rtl_dir}")
+        sources = design + ["-l", kit / "asap7sc7p5t_SEQ_RVT_TT_220101.v"]
     sources = [ROOT / "rtl/models/fakeram7_64x256.sv", HERE / "reset4_tb.sv"] + sources
 
     image = work / "reset4.vvp"

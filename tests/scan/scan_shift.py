@@ -2,7 +2,8 @@
 """Shift a random pattern through every scan chain of a netlist and compare each chain's
 length and inversion with the chain description that the stitching wrote.
 
-Usage: scan_shift.py --netlist NETLIST.v --chains scan_chains.txt --work DIR [--lib-dir DIR] [--jobs N]
+Usage: scan_shift.py (--netlist NETLIST.v | --odb DATABASE.odb) --chains scan_chains.txt --work DIR
+                     [--lib-dir DIR] [--jobs N]
 """
 
 import argparse
@@ -74,7 +75,9 @@ def cell_models(lib_dir, work):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--netlist")
+    source.add_argument("--odb")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--lib-dir", default=str(ROOT / "build/flow/lib"))
@@ -83,17 +86,30 @@ def main():
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
-    netlist = Path(args.netlist)
-    if not netlist.is_file():
-        fail(f"no netlist {netlist}")
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
+    if args.odb:
+        netlist = work / (Path(args.odb).stem + ".v")
+        script = work / "write_netlist.tcl"
+        script.write_text(f"read_db {Path(args.odb).resolve()}\nwrite_verilog {netlist.resolve()}\n")
+        run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", str(script)], work / "write_netlist.log")
+    else:
+        netlist = Path(args.netlist)
+    if not netlist.is_file():
+        fail(f"no netlist {netlist}")
     models = cell_models(args.lib_dir, work)
+
+    # taps, fill and decap have no signal pin and simulate as empty modules
+    physical = work / "physical.v"
+    names = sorted(set(re.findall(r"\b((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\b", netlist.read_text())))
+    text = "".join(f"module {name}();\nendmodule\n" for name in names)
+    if not physical.exists() or physical.read_text() != text:
+        physical.write_text(text)
 
     # build
     binary = work / "obj" / "Vscan_shift_tb"
     sources = [HERE / "scan_shift_tb.sv", HERE / "icg_models.v", models,
-               ROOT / "rtl/models/fakeram7_64x256.sv", netlist]
+               ROOT / "rtl/models/fakeram7_64x256.sv", physical, netlist]
     if not binary.exists() or any(source.stat().st_mtime > binary.stat().st_mtime for source in sources):
         run(["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
              "--top-module", "scan_shift_tb", "-j", str(args.jobs), "--build-jobs", str(args.jobs),
