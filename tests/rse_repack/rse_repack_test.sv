@@ -53,6 +53,8 @@ module rse_repack_test;
   int          stream_first = -1;
   int          stream_last = -1;
   int          stream_beats = 0;
+  int          stream_read = -1;
+  int          stream_first_time = 0;
 
   task automatic check(input logic ok, input string what);
     if (!ok) begin
@@ -91,6 +93,9 @@ module rse_repack_test;
 
   always @(posedge clk) begin
     cycle++;
+    if (stream_phase && stream_read < 0 && res_rd != '0) begin
+      stream_read = int'($time);
+    end
     if (int'(dut.fill) > max_fill) begin
       max_fill = int'(dut.fill);
     end
@@ -194,6 +199,7 @@ module rse_repack_test;
         if (stream_phase) begin
           if (stream_first < 0) begin
             stream_first = cycle;
+            stream_first_time = int'($time);
           end
           stream_last = cycle;
           stream_beats++;
@@ -287,7 +293,8 @@ module rse_repack_test;
       @(posedge clk);
     end
     stream_phase = 1'b0;
-    $display("rse_repack_test: stream of %0d beats in %0d cycles", stream_beats, stream_last - stream_first + 1);
+    $display("rse_repack_test: stream of %0d beats in %0d cycles, first beat %0d cycles after the first read",
+             stream_beats, stream_last - stream_first + 1, (stream_first_time - stream_read) / 2);
     check(stream_beats == (4 * 512 - 6 + 3) / 4, "beat count of the full segment");
     check(stream_last - stream_first + 1 <= stream_beats + 2 * LANES, "output stalled while dma_out_ready was 1");
 
