@@ -257,7 +257,7 @@ directly has no tree, and the check fails.
 
     SKEW_DB=build/flow/results/asap7/ixia_rse/base/4_cts.odb openroad -no_init -exit scripts/clock_skew.tcl
 
-``tests/cases/skew_bad.tcl`` puts one scan flop six buffers behind its tree leaf.
+``tests/cases/skew_bad.tcl`` puts one scan flop twenty buffers behind its tree leaf. On the trial tree it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 to 393.1 ps.
 
 Results
 -------

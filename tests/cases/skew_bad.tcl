@@ -1,4 +1,4 @@
-# late register: one scan flop of clk gets six more buffers between its tree leaf and its clock pin
+# late register: one scan flop of clk gets twenty more buffers between its tree leaf and its clock pin
 read_db $::env(SKEW_GOOD_DB)
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -15,7 +15,7 @@ set pin [$flop findITerm CLK]
 set net [$pin getNet]
 $pin disconnect
 set location [$flop getLocation]
-for {set k 0} {$k < 6} {incr k} {
+for {set k 0} {$k < 20} {incr k} {
   set buffer [odb::dbInst_create $block $master late_clock_buffer_$k]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
