@@ -262,7 +262,18 @@ module rse_lane #(
     .next_bound(child_bound)
   );
 
-  // own range of the merge step
+  // own range of the merge step; with a power-of-two lane count a lane is an aligned block
+  localparam int LOG_LANES = $clog2(LANES);
+  localparam bit ALIGNED = (1 << LOG_LANES) == LANES;
+
+  logic [31:0] lane_mask;
+  logic [31:0] lane_base;
+  logic [31:0] child_split_bit;
+
+  assign lane_mask = ~(~range_mask >> LOG_LANES);
+  assign lane_base = (INDEX == 0) ? range_base : own_bound[INDEX];
+  assign child_split_bit = (~child_mask >> (LOG_LANES - 1)) & ~(~child_mask >> LOG_LANES);
+
   function automatic logic in_block(input logic [31:0] index);
     return (index & range_mask) == range_base;
   endfunction
@@ -272,25 +283,30 @@ module rse_lane #(
   logic [1:0][1:0]  route;
 
   for (genvar x = 0; x < 2; x++) begin : g_route
-    logic split_less;
-    logic split_equal;
     logic high;
 
-    rse_compare #(
-      .WIDTH(32)
-    ) u_split (
-      .a(route_index[x]),
-      .b(child_upper ? child_bound[HIGH_SPLIT_INDEX] : child_bound[LOW_SPLIT_INDEX]),
-      .less(split_less),
-      .equal(split_equal)
-    );
+    if (ALIGNED) begin : g_aligned
+      assign high = |(route_index[x] & child_split_bit);
+    end else begin : g_bounded
+      logic split_less;
+      logic split_equal;
 
-    if (HIGH_CHILD_SPLIT == 0) begin : g_upper_all
-      assign high = child_upper | ((LOW_CHILD_SPLIT <= LANES - 1) & ~split_less);
-    end else if (HIGH_CHILD_SPLIT >= 1) begin : g_upper_split
-      assign high = ~split_less;
-    end else begin : g_lower_only
-      assign high = ~child_upper & (LOW_CHILD_SPLIT <= LANES - 1) & ~split_less;
+      rse_compare #(
+        .WIDTH(32)
+      ) u_split (
+        .a(route_index[x]),
+        .b(child_upper ? child_bound[HIGH_SPLIT_INDEX] : child_bound[LOW_SPLIT_INDEX]),
+        .less(split_less),
+        .equal(split_equal)
+      );
+
+      if (HIGH_CHILD_SPLIT == 0) begin : g_upper_all
+        assign high = child_upper | ((LOW_CHILD_SPLIT <= LANES - 1) & ~split_less);
+      end else if (HIGH_CHILD_SPLIT >= 1) begin : g_upper_split
+        assign high = ~split_less;
+      end else begin : g_lower_only
+        assign high = ~child_upper & (LOW_CHILD_SPLIT <= LANES - 1) & ~split_less;
+      end
     end
 
     assign route[x] = {(route_index[x] & child_mask) != child_base, high};
@@ -475,45 +491,50 @@ module rse_lane #(
 
     for (genvar p = 0; p < 4; p++) begin : g_pair
       logic [31:0] index;
-      logic        above_low;
-      logic        below_high;
 
       assign index = stream_word[x][64*p+32 +: 32];
 
-      if (INDEX == 0) begin : g_first
-        assign above_low = 1'b1;
-      end else begin : g_above
-        logic low_less;
-        logic low_equal;
+      if (ALIGNED) begin : g_aligned
+        assign in_range[p] = (index & lane_mask) == lane_base;
+      end else begin : g_bounded
+        logic above_low;
+        logic below_high;
 
-        rse_compare #(
-          .WIDTH(32)
-        ) u_low (
-          .a(index),
-          .b(own_bound[INDEX]),
-          .less(low_less),
-          .equal(low_equal)
-        );
+        if (INDEX == 0) begin : g_first
+          assign above_low = 1'b1;
+        end else begin : g_above
+          logic low_less;
+          logic low_equal;
 
-        assign above_low = ~low_less;
+          rse_compare #(
+            .WIDTH(32)
+          ) u_low (
+            .a(index),
+            .b(own_bound[INDEX]),
+            .less(low_less),
+            .equal(low_equal)
+          );
+
+          assign above_low = ~low_less;
+        end
+
+        if (INDEX == LANES - 1) begin : g_last
+          assign below_high = 1'b1;
+        end else begin : g_below
+          logic high_equal;
+
+          rse_compare #(
+            .WIDTH(32)
+          ) u_high (
+            .a(index),
+            .b(own_bound[INDEX + 1]),
+            .less(below_high),
+            .equal(high_equal)
+          );
+        end
+
+        assign in_range[p] = in_block(index) & above_low & below_high;
       end
-
-      if (INDEX == LANES - 1) begin : g_last
-        assign below_high = 1'b1;
-      end else begin : g_below
-        logic high_equal;
-
-        rse_compare #(
-          .WIDTH(32)
-        ) u_high (
-          .a(index),
-          .b(own_bound[INDEX + 1]),
-          .less(below_high),
-          .equal(high_equal)
-        );
-      end
-
-      assign in_range[p] = in_block(index) & above_low & below_high;
     end
 
     assign remaining[x] = word_live[x] ? (in_range & ~consumed[x]) : 4'b0000;

@@ -37,6 +37,13 @@ module rse_partition #(
   logic [255:0]                  clean_data;
   logic [LANES-1:0]              hit;
   logic [3:0][LANES-1:0]         in_lane;
+  logic [31:0]                   lane_mask;
+
+  localparam int LOG_LANES = $clog2(LANES);
+  localparam bit ALIGNED = (1 << LOG_LANES) == LANES;
+
+  // with a power-of-two lane count every lane is an aligned block of the step's range
+  assign lane_mask = ~(~first_high_mask >> LOG_LANES);
 
   // split at the step-0 midpoint; the beat in the input unit's output stage already has its segment's bounds
   assign sentinel = first_base ^ (first_high_mask & ~(first_high_mask << 1));
@@ -53,37 +60,42 @@ module rse_partition #(
       logic above_low;
       logic below_high;
 
-      if (j == 0) begin : g_first
+      if (ALIGNED) begin : g_aligned
         assign above_low = 1'b1;
-      end else begin : g_above
-        logic low_less;
-        logic low_equal;
+        assign below_high = (index & lane_mask) == ((j == 0) ? first_base : first_bound[j]);
+      end else begin : g_bounded
+        if (j == 0) begin : g_first
+          assign above_low = 1'b1;
+        end else begin : g_above
+          logic low_less;
+          logic low_equal;
 
-        rse_compare #(
-          .WIDTH(32)
-        ) u_low (
-          .a(index),
-          .b(first_bound[j]),
-          .less(low_less),
-          .equal(low_equal)
-        );
+          rse_compare #(
+            .WIDTH(32)
+          ) u_low (
+            .a(index),
+            .b(first_bound[j]),
+            .less(low_less),
+            .equal(low_equal)
+          );
 
-        assign above_low = ~low_less;
-      end
+          assign above_low = ~low_less;
+        end
 
-      if (j == LANES - 1) begin : g_last
-        assign below_high = 1'b1;
-      end else begin : g_below
-        logic high_equal;
+        if (j == LANES - 1) begin : g_last
+          assign below_high = 1'b1;
+        end else begin : g_below
+          logic high_equal;
 
-        rse_compare #(
-          .WIDTH(32)
-        ) u_high (
-          .a(index),
-          .b(first_bound[j+1]),
-          .less(below_high),
-          .equal(high_equal)
-        );
+          rse_compare #(
+            .WIDTH(32)
+          ) u_high (
+            .a(index),
+            .b(first_bound[j+1]),
+            .less(below_high),
+            .equal(high_equal)
+          );
+        end
       end
 
       assign in_lane[p][j] = in_keep[p] & in_kept[p] & above_low & below_high;

@@ -42,6 +42,8 @@ module rse_steer #(
 );
 
   localparam logic [LANES:0] INNER = {1'b0, {(LANES-1){1'b1}}, 1'b0};
+  localparam int LOG_LANES = $clog2(LANES);
+  localparam bit ALIGNED = (1 << LOG_LANES) == LANES;
 
   // rx head to steering register
   logic         open;
@@ -147,6 +149,11 @@ module rse_steer #(
   assign present = steer_keep;
   assign sentinel = rx_base ^ (rx_high_mask & ~(rx_high_mask << 1));
 
+  // with a power-of-two lane count every lane is an aligned block of the step's range
+  logic [31:0] lane_mask;
+
+  assign lane_mask = ~(~rx_high_mask >> LOG_LANES);
+
   for (genvar p = 0; p < 4; p++) begin : g_pair
     assign index[p] = steer_data[64*p+32 +: 32];
     assign in_kept[p] = (index[p] & rx_high_mask) == rx_base;
@@ -158,37 +165,42 @@ module rse_steer #(
       logic last_less;
       logic last_equal;
 
-      if (j == 0) begin : g_first
+      if (ALIGNED) begin : g_aligned
         assign above_low = 1'b1;
-      end else begin : g_above
-        logic low_less;
-        logic low_equal;
+        assign below_high = (index[p] & lane_mask) == ((j == 0) ? rx_base : rx_bound[j]);
+      end else begin : g_bounded
+        if (j == 0) begin : g_first
+          assign above_low = 1'b1;
+        end else begin : g_above
+          logic low_less;
+          logic low_equal;
 
-        rse_compare #(
-          .WIDTH(32)
-        ) u_low (
-          .a(index[p]),
-          .b(rx_bound[j]),
-          .less(low_less),
-          .equal(low_equal)
-        );
+          rse_compare #(
+            .WIDTH(32)
+          ) u_low (
+            .a(index[p]),
+            .b(rx_bound[j]),
+            .less(low_less),
+            .equal(low_equal)
+          );
 
-        assign above_low = ~low_less;
-      end
+          assign above_low = ~low_less;
+        end
 
-      if (j == LANES - 1) begin : g_final
-        assign below_high = 1'b1;
-      end else begin : g_below
-        logic high_equal;
+        if (j == LANES - 1) begin : g_final
+          assign below_high = 1'b1;
+        end else begin : g_below
+          logic high_equal;
 
-        rse_compare #(
-          .WIDTH(32)
-        ) u_high (
-          .a(index[p]),
-          .b(rx_bound[j+1]),
-          .less(below_high),
-          .equal(high_equal)
-        );
+          rse_compare #(
+            .WIDTH(32)
+          ) u_high (
+            .a(index[p]),
+            .b(rx_bound[j+1]),
+            .less(below_high),
+            .equal(high_equal)
+          );
+        end
       end
 
       rse_compare #(
