@@ -68,8 +68,8 @@ the shift simulation.
      - 2.5 µs
 
 The netlist of the current placement has 16,450 flops, of which 16,438 are scan flops (16,189 on
-``clk`` and 249 on ``ring_clk``) and 12 stay plain: ``u_core_reset`` and ``u_ring_reset`` (two flops each) and
-``stage[0]`` of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with the netlist,
+``clk`` and 249 on ``ring_clk``) and 12 stay plain: ``u_core_reset`` and ``u_ring_reset`` (two flops
+each) and ``stage[0]`` of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with the netlist,
 and the chain description of each run gives them.
 
 Scan flop swap
@@ -184,17 +184,18 @@ Without ``--netlist`` the RTL is simulated, with the kit's Verilog model of the 
 the platform keeps it. With ``--slang`` the RTL is first elaborated by Yosys through slang (``proc`` and
 ``bwmuxmap``, with the bank and the clock gate kept as instances) and the elaborated Verilog is
 simulated. Note that an unknown select then gives an unknown result where the RTL's ``if`` would take
-the else branch, so this form is the more pessimistic one. With ``--netlist`` a gate netlist is simulated with the cell models of the shift
-simulation. The check fails when Icarus cannot build the design (it then lists the lines it rejects),
-when the run ends without a pass line, and on any unknown output. With ``--drop-reset FLOP`` the netlist
-is copied with that flop's D taken from its own QN, so it never leaves the unknown state, which is the
-bad case for a netlist. For the RTL, a copy of ``rtl`` in the build folder without the reset of
-``ring_out_frame`` serves:
+the else branch, so this form is the more pessimistic one. With ``--netlist`` a gate netlist is
+simulated with the cell models of the shift simulation. The check fails when Icarus cannot build the
+design (it then lists the lines it rejects), when the run ends without a pass line, and on any unknown
+output. With ``--drop-reset FLOP`` the netlist is copied with that flop's D taken from its own QN, so it
+never leaves the unknown state, which is the bad case for a netlist. For the RTL, a copy of ``rtl`` in
+the build folder without the reset of ``ring_out_frame`` serves:
 
 .. code-block:: text
 
     python3 tests/reset4/reset4.py --work build/dft/reset4_bad \
-        --netlist build/flow/results/asap7/ixia_rse/base/1_2_yosys.v --drop-reset 'ring_out_frame$_SDFF_PP0_'
+        --netlist build/flow/results/asap7/ixia_rse/base/1_2_yosys.v \
+        --drop-reset 'ring_out_frame$_SDFF_PP0_'
 
     cp -r rtl build/dft/rtl_no_reset
     sed -i '/ring_out_frame <= 1.b0;/d' build/dft/rtl_no_reset/rse_ring.sv
@@ -257,7 +258,8 @@ directly has no tree, and the check fails.
 
     SKEW_DB=build/flow/results/asap7/ixia_rse/base/4_cts.odb openroad -no_init -exit scripts/clock_skew.tcl
 
-``tests/cases/skew_bad.tcl`` puts one scan flop twenty buffers behind its tree leaf. On the trial tree it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 to 393.1 ps.
+``tests/cases/skew_bad.tcl`` puts one scan flop twenty buffers behind its tree leaf. On the trial tree
+it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 to 393.1 ps.
 
 Results
 -------
