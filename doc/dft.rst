@@ -69,8 +69,8 @@ the shift simulation.
 
 The netlist of the current placement has 16,450 flops, of which 16,438 are scan flops (16,189 on
 ``clk`` and 249 on ``ring_clk``) and 12 stay plain: ``u_core_reset`` and ``u_ring_reset`` (two flops
-each) and ``stage[0]`` of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with the netlist,
-and the chain description of each run gives them.
+each) and ``stage[0]`` of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with
+the netlist, and the chain description of each run gives them.
 
 Scan flop swap
 ^^^^^^^^^^^^^^
