@@ -405,7 +405,7 @@ module rse_lane #(
   logic advance;
 
   assign merge_start = (state == IDLE) & kept_full[read_set] & recv_full[read_set] & ~holds_result[read_set];
-  assign step_over = (state == DRAIN) & end_taken & ~word_valid;
+  assign step_over = (state == DRAIN) & end_taken;
   assign set_release = (merge_over & advance) | ((state == UNLOAD) & res_release);
 
   always_ff @(posedge lane_clk) begin
@@ -850,6 +850,6 @@ module rse_lane #(
 
   // lane clock runs whenever anything can change
   assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
-              | (state != IDLE) | merge_start | holds_result[read_set] | word_valid | res_rd | res_read_late | err_overflow | final_done;
+              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done;
 
 endmodule

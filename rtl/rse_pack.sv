@@ -22,31 +22,30 @@ module rse_pack (
   logic [1:0]       count;
   logic             any_low;
   logic             any_high;
-  logic             word_free;
   logic             take;
-  logic             emit;
-  logic [255:0]     filled;
-  logic [2:0]       filled_pairs;
 
-  assign word_free = ~word_valid | word_ready;
-  assign in_ready = word_free | (~in_end & (count != 2'd3));
+  // a word leaves with the pair that completes it, straight into the target's write register
+  assign word_valid = in_valid & (in_end | (count == 2'd3));
+  assign in_ready = word_ready | (~in_end & (count != 2'd3));
   assign take = in_valid & in_ready;
-  assign emit = take & (in_end | (count == 2'd3));
 
-  // the word as it leaves, with absent slots marked out of range
+  // absent slots are marked out of range
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      filled[64*p +: 32] = '0;
-      filled[64*p+32 +: 32] = sentinel;
+      word_data[64*p +: 32] = '0;
+      word_data[64*p+32 +: 32] = sentinel;
       if (p < 3 && p < int'(count)) begin
-        filled[64*p +: 64] = slot[p];
+        word_data[64*p +: 64] = slot[p];
       end else if (p == int'(count) && !in_end) begin
-        filled[64*p +: 64] = in_pair;
+        word_data[64*p +: 64] = in_pair;
       end
     end
   end
 
-  assign filled_pairs = {1'b0, count} + {2'd0, ~in_end};
+  assign word_pairs = {1'b0, count} + {2'd0, ~in_end};
+  assign word_low = any_low | (~in_end & ~in_high);
+  assign word_high = any_high | (~in_end & in_high);
+  assign word_end = in_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -55,7 +54,7 @@ module rse_pack (
       any_low <= 1'b0;
       any_high <= 1'b0;
     end else if (take) begin
-      if (emit) begin
+      if (word_valid) begin
         count <= '0;
         any_low <= 1'b0;
         any_high <= 1'b0;
@@ -65,26 +64,6 @@ module rse_pack (
         any_low <= any_low | ~in_high;
         any_high <= any_high | in_high;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      word_valid <= 1'b0;
-      word_data <= '0;
-      word_low <= 1'b0;
-      word_high <= 1'b0;
-      word_end <= 1'b0;
-      word_pairs <= '0;
-    end else if (emit) begin
-      word_valid <= 1'b1;
-      word_data <= filled;
-      word_low <= any_low | (~in_end & ~in_high);
-      word_high <= any_high | (~in_end & in_high);
-      word_end <= in_end;
-      word_pairs <= filled_pairs;
-    end else if (word_ready) begin
-      word_valid <= 1'b0;
     end
   end
 
