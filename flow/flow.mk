@@ -1,5 +1,7 @@
 ORFS_FLOW ?= /opt/orfs/flow
+# a variant builds in build/flow-NAME, with top parameters such as FLOW_PARAMS="LANES 5"
 FLOW_VARIANT_NAME ?=
+FLOW_PARAMS ?=
 FLOW_WORK = $(CURDIR)/build/flow$(if $(FLOW_VARIANT_NAME),-$(FLOW_VARIANT_NAME))
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/ixia_rse/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ixia_rse/base
@@ -17,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
 	CELL_LIST_DIR=$(FLOW_LIB) \
 	NUM_CORES=$(FLOW_THREADS) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	ADDER_MAP_FILE=
+	ADDER_MAP_FILE= \
+	$(if $(FLOW_PARAMS),VERILOG_TOP_PARAMS="$(FLOW_PARAMS)")
 
 FLOW_SOURCES = $(wildcard rtl/*.sv) constraints/ixia_rse_func.sdc flow/config.mk
 
@@ -55,22 +58,25 @@ flow-placed-timing:
 		TIMING_ODB=$(or $(TIMING_ODB),3_3_place_gp.odb)
 
 # checks of the placed design
+# Global placement leaves cells off their rows, some of them in the notch, so the checks judge the
+# database after detailed placement unless told otherwise.
+CHECK_STAGE ?= 3_5_place_dp
 flow-checks:
 	for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
-			CHECK_ODB=3_3_place_gp.odb CHECK_MODE=$$mode || exit 1; \
+			CHECK_ODB=$(CHECK_STAGE).odb CHECK_MODE=$$mode || exit 1; \
 		if grep -E "STA-0(366|367|368|369|370|371)|not found" $(FLOW_LOGS)/check_placed_$$mode.log; then \
 			echo "flow-checks: a constraint of mode $$mode matches nothing"; exit 1; \
 		fi; \
 	done
 	$(MAKE) --no-print-directory floorplan-check
-	signoff run signoff/ixia_rse.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff-early
+	signoff run signoff/ixia_rse.toml --early $(FLOW_RESULTS)/$(CHECK_STAGE).odb --out build/signoff-early
 
 FLOORPLAN_CHECK = FLOW_CONFIG=flow/config.mk PLATFORM_LEF_DIR=$(ORFS_FLOW)/platforms/asap7/lef \
 	openroad -no_init -no_splash -exit -threads 1 scripts/floorplan_check.tcl
 
 floorplan-check:
-	FLOORPLAN_DB=$(FLOW_RESULTS)/3_3_place_gp.odb $(FLOORPLAN_CHECK)
+	FLOORPLAN_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb $(FLOORPLAN_CHECK)
 
 # the check must reject the bad case in tests/cases, and this target passes only when it does
 floorplan-check-bad:
@@ -80,7 +86,7 @@ floorplan-check-bad:
 		echo "floorplan-check-bad: the check rejected the bad floorplan, as it must"; \
 	fi
 
-ci-flow: flow-gp flow-checks
+ci-flow: flow-place flow-checks
 
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
@@ -94,5 +100,5 @@ flow-final: flow-floorplan
 # packet engine pin order, generated from the placed database and committed beside its generator
 .PHONY: pin-order
 pin-order:
-	PIN_ORDER_DB=$(FLOW_RESULTS)/3_3_place_gp.odb PIN_ORDER_OUT=flow/pin_order.csv \
+	PIN_ORDER_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb PIN_ORDER_OUT=flow/pin_order.csv \
 		openroad -no_init -no_splash -exit -threads 1 flow/scripts/pin_order.tcl

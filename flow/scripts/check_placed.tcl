@@ -75,10 +75,11 @@ foreach inst [$block getInsts] {
 }
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-# Cells are not on their rows before detailed placement, so the grid is checked as a floorplan: every
-# strap, rail and bank pin reaches the top straps.
+# Cells are not on their rows before detailed placement, so a database from before it is checked as a
+# floorplan only: every strap, rail and bank pin reaches the top straps.
+set legal [regexp {^(3_[5-9]|[4-6]_)} $::env(CHECK_ODB)]
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net -floorplanning} result]} {
+  if {[catch {check_power_grid -net $net {*}[expr {$legal ? {} : {-floorplanning}}]} result]} {
     lappend failures "$net grid: $result"
   }
 }
