@@ -57,7 +57,10 @@ Packet engine, RX side
   Counts the ``rx_credit`` pulses it holds and sends an RX beat only with a credit, except for a beat
   that a run marks as uncredited, which it sends after holding no credit for 20 cycles. It drives
   ``rx_link_up`` at 1 except where a run takes the link down. Its credit count clears when it sees
-  ``tx_link_up`` fall or drops ``rx_link_up`` itself.
+  ``tx_link_up`` fall or drops ``rx_link_up`` itself. It counts pulses whenever they come, because the
+  engine advertises its credits as soon as both levels are 1 at the ports, up to 8 cycles before the
+  packet engine sees ``tx_link_up`` rise. A packet engine that cleared its count for as long as it saw
+  ``tx_link_up`` at 0 would lose that advertisement after every core reset.
 
 Partner
   Sends each segment's RX streams in step order, whole steps and whole segments, in one of three modes.
