@@ -145,7 +145,8 @@ only the first n cycles of a chain of n flops can show.
 ``--netlist`` takes a written netlist (the routed ``6_final.v``) in place of ``--odb``. The script fails
 on an unreadable or inconsistent chain description, a build or simulation error, a missing cycle and any
 chain that differs. The broken case ``tests/cases/scan_skip_flop.tcl`` connects flop 101 of chain 5 to
-flop 99, and the simulation then measures 1,079 flops without inversion where 1,080 are described.
+flop 99. On the placement trial the simulation then measures 1,078 flops without inversion where
+1,079 inverted flops are described.
 
 .. code-block:: text
 
@@ -288,8 +289,9 @@ Results
      - Netlist of the stitched synthesis database at random locations
      - All 16 chains match their length and inversion (16,440 flops)
    * - Shift simulation, broken chain
-     - The same with flop 100 of chain 5 skipped
-     - Fails, chain 5 measures 1,079 flops without inversion against 1,080 described
+     - Both netlists with flop 100 of chain 5 skipped
+     - Both fail on chain 5 alone: 1,078 flops without inversion against 1,079 inverted on the
+       placement, 1,079 inverted against 1,080 on the random locations
    * - Four-state reset, RTL
      - RTL
      - Fails to build: Icarus rejects concurrent assertions, a variable index into a two-dimensional
