@@ -301,8 +301,8 @@ Results
      - RTL through slang
      - No control output unknown in 200 cycles after reset
    * - Four-state reset, netlist
-     - Synthesized netlist
-     - No control output unknown in 200 cycles after reset
+     - Synthesized netlist, and the placement trial's netlist after swap and stitch
+     - No control output unknown in 200 cycles after reset, in either
    * - Four-state reset, bad cases
      - RTL copy and synthesized netlist, ``ring_out_frame`` without reset
      - Both fail, ``ring_out_frame`` unknown at the first ``ring_clk`` sample

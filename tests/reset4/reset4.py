@@ -92,13 +92,14 @@ def main():
     runner = str(Path(compiler).with_name("vvp"))
 
     if args.netlist:
-        from scan_shift import cell_models
+        from scan_shift import cell_models, physical_models
         netlist = Path(args.netlist)
         if not netlist.is_file():
             fail(f"no netlist {netlist}")
         if args.drop_reset:
             netlist = drop_reset(netlist, args.drop_reset, work)
-        sources = [cell_models(args.lib_dir, work), ROOT / "tests/scan/icg_models.v", netlist]
+        sources = [cell_models(args.lib_dir, work), ROOT / "tests/scan/icg_models.v",
+                   physical_models(netlist, work), netlist]
     else:
         # the kit's clock gate model is read where it lies
         kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
@@ -116,9 +117,10 @@ def main():
     if build.returncode != 0:
         errors = sorted({line for line in (build.stdout + build.stderr).splitlines()
                          if ": error:" in line or "sorry:" in line and "ifnone" not in line})
-        for line in errors:
+        for line in errors[:40]:
             print(f"  {line}")
-        fail(f"Icarus did not build the design ({len(errors)} distinct messages above, log {work / 'build.log'})")
+        fail(f"Icarus did not build the design ({len(errors)} distinct messages, the first 40 above, "
+             f"log {work / 'build.log'})")
 
     result = subprocess.run([runner, "-n", str(image)], capture_output=True, text=True)
     log = result.stdout + result.stderr

@@ -73,6 +73,16 @@ def cell_models(lib_dir, work):
     return models
 
 
+def physical_models(netlist, work):
+    # taps, fill and decap have no signal pin and simulate as empty modules
+    physical = work / "physical.v"
+    names = sorted(set(re.findall(r"\b((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\b", netlist.read_text())))
+    text = "".join(f"module {name}();\nendmodule\n" for name in names)
+    if not physical.exists() or physical.read_text() != text:
+        physical.write_text(text)
+    return physical
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -99,12 +109,7 @@ def main():
         fail(f"no netlist {netlist}")
     models = cell_models(args.lib_dir, work)
 
-    # taps, fill and decap have no signal pin and simulate as empty modules
-    physical = work / "physical.v"
-    names = sorted(set(re.findall(r"\b((?:TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+)\b", netlist.read_text())))
-    text = "".join(f"module {name}();\nendmodule\n" for name in names)
-    if not physical.exists() or physical.read_text() != text:
-        physical.write_text(text)
+    physical = physical_models(netlist, work)
 
     # build
     binary = work / "obj" / "Vscan_shift_tb"
