@@ -7,9 +7,6 @@ chains: 15 on ``clk`` and 1 on ``ring_clk``. Each chain lies in one clock domain
 placement order. The scan ports and the scan enable of the clock gates stand in the RTL, and
 ``scan_out`` is tied low there until the chains are stitched.
 
-The same document describes the project's own checks around scan, reset and the cell list: the shift
-simulation, the four-state reset simulation, the cell audit and the clock skew check.
-
 Scan structure
 --------------
 
@@ -79,8 +76,8 @@ Synthesis maps every flop to DFFHQN, because DFFHQx4, the falling-edge flops and
 and reset flop are kept from it. ``flow/scripts/scan_swap.tcl`` then replaces each DFFHQNx1, x2 and x3
 by the SDFHx1, x2 and x3 of the same threshold voltage. The new instance keeps the name, module,
 location and the D, CLK and QN nets. SE goes to the ``scan_en`` net, and SI to one low tie
-(``scan_si_low_tie``) until stitching. OpenROAD's own ``scan_replace`` is not used, because it crashes on
-the ASAP7 cells.
+(``scan_si_low_tie``) until stitching. The swap is a plain database edit rather than OpenROAD's ``scan_replace``, so the
+names and the synchronizer exclusions stay under the script's control.
 
 The plain flops are found by hierarchy. The script reads the instance names of ``rse_reset_sync`` and
 ``rse_sync`` from the RTL and matches every flop inside a reset synchronizer, and the ``stage[0]`` flop
