@@ -76,8 +76,8 @@ Synthesis maps every flop to DFFHQN, because DFFHQx4, the falling-edge flops and
 and reset flop are kept from it. ``flow/scripts/scan_swap.tcl`` then replaces each DFFHQNx1, x2 and x3
 by the SDFHx1, x2 and x3 of the same threshold voltage. The new instance keeps the name, module,
 location and the D, CLK and QN nets. SE goes to the ``scan_en`` net, and SI to one low tie
-(``scan_si_low_tie``) until stitching. The swap is a plain database edit rather than OpenROAD's ``scan_replace``, so the
-names and the synchronizer exclusions stay under the script's control.
+(``scan_si_low_tie``) until stitching. The swap is a plain database edit rather than OpenROAD's
+``scan_replace``, so the names and the synchronizer exclusions stay under the script's control.
 
 The plain flops are found by hierarchy. The script reads the instance names of ``rse_reset_sync`` and
 ``rse_sync`` from the RTL and matches every flop inside a reset synchronizer, and the ``stage[0]`` flop
