@@ -201,8 +201,12 @@ module ixia_rse_tb;
         k++;
       value = random_value(special);
       if (k < kept.size() && index_of(kept[k]) < slot_high && random_below(8) < overlap_in_8) begin
+        // exact and near cancellations, so the adder normalizes over every shift
         if (special && random_below(4) == 0)
           value = kept[k][31:0] ^ 32'h8000_0000;
+        else if (special && random_below(3) == 0)
+          value = (kept[k][31:0] ^ 32'h8000_0000) + 32'(random_below(3) - 1)
+                  + (32'd1 << random_below(23));
         pairs.push_back({kept[k][63:32], value});
       end else begin
         placed = 0;

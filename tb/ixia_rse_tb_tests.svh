@@ -181,6 +181,9 @@
   task automatic test_steps();
     rse_segment segment;
     rse_segment first;
+    bit [15:0] rank;
+    int steps;
+    bit [31:0] base;
 
     // one step
     configure(16'h0001, 1, 32'h0000_4000, 12);
@@ -199,6 +202,37 @@
     // smallest span of four steps, every index present, equal indices and special values
     configure(16'h0009, 4, 32'h0000_0080, 7);
     segment = build_segment(16'h0009, 4, 32'h0000_0080, 7, 128, 64, 8, 1, 0);
+    launch(segment, 0, 0, RX_EAGER);
+    wait_ended(segment, 50000);
+
+    // every span from 4 to 32, with up to the largest step count it allows
+    for (int span = 4; span <= 32; span++) begin
+      steps = (span - 3 > 16) ? 16 : span - 3;
+      steps = random_range((steps + 1) / 2, steps);
+      base = (span == 32) ? 32'd0 : 32'(random_next()) & ~((32'd1 << span) - 1);
+      rank = 16'(random_next());
+      configure(rank, steps, base, span);
+      segment = build_segment(rank, steps, base, span, random_range(10, 60), random_range(4, 24), 4, 1, 1);
+      launch(segment, 0, 0, random_below(2) ? RX_EAGER : RX_IN_STEP);
+      wait_ended(segment, 50000);
+    end
+
+    // keys in the top eighth only, so whole lanes stay empty for some steps
+    configure(16'h000f, 4, 32'h0600_0000, 20);
+    segment = segment_from_input(16'h000f, 4, 32'h0600_0000, 20,
+                                 spread_pairs(32'h0600_0000 + 7 * (1 << 17), 1 << 17, 200, 0), 0, 0, 0, 1);
+    launch(segment, 0, 0, RX_IN_STEP);
+    wait_ended(segment, 50000);
+    configure(16'h0000, 4, 32'h0600_0000, 20);
+    segment = segment_from_input(16'h0000, 4, 32'h0600_0000, 20,
+                                 spread_pairs(32'h0600_0000 + 7 * (1 << 17), 1 << 17, 200, 0), 30, 0, 0, 1);
+    launch(segment, 0, 0, RX_EAGER);
+    wait_ended(segment, 50000);
+
+    // cancellations and near cancellations on every equal index, in every lane
+    configure(16'h0001, 2, 32'h0700_0000, 16);
+    segment = build_segment(16'h0001, 2, 32'h0700_0000, 16, 600, 300, 8, 1, 1);
+    require_capacity(segment);
     launch(segment, 0, 0, RX_EAGER);
     wait_ended(segment, 50000);
 
@@ -294,7 +328,7 @@
   task automatic clean_after(bit [7:0] sticky);
     check_credits();
     check_status(sticky, 4'b0010);
-    run_clean(16'h0007, 3, 32'h0500_0000, 14);
+    run_clean(16'h0007, 3, 32'h0000_0000, 14);
     check_status(0, 4'b0010);
   endtask
 
@@ -376,6 +410,31 @@
     launch(segment, 0, 0, RX_IN_STEP);
     wait_ended(segment, 50000);
     clean_after(8'h08);
+
+    // equal indices: within a beat and against the last index of the lane or segment
+    configure(16'h0008, 2, 32'h0380_0000, 20);
+    segment = build_segment(16'h0008, 2, 32'h0380_0000, 20, 400, 400, 1, 0, 1);
+    for (int i = 4; i < segment.dma.size() - 2; i += 9) begin
+      position = random_below(4);
+      if (position == 0)
+        segment.dma[i].data[63:32] = segment.dma[i - 1].data[255:224];
+      else
+        segment.dma[i].data[64 * position + 32 +: 32] = segment.dma[i].data[64 * position - 32 +: 32];
+    end
+    for (int i = 2; i < segment.rx.size(); i += 5) begin
+      position = random_below(4);
+      if (segment.rx[i].keep != 4'b1111 || segment.rx[i - 1].keep == 4'b0000)
+        continue;
+      if (position == 0)
+        segment.rx[i].data[63:32] = segment.rx[i - 1].data[64 * (keep_count(segment.rx[i - 1].keep) - 1) + 32 +: 32];
+      else
+        segment.rx[i].data[64 * position + 32 +: 32] = segment.rx[i].data[64 * position - 32 +: 32];
+    end
+    segment.predict();
+    expect_errors(segment, 8'h0a);
+    launch(segment, 0, 0, RX_EAGER);
+    wait_ended(segment, 50000);
+    clean_after(8'h0a);
 
     // a beat without a credit before the segment starts: credit bit only
     configure(16'h0004, 2, 32'h0400_0000, 18);
