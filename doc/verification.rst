@@ -81,7 +81,8 @@ Keys are spread evenly over a range: the range is cut into as many equal slots a
 takes a random index within its slot, so every lane's sub-range holds the same count within one pair
 for 4 or 5 lanes. The received pairs of each step are generated from the kept pairs that the reference
 holds at that step. A chosen share of the slots (1 in 8 for the workload) takes a kept index, and with
-special values a quarter of those take the kept value negated, so exact cancellations occur. Special
+special values a quarter of those take the kept value negated and a sixth take it negated and moved
+by a few units in a random mantissa bit, so exact and near cancellations occur. Special
 values add zeros of both signs, subnormals, infinities, NaNs and values near the largest exponent.
 RX beats are packed per lane or straight through, and every step ends either on a partial beat with
 ``rx_last`` or on an extra empty last beat.
@@ -175,8 +176,10 @@ Runs
        the previous segment runs. The testbench's reference must equal the golden TX pairs, results,
        error and merged count before the engine is compared with them.
    * - ``steps``
-     - S = 1, S = 16 at the smallest span (N = 19), the smallest span N - S = 3 with every index present
-       and equal indices on special values, partial and empty DMA beats before the last at N = 32, an
+     - S = 1, S = 16 at the smallest span (N = 19), every span N from 4 to 32 with a random step count
+       up to N - 3, the smallest span N - S = 3 with every index present and equal indices on special
+       values, keys in the top eighth of the range only (whole lanes empty for some steps), exact and
+       near cancellations on every equal index, partial and empty DMA beats before the last at N = 32, an
        eager partner (step s+1 during step s, step s+2 right
        after), a segment started between two configuration writes (it runs on the committed copy), and
        a commit during a segment (it applies to the next one).
@@ -185,12 +188,13 @@ Runs
        segment runs, with the partner's step 0 leading the first DMA beat by 1, 20 and 200 cycles.
    * - ``errors``
      - Bank overflow from keys clustered in one lane, DMA beats unsorted, out of order, out of range,
-       malformed and a malformed last beat, a wrong ``rx_step`` on a last beat, an out-of-range pair on
+       malformed and a malformed last beat, equal indices within a beat and against the last index
+       of the segment or lane on DMA and RX, a wrong ``rx_step`` on a last beat, an out-of-range pair on
        a last beat and an out-of-order beat, an uncredited beat before a segment starts (credit bit
        only) and during a segment (segment error), ``rx_error`` on a last beat, commits of three
        invalid configurations and of a valid one with enable 0 (no segment starts until a valid, enabled
        commit). Each is followed by a clean
-       segment, and the sticky bits are checked and cleared.
+       segment below the error segment's range, and the sticky bits are checked and cleared.
    * - ``abort``
      - CONTROL.abort during the load of step 0 (input paused), abort and commit in one write (the abort
        ends the running segment and the next segment runs on the new copy), abort with no segment in
