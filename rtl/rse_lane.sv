@@ -87,7 +87,6 @@ module rse_lane #(
 
   assign kept_free = ~kept_full[kept_set] & ~holds_result[kept_set];
   assign recv_free = ~recv_full[recv_set] & ~holds_result[recv_set];
-  assign final_step = {1'b0, merge_step} == seg_steps - 5'd1;
 
   // packer and result words
   logic         word_valid;
@@ -413,11 +412,14 @@ module rse_lane #(
       state <= IDLE;
       read_set <= 1'b0;
       merge_step <= '0;
+      final_step <= 1'b0;
     end else begin
       if (seg_begin) begin
         merge_step <= '0;
+        final_step <= seg_steps == 5'd1;
       end else if (step_over & ~final_step) begin
         merge_step <= merge_step + 4'd1;
+        final_step <= {1'b0, merge_step} + 5'd2 == seg_steps;
       end
 
       if (set_release) begin

@@ -46,22 +46,26 @@ module rse_step_range #(
   assign next_log_new = log_new - 5'd1;
   assign next_base_new = base_new | ({31'd0, rank_new[15]} << next_log_new);
 
+  // the masks and the next base are registered, so a comparison never waits for a shifter
   always_ff @(posedge clk) begin
     if (rst) begin
       base <= '0;
       width_log <= '0;
       rank_shift <= '0;
+      high_mask <= '0;
+      next_high_mask <= '0;
+      next_base <= '0;
     end else begin
       base <= base_new;
       width_log <= log_new;
       rank_shift <= rank_new;
+      high_mask <= 32'hffff_ffff << log_new;
+      next_high_mask <= 32'hffff_ffff << next_log_new;
+      next_base <= next_base_new;
     end
   end
 
-  assign high_mask = 32'hffff_ffff << width_log;
-  assign next_high_mask = 32'hffff_ffff << (width_log - 5'd1);
   assign next_upper = rank_shift[15];
-  assign next_base = base | ({31'd0, rank_shift[15]} << (width_log - 5'd1));
 
   // lane boundaries, floor(j * 2^log / LANES), from the binary fraction j / LANES
   for (genvar j = 0; j <= LANES; j++) begin : g_bound
