@@ -3,6 +3,7 @@
   "files": [
     "rtl/rse_cfg_sync.sv",
     "rtl/rse_clock_gate.sv",
+    "rtl/rse_compare.sv",
     "rtl/rse_dma_in.sv",
     "rtl/rse_fadd.sv",
     "rtl/rse_lane.sv",
