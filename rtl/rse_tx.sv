@@ -92,25 +92,30 @@ module rse_tx #(
   assign lanes_on = active & (step != 4'd0);
 
   // abort of the segment on the link
-  // While a newer segment waits behind the one on the link, an abort belongs to the newer one.
+  // While a newer segment waits behind the one on the link, or starts in this cycle, an abort
+  // belongs to the newer one.
   logic cur_aborted;
   logic pend_aborted;
   logic abort_now;
 
-  assign abort_now = cur_aborted | (aborting & active & ~pending);
+  assign abort_now = cur_aborted | (aborting & active & ~pending & ~seg_start);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_aborted <= 1'b0;
       pend_aborted <= 1'b0;
     end else if (seg_end) begin
-      cur_aborted <= pending & (pend_aborted | aborting);
+      if (pending) begin
+        cur_aborted <= pend_aborted | aborting;
+      end else begin
+        cur_aborted <= seg_start & aborting;
+      end
       pend_aborted <= 1'b0;
     end else begin
-      if (aborting & active & ~pending) begin
+      if (aborting & active & ~pending & ~seg_start) begin
         cur_aborted <= 1'b1;
       end
-      if (aborting & pending) begin
+      if (aborting & (pending | (seg_start & active))) begin
         pend_aborted <= 1'b1;
       end
     end

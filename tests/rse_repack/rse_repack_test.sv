@@ -1,6 +1,6 @@
 module rse_repack_test;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
 
   logic                    clk = 1'b0;
   logic                    rst = 1'b1;
@@ -295,7 +295,7 @@ module rse_repack_test;
     stream_phase = 1'b0;
     $display("rse_repack_test: stream of %0d beats in %0d cycles, first beat %0d cycles after the first read",
              stream_beats, stream_last - stream_first + 1, (stream_first_time - stream_read) / 2);
-    check(stream_beats == (4 * 512 - 6 + 3) / 4, "beat count of the full segment");
+    check(stream_beats == (LANES * 512 - LANES * (LANES - 1) / 2 + 3) / 4, "beat count of the full segment");
     check(stream_last - stream_first + 1 <= stream_beats + 2 * LANES, "output stalled while dma_out_ready was 1");
 
     $display("rse_repack_test: %0d segments made, buffer filled to %0d beats", seg_made, max_fill);

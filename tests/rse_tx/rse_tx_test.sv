@@ -1,6 +1,6 @@
 module rse_tx_test;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
   localparam int DMA = 15;
 
   logic                   clk = 1'b0;
@@ -60,6 +60,7 @@ module rse_tx_test;
   int           abort_edge = 0;
   int           aborts = 0;
   logic         abort_allowed = 1'b1;
+  logic         early_start = 1'b0;
   int           seg_started = 0;
   int           seg_planned = 0;
   int           valid_percent = 70;
@@ -142,7 +143,8 @@ module rse_tx_test;
       // segment starts, the next one once the sources of the previous are done
       seg_start <= 1'b0;
       if (seg_started < seg_planned && !seg_start && !aborting
-          && (seg_started == 0 || segment_sources_done(seg_started - 1)) && $urandom_range(99) < 40) begin
+          && (seg_started == 0 || segment_sources_done(seg_started - 1) || (early_start && dma_seg >= seg_started))
+          && $urandom_range(99) < 40) begin
         seg_start <= 1'b1;
         seg_steps <= 5'(seg_steps_of[seg_started]);
         seg_started++;
@@ -403,12 +405,14 @@ module rse_tx_test;
     for (int round = 0; round < 10; round++) begin
       valid_percent = $urandom_range(20, 100);
       pe_return_min = (round % 3 == 2) ? 40 : $urandom_range(1, 20);
+      early_start = (round % 2 == 1);
       run($urandom_range(1, 4), 30);
     end
     check(step_done_seen == last_beats, "tx_step_done pulses differ from last beats");
     check(seg_done_seen == rx_seg, "tx_seg_done pulses differ from segments");
 
     // reset in mid-traffic
+    early_start = 1'b0;
     abort_allowed = 1'b0;
     plan_segment(5, 60);
     repeat ($urandom_range(30, 120)) @(posedge clk);
