@@ -1,3 +1,4 @@
+// behavioural stand-in for the kit clock gate, used by this unit test only
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,

@@ -65,13 +65,13 @@ module rse_repack_test;
     end
   endtask
 
-  function automatic void make_segment(input int limit);
+  function automatic void make_segment(input int limit, input logic full = 1'b0);
     segment s;
     s = new();
-    s.aborted = ($urandom_range(99) < 8);
+    s.aborted = ~full & ($urandom_range(99) < 8);
     s.error = ($urandom_range(99) < 20);
     for (int j = 0; j < LANES; j++) begin
-      s.count[j] = s.aborted ? 0 : (($urandom_range(99) < 15) ? 0 : $urandom_range(limit));
+      s.count[j] = s.aborted ? 0 : (full ? limit - j : (($urandom_range(99) < 15) ? 0 : $urandom_range(limit)));
       for (int p = 0; p < s.count[j]; p++) begin
         s.pairs[j][p] = {$urandom, $urandom};
       end
@@ -235,11 +235,11 @@ module rse_repack_test;
     rst <= 1'b0;
   endtask
 
-  task automatic run_segments(input int count, input int limit);
+  task automatic run_segments(input int count, input int limit, input logic full = 1'b0);
     int target;
     target = seg_out + count;
     for (int k = 0; k < count; k++) begin
-      make_segment(limit);
+      make_segment(limit, full);
     end
     for (int wait_cycles = 0; wait_cycles < 200000 && seg_out < target; wait_cycles++) begin
       @(posedge clk);
@@ -263,6 +263,11 @@ module rse_repack_test;
       lane_delay = $urandom_range(0, 60);
       run_segments($urandom_range(1, 6), (round % 4 == 3) ? 512 : 40);
     end
+
+    // a slow dma behind full lanes fills the buffer
+    ready_percent = 3;
+    lane_delay = 0;
+    run_segments(2, 512, 1'b1);
 
     // reset in mid-traffic, then an unload in the first cycle after it
     ready_percent = 60;

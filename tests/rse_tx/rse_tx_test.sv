@@ -57,7 +57,7 @@ module rse_tx_test;
   int           dma_count [$];
   logic         seg_abort [$];
   int           abort_seg = -1;
-  int           abort_edge = 0;
+  int           abort_edge [$];
   int           aborts = 0;
   logic         abort_allowed = 1'b1;
   logic         early_start = 1'b0;
@@ -113,7 +113,8 @@ module rse_tx_test;
     end
     lane_count.push_back(counts);
     dma_count.push_back($urandom_range(1, 12));
-    seg_abort.push_back(abort_allowed && $urandom_range(99) < 15);
+    seg_abort.push_back(abort_allowed && $urandom_range(99) < 30);
+    abort_edge.push_back(-1);
     seg_planned++;
   endfunction
 
@@ -157,10 +158,10 @@ module rse_tx_test;
       if (!aborting && abort_seg < seg_started - 1 + 1 && seg_started > 0) begin
         int k;
         k = seg_started - 1;
-        if (seg_abort[k] && k > abort_seg && !segment_sources_done(k) && $urandom_range(99) < 5) begin
+        if (seg_abort[k] && k > abort_seg && !segment_sources_done(k) && $urandom_range(99) < 10) begin
           aborting <= 1'b1;
           abort_seg = k;
-          abort_edge = cycle;
+          abort_edge[k] = cycle;
           aborts++;
         end
       end
@@ -297,9 +298,9 @@ module rse_tx_test;
       beats_seen++;
       check(tx_keep inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111}, "malformed keep");
       check(int'(tx_step) == rx_step, $sformatf("step %0d, expected %0d", tx_step, rx_step));
-      if (rx_seg == abort_seg && cycle >= abort_edge + 2) begin
+      if (abort_edge[rx_seg] >= 0 && cycle >= abort_edge[rx_seg] + 2) begin
         check(tx_last && tx_keep == 4'b0000 && tx_error, "beat after an abort is not an empty last beat with tx_error");
-      end else if (rx_seg != abort_seg) begin
+      end else if (abort_edge[rx_seg] < 0) begin
         check(tx_error == (tx_last & error_prev), "tx_error");
       end
       count = $countones(tx_keep);
@@ -328,7 +329,7 @@ module rse_tx_test;
       end
       if (tx_last) begin
         last_beats++;
-        if (rx_seg == abort_seg) begin
+        if (abort_edge[rx_seg] >= 0) begin
         end else if (rx_step == 0) begin
           check(rx_dma_seq == dma_count[rx_seg], "dma pairs missing from step 0");
         end else begin
@@ -359,6 +360,7 @@ module rse_tx_test;
     lane_count.delete();
     dma_count.delete();
     seg_abort.delete();
+    abort_edge.delete();
     abort_seg = -1;
     aborting <= 1'b0;
     seg_started = 0;
@@ -405,7 +407,7 @@ module rse_tx_test;
     for (int round = 0; round < 10; round++) begin
       valid_percent = $urandom_range(20, 100);
       pe_return_min = (round % 3 == 2) ? 40 : $urandom_range(1, 20);
-      early_start = (round % 2 == 1);
+      early_start = (round % 3 != 0);
       run($urandom_range(1, 4), 30);
     end
     check(step_done_seen == last_beats, "tx_step_done pulses differ from last beats");
