@@ -1,3 +1,6 @@
+# scan chains by placement
+source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
+
 # supplies of the cells that placement added
 # Timing-driven placement buffers nets and the ports, and ORFS connects those cells only at the end.
 global_connect
