@@ -325,6 +325,16 @@ The RTL holds concurrent assertions, read by simulation and ignored by synthesis
      - At the end of each merge, a bank's word count is at most its own pairs divided by 4, rounded up,
        plus 1 (not applied to the step-0 kept bank, which may hold partial DMA beats)
 
+Unit tests
+----------
+
+Two tests cover the core datapath below the top-level testbench. ``tests/rse_step_range/run.sh`` checks
+every step's base, mask, rank bit and lane boundaries of 400 random configurations against the interface
+specification's formulas at 4 and 5 lanes. ``tests/rtla_assertions/run.sh`` builds three altered copies of
+the RTL (a DMA ready held open in reset, a receive bank write one edge late, a receive bank that skips a
+word at every write) and requires each assertion above to fire, and the unaltered design to pass the same
+reset sequence without one. ``tests/rtla_lanes5/run.sh`` runs the testbench's runs on a five-lane build.
+
 Limitations
 -----------
 

@@ -170,6 +170,19 @@ module rse_lane #(
     end
   end
 
+  // word counts; the increments come from registers, so a late write decision only selects them
+  logic [1:0][6:0] kept_count_next;
+  logic [1:0][6:0] recv_count_next;
+  logic [1:0]      kept_count_step;
+  logic [1:0]      recv_count_step;
+
+  for (genvar x = 0; x < 2; x++) begin : g_count
+    assign kept_count_next[x] = kept_count[x] + 7'd1;
+    assign recv_count_next[x] = recv_count[x] + 7'd1;
+    assign kept_count_step[x] = kept_write & (kept_set == x) & ~kept_count[x][6];
+    assign recv_count_step[x] = recv_write & (recv_set == x) & ~recv_count[x][6];
+  end
+
   // set pointers, counts and flags
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -188,11 +201,13 @@ module rse_lane #(
         kept_step <= kept_step + 4'd1;
       end
 
-      if (kept_write & ~kept_overflow) begin
-        kept_count[kept_set] <= kept_count[kept_set] + 7'd1;
-      end
-      if (recv_write & ~recv_overflow) begin
-        recv_count[recv_set] <= recv_count[recv_set] + 7'd1;
+      for (int x = 0; x < 2; x++) begin
+        if (kept_count_step[x]) begin
+          kept_count[x] <= kept_count_next[x];
+        end
+        if (recv_count_step[x]) begin
+          recv_count[x] <= recv_count_next[x];
+        end
       end
 
       if (kept_end | result_end) begin
@@ -412,13 +427,16 @@ module rse_lane #(
       state <= IDLE;
       read_set <= 1'b0;
       merge_step <= '0;
+      pack_step <= 4'd1;
       final_step <= 1'b0;
     end else begin
       if (seg_begin) begin
         merge_step <= '0;
+        pack_step <= 4'd1;
         final_step <= seg_steps == 5'd1;
       end else if (step_over & ~final_step) begin
         merge_step <= merge_step + 4'd1;
+        pack_step <= pack_step + 4'd1;
         final_step <= {1'b0, merge_step} + 5'd2 == seg_steps;
       end
 
@@ -756,14 +774,25 @@ module rse_lane #(
   logic end_pack_done;
   logic [31:0] child_sentinel;
 
-  assign far_valid = out_valid & (out_end ? (~final_step & ~far_end_sent) : (out_far & ~aborting));
+  // a local copy of the abort level keeps the long wire from the sequencer off the output handshake
+  logic discard;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      discard <= 1'b0;
+    end else begin
+      discard <= aborting;
+    end
+  end
+
+  assign far_valid = out_valid & (out_end ? (~final_step & ~far_end_sent) : (out_far & ~discard));
   assign far_end = out_end;
   assign far_pair = {out_index, out_value};
-  assign pack_in_valid = out_valid & (out_end ? ~pack_end_sent : (~out_far & ~aborting));
+  assign pack_in_valid = out_valid & (out_end ? ~pack_end_sent : (~out_far & ~discard));
 
   assign end_far_done = final_step | far_end_sent | far_ready;
   assign end_pack_done = pack_end_sent | pack_in_ready;
-  assign out_accept = out_end ? (end_far_done & end_pack_done) : aborting ? 1'b1 : out_far ? far_ready : pack_in_ready;
+  assign out_accept = out_end ? (end_far_done & end_pack_done) : discard ? 1'b1 : out_far ? far_ready : pack_in_ready;
   assign advance = ~out_valid | out_accept;
 
   always_ff @(posedge lane_clk) begin
@@ -815,7 +844,6 @@ module rse_lane #(
   assign pack_high = word_high;
   assign pack_end = word_end;
   assign pack_upper = child_upper;
-  assign pack_step = merge_step + 4'd1;
 
   // results
   always_ff @(posedge lane_clk) begin
@@ -852,6 +880,6 @@ module rse_lane #(
 
   // lane clock runs whenever anything can change
   assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
-              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done;
+              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting);
 
 endmodule
