@@ -39,7 +39,7 @@ n flops passes ``scan_in`` to ``scan_out`` inverted when n is odd. The stitch re
 length and inversion in its chain description, which is the reference for the pattern generator and
 the shift simulation.
 
-.. list-table:: Chains on the current netlist (trial stitch of the global placement)
+.. list-table:: Chains of the current netlist, stitched in the flow after global placement
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -262,6 +262,10 @@ it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 
 Results
 -------
 
+The swap and the stitch ran as the floorplan and global placement hooks of the flow on the current
+synthesized netlist. The checks then read that run's databases and netlists, except where the table
+names another input.
+
 .. list-table::
    :header-rows: 1
    :widths: 28 32 40
@@ -270,49 +274,44 @@ Results
      - Input
      - Result
    * - Flop swap and count
-     - Synthesis database; global placement database of the same netlist
-     - 16,440 and 16,438 flops swapped, 12 plain, no flop without a scan version
+     - Floorplan hook
+     - 16,438 flops swapped to SDFHx1, 12 plain, no flop without a scan version
    * - Swap, bad case
      - Synthesis database with a DFFHQx4 added
      - Fails, one flop without a scan version
    * - Stitch
-     - Global placement database after the swap
-     - 16 chains as tabled above, 1,719 to 4,620 µm of scan wire per ``clk`` chain, 770 µm on
+     - Global placement hook
+     - 16 chains as tabled above, 1,999 to 3,802 µm of scan wire per ``clk`` chain, 760 µm on
        ``ring_clk``
    * - Shift simulation
-     - Netlist of the global placement database after swap and stitch
+     - Netlist of the global placement database
      - All 16 chains match their length and inversion (16,438 flops)
-   * - Shift simulation
-     - Netlist of the stitched synthesis database at random locations
-     - All 16 chains match their length and inversion (16,440 flops)
    * - Shift simulation, broken chain
-     - Both netlists with flop 100 of chain 5 skipped
-     - Both fail on chain 5 alone: 1,078 flops without inversion against 1,079 inverted on the
-       placement, 1,079 inverted against 1,080 on the random locations
+     - Netlist of an earlier trial stitch of the same netlist, flop 100 of chain 5 skipped
+     - Fails on chain 5 alone, 1,078 flops without inversion against 1,079 inverted described
    * - Four-state reset, RTL
      - RTL
-     - Fails to build: Icarus rejects concurrent assertions, a variable index into a two-dimensional
-       packed array with a further select (``rse_lane``) and a variable member index inside a
-       replication (``rse_repack``)
+     - Fails to build: Icarus rejects the concurrent assertions, a variable index into a
+       two-dimensional packed array with a further select (``rse_lane``) and a variable member index
+       inside a replication (``rse_repack``)
    * - Four-state reset, elaborated RTL
      - RTL through slang
      - No control output unknown in 200 cycles after reset
-   * - Four-state reset, netlist
-     - Synthesized netlist, and the placement trial's netlist after swap and stitch
+   * - Four-state reset, netlists
+     - Synthesized netlist, and the netlist of the global placement database
      - No control output unknown in 200 cycles after reset, in either
    * - Four-state reset, bad cases
      - RTL copy and synthesized netlist, ``ring_out_frame`` without reset
      - Both fail, ``ring_out_frame`` unknown at the first ``ring_clk`` sample
    * - Cell audit
-     - Global placement database after swap and stitch
-     - 0 off the list, SLVT 22.4%, no hold buffer
+     - Global placement database
+     - 0 off the list, SLVT 23.35%, no hold buffer (123,512 standard cells)
    * - Cell audit, bad cases
-     - The same with each rule broken
+     - An earlier placement database with each rule broken
      - Each fails: 1 off the list, SLVT 43.0%, hold buffers 12.2%
    * - Clock skew
-     - Trial tree of the stock builder on that database (not the flow's tree)
+     - Trial tree of the stock builder on an earlier placement (not the flow's tree)
      - Fails: ``clk`` skew 232.5 ps and insertion 769.1 ps, ``ring_clk`` 131.0 ps and 425.2 ps
 
-The shift simulation has not yet run on a netlist from the flow's own stitch or on the routed netlist,
-the cell audit not on a routed database, and the clock skew check not on the flow's tree. No database
-has yet passed the clock skew check.
+The shift simulation and the cell audit have not yet run on a routed netlist or database, and the clock
+skew check not on the flow's own tree. No database has yet passed the clock skew check.
