@@ -92,7 +92,20 @@ foreach chain $chains {
   }
 }
 
-# scan_in through its port buffer, if any
+# a port buffer beside the port, which placement legalizes later
+proc scan_port_buffer {block port name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  if {$master eq "NULL"} {
+    scan_fail "no BUFx2_ASAP7_75t_L master"
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [$port getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# scan_in through its port buffer, which is added where placement left none
 proc scan_in_net {block name} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} {
@@ -105,10 +118,15 @@ proc scan_in_net {block name} {
   }
   set loads [$net getITerms]
   if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    return [[[lindex $loads 0] getInst] findITerm Y] getNet]
   } elseif {[llength $loads] > 0} {
     scan_fail "$name already drives [llength $loads] pins"
   }
+  set base [string map {"\[" _ "\]" ""} $name]
+  set buffer [scan_port_buffer $block $port "${base}_buffer"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "${base}_buffered"]
+  [$buffer findITerm Y] connect $net
   return $net
 }
 
@@ -166,6 +184,12 @@ for {set k 0} {$k < [llength $chains]} {incr k} {
   }
   set end [scan_out_term $block "scan_out\[$k\]"]
   $end disconnect
+  if {[string match "*dbBTerm*" $end]} {
+    set buffer [scan_port_buffer $block $end "scan_out_${k}_buffer"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "scan_out_${k}_buffered"]
+    [$buffer findITerm Y] connect $net
+  }
   $end connect $net
 
   set length [llength $members]
