@@ -229,6 +229,9 @@ module ixia_rse_tb;
   // ragged_dma cuts beats short at random, which only costs storage
   bit ragged_dma;
 
+  // received_shift keeps the received pairs in the lowest part of each kept range
+  int received_shift;
+
   function automatic void pack_dma(rse_segment segment, pair_queue_t pairs);
     dma_beat_t beat;
     int count;
@@ -322,7 +325,7 @@ module ixia_rse_tb;
       if (segment.in_kept(0, index_of(input_list[i])))
         kept.push_back(input_list[i]);
     for (int s = 0; s < steps; s++) begin
-      received = received_pairs(kept, segment.kept_low[s], segment.half_width[s],
+      received = received_pairs(kept, segment.kept_low[s], segment.half_width[s] >> received_shift,
                                 received_pairs_per_step, overlap_in_8, special);
       pack_rx(segment, s, received, by_lane);
       merged = merge_pairs(kept, received);
@@ -1215,6 +1218,7 @@ module ixia_rse_tb;
     dma_valid_percent = 100;
     out_ready_percent = 100;
     ragged_dma = 0;
+    received_shift = 0;
     out_hold = 0;
     link_history = '0;
     pe_link_up = 0;

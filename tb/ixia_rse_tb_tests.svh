@@ -229,6 +229,16 @@
     launch(segment, 0, 0, RX_EAGER);
     wait_ended(segment, 50000);
 
+    // keys and received pairs in the lowest sixteenth, so lane 0 finishes every step last
+    configure(16'h0000, 4, 32'h0680_0000, 20);
+    received_shift = 4;
+    segment = segment_from_input(16'h0000, 4, 32'h0680_0000, 20, spread_pairs(32'h0680_0000, 1 << 14, 80, 0),
+                                 30, 2, 0, 1);
+    received_shift = 0;
+    require_capacity(segment);
+    launch(segment, 0, 0, RX_IN_STEP);
+    wait_ended(segment, 50000);
+
     // cancellations and near cancellations on every equal index, in every lane
     configure(16'h0001, 2, 32'h0700_0000, 16);
     segment = build_segment(16'h0001, 2, 32'h0700_0000, 16, 600, 300, 8, 1, 1);
@@ -337,6 +347,7 @@
     rse_segment segment;
     pair_queue_t input_list;
     pair_queue_t cluster;
+    longint unsigned lane_highest[8];
     rx_beat_t beat;
     int position;
     int last_of_step;
@@ -353,20 +364,26 @@
     wait_ended(segment, 50000);
     clean_after(8'h01);
 
-    // dma input: unsorted, out of order, out of range, malformed, malformed last beat
-    configure(16'h0001, 3, 32'h0100_0000, 18);
-    segment = build_segment(16'h0001, 3, 32'h0100_0000, 18, 120, 60, 2, 0, 1);
-    segment.dma[3].data[63:0] = segment.dma[3].data[127:64];
-    segment.dma[3].data[127:64] = segment.dma[2].data[255:192];
-    segment.dma[6].data[63:32] = segment.dma[5].data[255:224];
-    segment.dma[9].data[191:160] = 32'h0104_0000;
-    segment.dma[12].keep = 4'b0101;
-    segment.dma[segment.dma.size() - 1].keep = 4'b1011;
-    segment.predict();
-    expect_errors(segment, 8'h02);
-    launch(segment, 0, 0, RX_IN_STEP);
-    wait_ended(segment, 50000);
-    clean_after(8'h02);
+    // dma input: unsorted, out of order, out of range, malformed, malformed last beat; at full rate
+    // and with gaps between beats
+    for (int pass = 0; pass < 2; pass++) begin
+      configure(16'h0001, 3, 32'h0100_0000, 18);
+      segment = build_segment(16'h0001, 3, 32'h0100_0000, 18, 120, 60, 2, 0, 1);
+      segment.dma[3].data[63:0] = segment.dma[3].data[127:64];
+      segment.dma[3].data[127:64] = segment.dma[2].data[255:192];
+      segment.dma[6].data[63:32] = segment.dma[5].data[255:224];
+      segment.dma[9].data[191:160] = 32'h0104_0000;
+      segment.dma[12].keep = 4'b0101;
+      segment.dma[18].data[63:32] = segment.dma[17].data[255:224] - 32'd1;
+      segment.dma[segment.dma.size() - 1].keep = 4'b1011;
+      segment.predict();
+      expect_errors(segment, 8'h02);
+      dma_valid_percent = (pass == 0) ? 100 : 35;
+      launch(segment, 0, 0, RX_IN_STEP);
+      wait_ended(segment, 50000);
+      dma_valid_percent = 100;
+      clean_after(8'h02);
+    end
 
     // wrong rx_step on a step's last beat
     configure(16'h0002, 3, 32'h0200_0000, 18);
@@ -435,6 +452,59 @@
     launch(segment, 0, 0, RX_EAGER);
     wait_ended(segment, 50000);
     clean_after(8'h0a);
+
+    // beats across a lane boundary whose pair p is not above its own lane's last index
+    configure(16'h0009, 2, 32'h0390_0000, 16);
+    segment = build_segment(16'h0009, 2, 32'h0390_0000, 16, 160, 160, 1, 0, 1);
+    segment.layout();
+    last_of_step = -1;
+    foreach (segment.rx[i])
+      if (segment.rx[i].last && segment.rx_stream_step[i] == 0)
+        last_of_step = i;
+    if (segment.rx[last_of_step].keep != 4'b0000) begin
+      beat = '0;
+      beat.last = 1;
+      segment.rx[last_of_step].last = 0;
+      last_of_step++;
+      segment.rx.insert(last_of_step, beat);
+      segment.layout();
+    end
+    position = 0;
+    for (int j = 0; j < 8; j++)
+      lane_highest[j] = 0;
+    for (int i = 0; i < last_of_step; i++)
+      for (int q = 0; q < keep_count(segment.rx[i].keep); q++)
+        if (segment.rx[i].data[64 * q + 32 +: 32] > lane_highest[lane_of(segment.rx[i].data[64 * q + 32 +: 32],
+                                                                         segment.kept_low[0],
+                                                                         segment.half_width[0], LANES)])
+          lane_highest[lane_of(segment.rx[i].data[64 * q + 32 +: 32], segment.kept_low[0], segment.half_width[0],
+                               LANES)] = segment.rx[i].data[64 * q + 32 +: 32];
+    for (int lane = 1; lane < LANES; lane++) begin
+      for (int p = 1; p < 4; p++) begin
+        longint unsigned boundary;
+        longint unsigned highest;
+
+        boundary = lane_low(lane, segment.kept_low[0], segment.half_width[0], LANES);
+        highest = lane_highest[lane];
+        if (highest < boundary + 4)
+          continue;
+        beat = '0;
+        beat.keep = keep_of(p + 1);
+        for (int q = 0; q < p; q++)
+          beat.data[64 * q +: 64] = {32'(boundary - p + q), 32'h3f80_0000};
+        beat.data[64 * p +: 64] = {32'(highest[0] ? highest - 2 : highest - 1), 32'h4000_0000};
+        segment.rx.insert(last_of_step, beat);
+        last_of_step++;
+        position++;
+      end
+    end
+    segment.predict();
+    expect_errors(segment, 8'h08);
+    if (position < 6 || segment.events.size() != position)
+      fail($sformatf("bench stimulus: %0d lane-order beats placed, %0d dropped", position, segment.events.size()));
+    launch(segment, 0, 0, RX_EAGER);
+    wait_ended(segment, 50000);
+    clean_after(8'h08);
 
     // a beat without a credit before the segment starts: credit bit only
     configure(16'h0004, 2, 32'h0400_0000, 18);
