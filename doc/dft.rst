@@ -101,9 +101,11 @@ no port, or whose clock is inverted on the way stops the script.
 
 Within a domain the flops are ordered in a serpentine over horizontal bands of 4.32 µm (16 rows), left
 to right in even bands and right to left in odd ones, and the order is cut into chains of equal length.
-``scan_in[k]`` (through its port buffer, if any) drives the first SI, each QN drives the next SI, and the
-last QN drives ``scan_out[k]``. The RTL's low tie on ``scan_out`` is found behind the port buffers and
-taken off, and every low tie that no longer drives anything is removed. Synchronizer first stages are
+``scan_in[k]`` drives the first SI, each QN drives the next SI, and the last QN drives ``scan_out[k]``,
+each port through a BUFx2 port buffer. Placement's port buffering skips ``scan_in``, which drives nothing
+until then, and its buffer removal takes the RTL's buffers off ``scan_out``, so the stitch adds the
+missing port buffers beside their pins. The RTL's low tie on ``scan_out`` is taken off, and every low
+tie that no longer drives anything is removed. Synchronizer first stages are
 plain flops, so no chain reaches or ends on one.
 
 The chain description is written to ``scan_chains.txt`` in the flow's results folder (or to
