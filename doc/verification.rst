@@ -81,7 +81,7 @@ Keys are spread evenly over a range: the range is cut into as many equal slots a
 takes a random index within its slot, so every lane's sub-range holds the same count within one pair
 for 4 or 5 lanes. The received pairs of each step are generated from the kept pairs that the reference
 holds at that step. A chosen share of the slots (1 in 8 for the workload) takes a kept index, and with
-special values a quarter of those take the kept value negated and a sixth take it negated and moved
+special values a quarter of those take the kept value negated and another quarter take it negated and moved
 by a few units in a random mantissa bit, so exact and near cancellations occur. Special
 values add zeros of both signs, subnormals, infinities, NaNs and values near the largest exponent.
 RX beats are packed per lane or straight through, and every step ends either on a partial beat with
@@ -178,7 +178,8 @@ Runs
    * - ``steps``
      - S = 1, S = 16 at the smallest span (N = 19), every span N from 4 to 32 with a random step count
        up to N - 3, the smallest span N - S = 3 with every index present and equal indices on special
-       values, keys in the top eighth of the range only (whole lanes empty for some steps), exact and
+       values, keys in the top eighth of the range only (whole lanes empty for some steps), keys and received pairs
+       in the lowest sixteenth (lane 0 ends every step last), exact and
        near cancellations on every equal index, partial and empty DMA beats before the last at N = 32, an
        eager partner (step s+1 during step s, step s+2 right
        after), a segment started between two configuration writes (it runs on the committed copy), and
@@ -188,7 +189,8 @@ Runs
        segment runs, with the partner's step 0 leading the first DMA beat by 1, 20 and 200 cycles.
    * - ``errors``
      - Bank overflow from keys clustered in one lane, DMA beats unsorted, out of order, out of range,
-       malformed and a malformed last beat, equal indices within a beat and against the last index
+       malformed and a malformed last beat (at full rate and with gaps between beats), RX beats across a
+       lane boundary whose pair 1, 2 or 3 is not above its own lane's last index, equal indices within a beat and against the last index
        of the segment or lane on DMA and RX, a wrong ``rx_step`` on a last beat, an out-of-range pair on
        a last beat and an out-of-order beat, an uncredited beat before a segment starts (credit bit
        only) and during a segment (segment error), ``rx_error`` on a last beat, commits of three
