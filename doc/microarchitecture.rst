@@ -100,13 +100,13 @@ comparison and a 4-input select, and no adder.
    * - Head comparison
      - Action
    * - kept below received
-     - Pop kept; the next kept pair becomes the head
+     - Pop kept, and the next kept pair becomes the head
    * - equal
-     - Pop both; the values are added
+     - Pop both and add the values
    * - kept above received
      - Pop received
    * - both heads are end keys
-     - The merge is over; the set is released and an end token follows the pairs
+     - The merge is over, the set is released and an end token follows the pairs
 
 A head that is empty (a bubble) refills from its next register through the same select, so the
 comparison stays valid whenever both heads are present.
@@ -119,7 +119,11 @@ pop, which passes unchanged), and its route. The route is decided at the pop fro
 when the index lies outside the next step's kept range, and the upper child when it is at or above the
 boundary between the two child lanes. At the adder's output a pair is offered to the TX unit (far) or to
 the packer (kept). A pair that cannot be accepted holds the adder and the pop, so the output stalls
-while the TX unit or the child lanes' bank sets are not free. The end token goes to both the TX unit
+while the TX unit or the child lanes' bank sets are not free. Far items pass a 2-entry buffer in the lane,
+and the child lanes' readiness is registered in the top, so the stall is decided from registers of the
+lane and the top and no ready signal from another unit reaches the pop. The registered readiness is
+safe because a child stays free for its step until the parent's end word reaches it, and a parent's
+first word of a step comes at least six cycles after its step number changes. The end token goes to both the TX unit
 (as the lane's end item of the next TX step, except at the last step) and the packer (as its flush).
 
 Packer
@@ -209,7 +213,11 @@ the partitioner.
 
 Every magnitude comparison (lane bounds, last stored index, pair order, and the three loop comparisons)
 uses ``rse_compare``, a prefix tree over bit groups that gives "less" and "equal" in log2 of the width
-levels, because synthesis maps the datapath without ABC and would otherwise build a ripple chain.
+levels, so that no comparison becomes a ripple chain.
+
+At four lanes every lane of a step is an aligned block of W/4 indices, so the lane of a pair is found by a
+masked equality with the lane's lower bound, and the child of a kept pair is one index bit. The
+lane-bound comparators serve the five-lane build.
 
 Sequencer
 ---------
@@ -247,7 +255,8 @@ child's step is already complete.
    * - 0
      - Both heads are end keys, the set is released and the end token enters the adder
    * - 3
-     - End token at the adder output, offered to TX and, as the packer's end word, to the children
+     - End token at the adder output, offered to the far buffer and, as the packer's end word, to the
+       children
    * - 4
      - End marker in the child's lane write register
    * - 5

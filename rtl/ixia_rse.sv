@@ -460,8 +460,19 @@ module ixia_rse #(
       assign upper_ready = 1'b1;
     end
 
-    assign pack_ready[p] = pack_upper[p] ? upper_ready : lower_ready;
+    // a child stays free for its step until this parent's end word reaches it, and a parent's first word
+    // of a step comes at least five cycles after its step changes, so the readiness can be a cycle old
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pack_ready[p] <= 1'b0;
+      end else begin
+        pack_ready[p] <= pack_upper[p] ? upper_ready : lower_ready;
+      end
+    end
+
     assign pack_move[p] = pack_valid[p] & pack_ready[p];
+
+    assert property (@(posedge clk) disable iff (rst) pack_move[p] |-> (pack_upper[p] ? upper_ready : lower_ready));
   end
 
   for (genvar c = 0; c < LANES; c++) begin : g_child

@@ -785,14 +785,45 @@ module rse_lane #(
     end
   end
 
-  assign far_valid = out_valid & (out_end ? (~final_step & ~far_end_sent) : (out_far & ~discard));
-  assign far_end = out_end;
-  assign far_pair = {out_index, out_value};
+  // far items pass a 2-entry buffer, so the TX unit's ready never reaches the pop
+  logic            far_in_valid;
+  logic            far_room;
+  logic            far_push;
+  logic            far_pop;
+  logic [1:0]      far_count;
+  logic [1:0][64:0] far_entry;
+
+  assign far_in_valid = out_valid & (out_end ? (~final_step & ~far_end_sent) : (out_far & ~discard));
+  assign far_room = far_count != 2'd2;
+  assign far_push = far_in_valid & far_room;
+  assign far_pop = far_valid & far_ready;
+
+  always_ff @(posedge lane_clk) begin
+    if (rst) begin
+      far_count <= '0;
+      far_entry <= '0;
+    end else begin
+      if (far_pop) begin
+        far_entry[0] <= (far_push & (far_count == 2'd1)) ? {out_end, out_index, out_value} : far_entry[1];
+      end else if (far_push & (far_count == 2'd0)) begin
+        far_entry[0] <= {out_end, out_index, out_value};
+      end
+      if (far_push & ((far_count == 2'd2) | ((far_count == 2'd1) & ~far_pop))) begin
+        far_entry[1] <= {out_end, out_index, out_value};
+      end
+      far_count <= far_count + {1'b0, far_push} - {1'b0, far_pop};
+    end
+  end
+
+  assign far_valid = far_count != 2'd0;
+  assign far_end = far_entry[0][64];
+  assign far_pair = far_entry[0][63:0];
+
   assign pack_in_valid = out_valid & (out_end ? ~pack_end_sent : (~out_far & ~discard));
 
-  assign end_far_done = final_step | far_end_sent | far_ready;
+  assign end_far_done = final_step | far_end_sent | far_room;
   assign end_pack_done = pack_end_sent | pack_in_ready;
-  assign out_accept = out_end ? (end_far_done & end_pack_done) : discard ? 1'b1 : out_far ? far_ready : pack_in_ready;
+  assign out_accept = out_end ? (end_far_done & end_pack_done) : discard ? 1'b1 : out_far ? far_room : pack_in_ready;
   assign advance = ~out_valid | out_accept;
 
   always_ff @(posedge lane_clk) begin
@@ -802,7 +833,7 @@ module rse_lane #(
       end_taken <= 1'b0;
     end else begin
       if (out_valid & out_end & ~out_accept) begin
-        far_end_sent <= far_end_sent | (far_valid & far_ready);
+        far_end_sent <= far_end_sent | far_push;
         pack_end_sent <= pack_end_sent | (pack_in_valid & pack_in_ready);
       end else begin
         far_end_sent <= 1'b0;
@@ -880,6 +911,6 @@ module rse_lane #(
 
   // lane clock runs whenever anything can change
   assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
-              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting);
+              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting) | far_valid;
 
 endmodule
