@@ -265,7 +265,8 @@ The following are not checked:
 - the bank and word layout inside the engine, beyond the pairs that the storage limit drops,
 - ``tx_error`` on a last beat sent between an error's arrival at the ports and the point at which it
   must have reached the engine,
-- the time from an error to its STATUS bit,
+- the time from an error to its STATUS bit, except for one DMA input error in the ``latency`` run,
+- a register write while a commit is pending, and a read of STATUS or SEGMENTS as it changes,
 - a commit and a segment's first DMA beat in the same cycle, and an abort in the cycle that the last
   merge ends,
 - the scan ports and test modes, which the scan shift simulation covers,
