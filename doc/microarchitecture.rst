@@ -287,6 +287,8 @@ Pipeline depths
      - 3
    * - Pop to adder output
      - 3
+   * - Adder output to far buffer output
+     - 1
    * - Adder output to child kept bank write
      - 2 (child lane write register, bank)
    * - Result read request to result data
@@ -302,7 +304,7 @@ so they close in the first cycle of the internal reset, one edge before the unit
 
 Each lane's registers run on a gated clock whose enable is the lane's reset or any activity: an incoming
 write, an end marker, a full lane write register, a merge, drain or unload in progress, a set ready to
-start, or a result read.
+start, an item in the far buffer, a change of the abort level, or a result read.
 
 Instance names
 --------------
@@ -326,6 +328,9 @@ The RTL holds concurrent assertions, read by simulation and ignored by synthesis
      - Rule
    * - ``ixia_rse``
      - No DMA input or output handshake, TX beat or RX credit while the core is in reset
+   * - ``ixia_rse``
+     - A parent's word moves only when every child of its step is free for that step (the registered
+       readiness is never stale)
    * - ``ixia_rse``
      - A beat that arrives at an empty RX FIFO while the segment is open and every receive set is free
        is popped into the steering register at the next edge, and a steered write reaches the bank at
@@ -354,3 +359,10 @@ Limitations
 - A lane waits for its own output to drain before it starts the next step, which adds the adder depth to
   the step gap of a lane whose next banks are already full.
 - The next segment's step-0 merge in a lane waits until the repacker has released that lane's result.
+- The lane clock gate's enable is an explicit list of activity terms. A missing term would stop a lane
+  register, and only the testbench runs cover the list.
+- An abort reaches the lanes' output through a register, so pairs that leave the adder in the cycle
+  after the abort is taken are still sent.
+- The word-count assertion does not cover the step-0 kept bank, and the RX latency assertion starts from
+  a beat that found the FIFO empty.
+- The five-lane build is run only through a copy of the testbench with its lane count changed.
