@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
 # Timing-driven placement buffers nets and the ports, and ORFS connects those cells only at the end.
 global_connect
 
+# the chains and the new cells change the nets, so the wire estimate is taken again
+estimate_parasitics -placement
+
 # setup repair by size and threshold voltage
 # One pass on the placed netlist, without new buffers, so that the placed timing reflects cells the
 # size that repair will give them anyway.
