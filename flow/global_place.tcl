@@ -8,10 +8,8 @@ global_connect
 # the chains and the new cells change the nets, so the wire estimate is taken again
 estimate_parasitics -placement
 
-# setup repair by size and threshold voltage
-# One pass on the placed netlist, without new buffers, so that the placed timing reflects cells the
-# size that repair will give them anyway.
-repair_timing -setup -sequence "sizeup,swap,vt_swap" -skip_last_gasp -max_passes 4 -verbose
-
+# Placement is not timing-driven, so the resets and enables are still unbuffered here: this report
+# shows the raw netlist, and the placed timing that counts is the one after repair_design and
+# detailed placement (3_5_placed_timing.rpt).
 source $::env(FLOW_DIR)/scripts/timing_report.tcl
 timing_report $::env(REPORTS_DIR)/3_3_placed_timing.rpt
