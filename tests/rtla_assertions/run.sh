@@ -16,7 +16,7 @@ folder, kind = sys.argv[1], sys.argv[2]
 if kind == "words":
     path = folder + "/rse_lane.sv"
     text = open(path).read()
-    text = text.replace("recv_count[recv_set] <= recv_count[recv_set] + 7'd1;", "recv_count[recv_set] <= recv_count[recv_set] + 7'd2;")
+    text = text.replace("assign recv_count_next[x] = recv_count[x] + 7'd1;", "assign recv_count_next[x] = recv_count[x] + 7'd2;")
 elif kind == "reset":
     path = folder + "/ixia_rse.sv"
     text = open(path).read()
@@ -62,6 +62,6 @@ echo "PASS no assertion fires on the design itself in the reset test"
 break_design reset ixia_rse.sv
 break_design latency rse_lane.sv
 break_design words rse_lane.sv
-run_broken reset reset_tb "ixia_rse.sv:5[0-9][0-9]" tests/rtla_assertions/reset_tb.sv ""
-run_broken latency ixia_rse_tb "ixia_rse.sv:5[0-9][0-9]" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
-run_broken words ixia_rse_tb "rse_lane.sv:[0-9]*" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
+run_broken reset reset_tb "reset_tb.dut:" tests/rtla_assertions/reset_tb.sv ""
+run_broken latency ixia_rse_tb "g_rx_latency" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
+run_broken words ixia_rse_tb "g_word_bound" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
