@@ -286,10 +286,10 @@ names another input.
      - 16 chains as tabled above, 1,999 to 3,802 µm of scan wire per ``clk`` chain, 760 µm on
        ``ring_clk``
    * - Shift simulation
-     - Netlist of the global placement database
+     - Netlist of the global placement database, scan ports buffered
      - All 16 chains match their length and inversion (16,438 flops)
    * - Shift simulation, broken chain
-     - Netlist of an earlier trial stitch of the same netlist, flop 100 of chain 5 skipped
+     - The same netlist with flop 100 of chain 5 skipped
      - Fails on chain 5 alone, 1,078 flops without inversion against 1,079 inverted described
    * - Four-state reset, RTL
      - RTL
