@@ -307,7 +307,7 @@ names another input.
      - Both fail, ``ring_out_frame`` unknown at the first ``ring_clk`` sample
    * - Cell audit
      - Global placement database
-     - 0 off the list, SLVT 23.35%, no hold buffer (123,512 standard cells)
+     - 0 off the list, SLVT 23.34%, no hold buffer (123,544 standard cells)
    * - Cell audit, bad cases
      - An earlier placement database with each rule broken
      - Each fails: 1 off the list, SLVT 43.0%, hold buffers 12.2%
