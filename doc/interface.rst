@@ -627,7 +627,7 @@ Where requests meet
    * - Two writers on one bank in one step
      - Never meet: each bank has one source lane per step
    * - Commit and the first DMA beat of a segment in one cycle
-     - The segment takes the copy held before the commit
+     - The segment takes the new copy. A commit after that cycle applies to the next segment
    * - Abort and the segment's last merge finishing in one cycle
      - Abort has no effect
    * - New error and a clearing STATUS write in one cycle

@@ -193,6 +193,29 @@ module ixia_rse #(
   logic             err_credit;
   logic             err_partner;
 
+  // configuration of the next segment
+  // Taken in the same cycles as the DMA input's range, so a commit between the first beat's
+  // acceptance and seg_start cannot give the sequencer another copy than the input checks.
+  logic        cfg_take;
+  logic [15:0] start_rank;
+  logic [4:0]  start_steps;
+  logic [31:0] start_base;
+  logic [5:0]  start_span;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_rank <= 16'd0;
+      start_steps <= 5'd0;
+      start_base <= 32'd0;
+      start_span <= 6'd0;
+    end else if (cfg_take) begin
+      start_rank <= cfg_rank;
+      start_steps <= cfg_steps;
+      start_base <= cfg_base;
+      start_span <= cfg_span;
+    end
+  end
+
   rse_seq #(
     .LANES(LANES)
   ) u_seq (
@@ -200,10 +223,10 @@ module ixia_rse #(
     .rst(rst),
     .cfg_valid(cfg_valid),
     .cfg_enable(cfg_enable),
-    .cfg_rank(cfg_rank),
-    .cfg_steps(cfg_steps),
-    .cfg_base(cfg_base),
-    .cfg_span(cfg_span),
+    .cfg_rank(start_rank),
+    .cfg_steps(start_steps),
+    .cfg_base(start_base),
+    .cfg_span(start_span),
     .abort_req(abort_req),
     .core_busy(core_busy),
     .err_event(err_event),
@@ -253,6 +276,7 @@ module ixia_rse #(
     .cfg_base(cfg_base),
     .cfg_span(cfg_span),
     .seg_start(seg_start),
+    .cfg_take(cfg_take),
     .drop(drop),
     .out_valid(load_valid),
     .out_data(load_data),

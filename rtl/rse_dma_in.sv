@@ -12,6 +12,7 @@ module rse_dma_in (
   input  logic [31:0]  cfg_base,
   input  logic [5:0]   cfg_span,
   output logic         seg_start,
+  output logic         cfg_take,
   input  logic         drop,
 
   output logic         out_valid,
@@ -132,6 +133,7 @@ module rse_dma_in (
     assign cfg_mask[b] = ({26'd0, cfg_span} <= b);
   end
 
+  assign cfg_take = ready_q & ~loading;
   assign base_used = base_q;
   assign mask_used = mask_q;
 
@@ -179,7 +181,7 @@ module rse_dma_in (
       err_q <= 1'b0;
     end else begin
       err_q <= move & bad & ~drop;
-      if (ready_q & ~loading) begin
+      if (cfg_take) begin
         base_q <= cfg_base;
         mask_q <= cfg_mask;
       end

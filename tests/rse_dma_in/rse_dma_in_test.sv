@@ -11,6 +11,7 @@ module rse_dma_in_test;
   logic [31:0]  cfg_base = '0;
   logic [5:0]   cfg_span = 6'd20;
   logic         seg_start;
+  logic         cfg_take;
   logic         drop = 1'b0;
   logic         out_valid;
   logic [255:0] out_data;
