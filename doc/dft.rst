@@ -48,26 +48,26 @@ the shift simulation.
      - Flops each
      - Inversion
      - Shift load
-   * - 0 to 3
+   * - 0 to 9
      - ``clk``
-     - 1,080
-     - none
-     - 10.8 µs
-   * - 4 to 14
-     - ``clk``
-     - 1,079
+     - 965
      - inverted
-     - 10.8 µs
+     - 9.7 µs
+   * - 10 to 14
+     - ``clk``
+     - 964
+     - none
+     - 9.7 µs
    * - 15
      - ``ring_clk``
      - 249
      - inverted
      - 2.5 µs
 
-The netlist of the current placement has 16,450 flops, of which 16,438 are scan flops (16,189 on
-``clk`` and 249 on ``ring_clk``) and 12 stay plain: ``u_core_reset`` and ``u_ring_reset`` (two flops
-each) and ``stage[0]`` of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with
-the netlist, and the chain description of each run gives them.
+The current netlist has 14,731 flops, of which 14,719 are scan flops (14,470 on ``clk`` and 249 on
+``ring_clk``) and 12 stay plain: ``u_core_reset`` and ``u_ring_reset`` (two flops each) and ``stage[0]``
+of the eight ``rse_sync`` instances in ``u_cfg_sync``. The lengths change with the netlist, and the
+chain description of each run gives them.
 
 Scan flop swap
 ^^^^^^^^^^^^^^
@@ -88,8 +88,8 @@ After the swap the script counts the flops by cell. It fails if any DFF, latch o
 outside the plain set, for example a DFFHQx4, which has no scan version. The count goes to the log and
 to ``scan_swap.rpt`` in the flow's report folder. The swap runs after the floorplan step's tie repair,
 so the SI tie stays a single cell. The floorplan is sized from the netlist before the swap, so the
-outline counts DFFHQNx1 (0.29 µm²) where the layout holds SDFHx1 (0.36 µm²), about 1,200 µm² less than
-the placed scan flops take.
+outline counts DFFHQNx1 (0.29 µm²) where the layout holds SDFHx1 (0.36 µm²), about 1,070 µm² less than
+the 14,719 placed scan flops take.
 
 Stitching
 ^^^^^^^^^
@@ -264,9 +264,9 @@ it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 
 Results
 -------
 
-The swap and the stitch ran as the floorplan and global placement hooks of the flow on the current
-synthesized netlist. The checks then read that run's databases and netlists, except where the table
-names another input.
+The swap and the stitch ran as the floorplan and global placement hooks of the flow, on the current
+synthesized netlist (14,719 scan flops) and on the netlist before it (16,438 scan flops). The checks
+read those runs' databases and netlists, except where the table names another input.
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +276,23 @@ names another input.
      - Input
      - Result
    * - Flop swap and count
-     - Floorplan hook
-     - 16,438 flops swapped to SDFHx1, 12 plain, no flop without a scan version
+     - Floorplan hook, current and earlier netlist
+     - 14,719 and 16,438 flops swapped to SDFHx1, 12 plain, no flop without a scan version
    * - Swap, bad case
      - Synthesis database with a DFFHQx4 added
      - Fails, one flop without a scan version
    * - Stitch
-     - Global placement hook
-     - 16 chains as tabled above, 1,999 to 3,802 µm of scan wire per ``clk`` chain, 760 µm on
+     - Global placement hook, current netlist
+     - 16 chains as tabled above, 1,734 to 3,309 µm of scan wire per ``clk`` chain, 718 µm on
        ``ring_clk``
    * - Shift simulation
-     - Netlist of the global placement database, scan ports buffered
+     - Netlist of the global placement database, current netlist
+     - All 16 chains match their length and inversion (14,719 flops)
+   * - Shift simulation
+     - Netlist of the global placement database, earlier netlist, scan ports buffered
      - All 16 chains match their length and inversion (16,438 flops)
    * - Shift simulation, broken chain
-     - The same netlist with flop 100 of chain 5 skipped
+     - The earlier netlist with flop 100 of chain 5 skipped
      - Fails on chain 5 alone, 1,078 flops without inversion against 1,079 inverted described
    * - Four-state reset, RTL
      - RTL
@@ -297,17 +300,22 @@ names another input.
        two-dimensional packed array with a further select (``rse_lane``) and a variable member index
        inside a replication (``rse_repack``)
    * - Four-state reset, elaborated RTL
-     - RTL through slang
+     - Current RTL through slang
      - No control output unknown in 200 cycles after reset
    * - Four-state reset, netlists
-     - Synthesized netlist, and the netlist of the global placement database
+     - Current synthesized netlist and its global placement netlist
+     - Fails in both: ``dma_out_valid`` unknown from clk cycle 5 after the release (41,070 ps) and
+       ``dma_out_keep`` from cycle 6, with the bank address of ``u_repack`` unknown from the rising edge
+       before (40,515 ps)
+   * - Four-state reset, netlists
+     - Earlier synthesized netlist and its global placement netlist
      - No control output unknown in 200 cycles after reset, in either
    * - Four-state reset, bad cases
-     - RTL copy and synthesized netlist, ``ring_out_frame`` without reset
+     - RTL copy and earlier synthesized netlist, ``ring_out_frame`` without reset
      - Both fail, ``ring_out_frame`` unknown at the first ``ring_clk`` sample
    * - Cell audit
-     - Global placement database
-     - 0 off the list, SLVT 23.34%, no hold buffer (123,544 standard cells)
+     - Global placement database, current netlist
+     - 0 off the list, SLVT 27.08%, no hold buffer (109,160 standard cells)
    * - Cell audit, bad cases
      - An earlier placement database with each rule broken
      - Each fails: 1 off the list, SLVT 43.0%, hold buffers 12.2%
@@ -315,5 +323,6 @@ names another input.
      - Trial tree of the stock builder on an earlier placement (not the flow's tree)
      - Fails: ``clk`` skew 232.5 ps and insertion 769.1 ps, ``ring_clk`` 131.0 ps and 425.2 ps
 
-The shift simulation and the cell audit have not yet run on a routed netlist or database, and the clock
-skew check not on the flow's own tree. No database has yet passed the clock skew check.
+The four-state failure of the current netlist is a listed miss. The shift simulation and the cell audit
+have not yet run on a routed netlist or database, and the clock skew check not on the flow's own tree.
+No database has yet passed the clock skew check.
