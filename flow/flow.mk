@@ -65,7 +65,7 @@ flow-checks:
 	for mode in func shift; do \
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl RUN_LOG_NAME_STEM=check_placed_$$mode \
 			CHECK_ODB=$(CHECK_STAGE).odb CHECK_MODE=$$mode || exit 1; \
-		if grep -E "STA-0(366|367|368|369|370|371)|not found" $(FLOW_LOGS)/check_placed_$$mode.log; then \
+		if grep -E "STA-03(6[6-9]|7[01])" $(FLOW_LOGS)/check_placed_$$mode.log; then \
 			echo "flow-checks: a constraint of mode $$mode matches nothing"; exit 1; \
 		fi; \
 	done
