@@ -5,7 +5,7 @@ Floorplan check on a bad floorplan
 targets. ``make floorplan-check-bad`` runs it on ``tests/cases/floorplan_bad.def``, a hand-written
 floorplan with two banks, one of them mirrored about the x axis and facing the die edge, the other in
 the notch, the RX data pin on the bottom edge and the DMA input pin below the output pin. The target
-passes only when the check fails. It failed on 14 rules, among them::
+passes only when the check fails. It failed on 14 rules (15 since the scan chain rule counts), among them::
 
     FAIL macro orientation      u_lane_0/u_bank_kept_a/u_macro MX
     FAIL macro pin edge         u_lane_0/u_bank_kept_a/u_macro faces the die edge
@@ -16,4 +16,4 @@ passes only when the check fails. It failed on 14 rules, among them::
     floorplan-check-bad: the check rejected the bad floorplan, as it must
 
 On the placed database of trial 1 the same check failed once more, on a real fault: 12 cells stood in
-the notch after global placement. The scan chain rule is not judged until the chains are stitched.
+the notch after global placement.

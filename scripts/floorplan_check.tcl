@@ -256,19 +256,31 @@ foreach bterm [$block getBTerms] {
 rule "pin layers" [expr {$high == 0}] "$high signal pins above M7"
 
 # scan chains
-# The chains are stitched after placement, so until then the scan outputs are tied low; the rule
-# reports them as not stitched and does not count as passed.
+# Each scan output must be driven by a register, through port buffers at most. The chains are
+# stitched after global placement, so a database from before that fails here.
 set stitched 0
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr stitched }
+  set depth 0
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne "" && $depth < 8} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} { incr stitched; break }
+    if {![regexp {^(BUF|HB)} $master]} break
+    set net "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    incr depth
   }
 }
-puts [format "%-4s %-22s %s" [expr {$stitched == 16 ? "ok" : "----"}] "scan chains" \
-  [expr {$stitched == 16 ? "16 chains end on a register" : "not judged: $stitched of 16 chains stitched"}]]
+rule "scan chains" [expr {$stitched == 16}] "$stitched of 16 scan outputs driven by a register"
 
 if {$failures} {
   puts "floorplan check: FAIL ($failures rules)"
