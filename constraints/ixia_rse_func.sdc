@@ -71,22 +71,20 @@ set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # scan ports
-# chains 0 to 14 shift on clk and chain 15 on ring_clk; the specification gives them no functional
-# budget, so they are timed against their own clock edge
+# chains 0 to 14 shift on clk and chain 15 on ring_clk; the specification gives the scan ports no
+# functional budget, so each path through them is bounded by one core period instead
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 0 $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
-set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$ring -max 0 [get_ports {scan_in[15]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring -max 0 [get_ports {scan_out[15]}]
-set_output_delay {*}$ring -min 0 [get_ports {scan_out[15]}]
+set_input_delay {*}$core 0 $core_scan_in
+set_output_delay {*}$core 0 $core_scan_out
+set_input_delay {*}$ring 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring 0 [get_ports {scan_out[15]}]
+set_max_delay 1111 -from [get_ports {scan_in[*]}]
+set_max_delay 1111 -to [get_ports {scan_out[*]}]
 
 # resets
 # rst_n and ring_rst_n are asynchronous and enter two-flop synchronizers, so they get a bound of one

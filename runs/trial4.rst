@@ -65,6 +65,14 @@ The early sign-off run failed the sdc check once the chains were stitched::
     fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: no [[timing.port]] gives output_ns
 
 The functional constraints had given the scan ports zero delays, which the specification's limits
-do not allow for ports without a functional budget. They now leave ``scan_in`` without a delay and
-set a false path to ``scan_out``, with the reason beside it; see the table of runs for the early run
-that followed.
+do not allow for ports without a functional budget. A false path to ``scan_out`` and no delay on
+``scan_in`` then failed constrained (16 inputs and 16 outputs without a delay) and exceptions (the
+false path matched no path). With zero delays and a bound of one core period on every path through a
+scan port, the early run on the same database passed::
+
+    PASS  constrained  19 of 19 items passed, 140 s
+    PASS  exceptions   3 of 3 items passed, 140 s
+    PASS  sdc          21 of 21 items passed, 141 s
+    SIGNOFF PARTIAL ixia_rse (not signed off): 5 passed
+
+Whether the sign-off crossing check accepts the scan ports as bounded inputs was not run.
