@@ -120,25 +120,31 @@ when the index lies outside the next step's kept range, and the upper child when
 boundary between the two child lanes. At the adder's output a pair is offered to the TX unit (far) or to
 the packer (kept). A pair that cannot be accepted holds the adder and the pop, so the output stalls
 while the TX unit or the child lanes' bank sets are not free. Far items pass a 2-entry buffer in the lane,
-and the child lanes' readiness is registered in the top, so the stall is decided from registers of the
-lane and the top and no ready signal from another unit reaches the pop. The registered readiness is
-safe because a child stays free for its step until the parent's end word reaches it, and a parent's
-first word of a step comes at least six cycles after its step number changes. The end token goes to both the TX unit
-(as the lane's end item of the next TX step, except at the last step) and the packer (as its flush).
+kept words pass the packer's word register, and the child lanes' readiness is registered in the top, so
+the stall is decided from the lane's own registers and no ready signal from another unit reaches the
+pop. The TX unit's ready moves only the far buffer's read pointer. The registered readiness is safe
+because a child stays free for its step until the parent's end word reaches it, and a parent's first
+word of a step comes at least seven cycles after its step number changes. The end token goes to both
+the TX unit (as the lane's end item of the next TX step, except at the last step) and the packer (as its
+flush).
 
 Packer
 ^^^^^^
 
 The packer holds up to three pairs. The pair that completes a word, or the end token that flushes it,
-sends the word straight into the child lanes' write registers in the same cycle, so the packer has no
-word register of its own and a parent's word waits in the adder output when its children are not free. A
-word records whether it holds pairs of the lower child, of the upper child, or both, and it is written to
-each child that it overlaps. The end word, which may hold no pair, is written as an end marker to both
-children. The children of lane j at the next step are lanes 2j and 2j+1 when the kept half is the lower
-one, and lanes 2j-L and 2j+1-L when it is the upper one (those that exist). Lane boundaries of
-consecutive steps coincide at both lane counts, so every child lane has exactly one parent in a step. A
-parent's word moves only when every child of its step's mode is free for exactly that step, which the top
-compares with each child's ``kept_step``.
+loads the word into the packer's word register, which offers it to the child lanes' write registers from
+the next cycle on. The register keeps the adder's valid and the packer's select out of the 256-bit write
+multiplexer in the top and out of the children's word counts. A word loads only into an empty register,
+so the children's readiness never reaches the adder's enable. Words can then leave every other cycle,
+which a full word of four pairs never exceeds, so with free children only an end token that directly
+follows a full word waits, for one cycle. A lane changes its step and its child select only after its end
+word has left the register. A word records whether it holds pairs of the lower child, of the upper child,
+or both, and it is written to each child that it overlaps. The end word, which may hold no pair, is
+written as an end marker to both children. The children of lane j at the next step are lanes 2j and 2j+1
+when the kept half is the lower one, and lanes 2j-L and 2j+1-L when it is the upper one (those that
+exist). Lane boundaries of consecutive steps coincide at both lane counts, so every child lane has
+exactly one parent in a step. A parent's word moves only when every child of its step's mode is free for
+exactly that step, which the top compares with each child's ``kept_step``.
 
 At the last step the packer output goes to the lane's own result set: words 0 to 63 into the kept bank
 and words 64 to 127 into the receive bank. The repacker reads a result word with a fixed latency of two
@@ -243,7 +249,7 @@ Step hand-over
 --------------
 
 A lane starts the next step when both banks of its next set are full and its own output has drained.
-From the last pop of a parent lane to the first pop of its child takes 9 cycles when the RX side of the
+From the last pop of a parent lane to the first pop of its child takes 10 cycles when the RX side of the
 child's step is already complete.
 
 .. list-table::
@@ -255,17 +261,18 @@ child's step is already complete.
    * - 0
      - Both heads are end keys, the set is released and the end token enters the adder
    * - 3
-     - End token at the adder output, offered to the far buffer and, as the packer's end word, to the
-       children
+     - End token at the adder output, offered to the far buffer and to the packer
    * - 4
-     - End marker in the child's lane write register
+     - End word in the packer's word register, offered to the children
    * - 5
-     - Child's kept bank full, and the child leaves idle
+     - End marker in the child's lane write register
    * - 6
+     - Child's kept bank full, and the child leaves idle
+   * - 7
      - First read of both banks
-   * - 7 to 8
+   * - 8 to 9
      - First pairs into the next and head registers
-   * - 9
+   * - 10
      - First pop
 
 Pipeline depths
@@ -290,7 +297,9 @@ Pipeline depths
    * - Adder output to far buffer output
      - 1
    * - Adder output to child kept bank write
-     - 2 (child lane write register, bank)
+     - 3 (packer word register, child lane write register, bank)
+   * - Adder output to own result bank write
+     - 3 (packer word register, lane write register, bank)
    * - Result read request to result data
      - 2 (request register, bank)
 
@@ -304,7 +313,8 @@ so they close in the first cycle of the internal reset, one edge before the unit
 
 Each lane's registers run on a gated clock whose enable is the lane's reset or any activity: an incoming
 write, an end marker, a full lane write register, a merge, drain or unload in progress, a set ready to
-start, an item in the far buffer, a change of the abort level, or a result read.
+start, an item in the far buffer or the packer's word register, a change of the abort level, or a result
+read.
 
 Instance names
 --------------

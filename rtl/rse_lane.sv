@@ -419,7 +419,8 @@ module rse_lane #(
   logic advance;
 
   assign merge_start = (state == IDLE) & kept_full[read_set] & recv_full[read_set] & ~holds_result[read_set];
-  assign step_over = (state == DRAIN) & end_taken;
+  // the end word must have left the packer's word register before the step and the child select change
+  assign step_over = (state == DRAIN) & end_taken & (~word_valid | word_ready);
   assign set_release = (merge_over & advance) | ((state == UNLOAD) & res_release);
 
   always_ff @(posedge lane_clk) begin
@@ -786,11 +787,14 @@ module rse_lane #(
   end
 
   // far items pass a 2-entry buffer, so the TX unit's ready never reaches the pop
+  // and moves only the read pointer, never a select of the 65-bit entries
   logic            far_in_valid;
   logic            far_room;
   logic            far_push;
   logic            far_pop;
   logic [1:0]      far_count;
+  logic            far_write_ptr;
+  logic            far_read_ptr;
   logic [1:0][64:0] far_entry;
 
   assign far_in_valid = out_valid & (out_end ? (~final_step & ~far_end_sent) : (out_far & ~discard));
@@ -801,23 +805,24 @@ module rse_lane #(
   always_ff @(posedge lane_clk) begin
     if (rst) begin
       far_count <= '0;
+      far_write_ptr <= 1'b0;
+      far_read_ptr <= 1'b0;
       far_entry <= '0;
     end else begin
-      if (far_pop) begin
-        far_entry[0] <= (far_push & (far_count == 2'd1)) ? {out_end, out_index, out_value} : far_entry[1];
-      end else if (far_push & (far_count == 2'd0)) begin
-        far_entry[0] <= {out_end, out_index, out_value};
+      if (far_push) begin
+        far_entry[far_write_ptr] <= {out_end, out_index, out_value};
+        far_write_ptr <= ~far_write_ptr;
       end
-      if (far_push & ((far_count == 2'd2) | ((far_count == 2'd1) & ~far_pop))) begin
-        far_entry[1] <= {out_end, out_index, out_value};
+      if (far_pop) begin
+        far_read_ptr <= ~far_read_ptr;
       end
       far_count <= far_count + {1'b0, far_push} - {1'b0, far_pop};
     end
   end
 
   assign far_valid = far_count != 2'd0;
-  assign far_end = far_entry[0][64];
-  assign far_pair = far_entry[0][63:0];
+  assign far_end = far_entry[far_read_ptr][64];
+  assign far_pair = far_entry[far_read_ptr][63:0];
 
   assign pack_in_valid = out_valid & (out_end ? ~pack_end_sent : (~out_far & ~discard));
 
@@ -911,6 +916,7 @@ module rse_lane #(
 
   // lane clock runs whenever anything can change
   assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
-              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting) | far_valid;
+              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting) | far_valid
+              | word_valid;
 
 endmodule

@@ -23,29 +23,26 @@ module rse_pack (
   logic             any_low;
   logic             any_high;
   logic             take;
+  logic             build_valid;
+  logic [255:0]     build_data;
 
-  // a word leaves with the pair that completes it, straight into the target's write register
-  assign word_valid = in_valid & (in_end | (count == 2'd3));
-  assign in_ready = word_ready | (~in_end & (count != 2'd3));
+  // a word loads only into an empty register, so the target's ready never reaches the adder's enable
+  assign build_valid = in_valid & (in_end | (count == 2'd3));
+  assign in_ready = ~word_valid | (~in_end & (count != 2'd3));
   assign take = in_valid & in_ready;
 
   // absent slots are marked out of range
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      word_data[64*p +: 32] = '0;
-      word_data[64*p+32 +: 32] = sentinel;
+      build_data[64*p +: 32] = '0;
+      build_data[64*p+32 +: 32] = sentinel;
       if (p < 3 && p < int'(count)) begin
-        word_data[64*p +: 64] = slot[p];
+        build_data[64*p +: 64] = slot[p];
       end else if (p == int'(count) && !in_end) begin
-        word_data[64*p +: 64] = in_pair;
+        build_data[64*p +: 64] = in_pair;
       end
     end
   end
-
-  assign word_pairs = {1'b0, count} + {2'd0, ~in_end};
-  assign word_low = any_low | (~in_end & ~in_high);
-  assign word_high = any_high | (~in_end & in_high);
-  assign word_end = in_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,7 +51,7 @@ module rse_pack (
       any_low <= 1'b0;
       any_high <= 1'b0;
     end else if (take) begin
-      if (word_valid) begin
+      if (build_valid) begin
         count <= '0;
         any_low <= 1'b0;
         any_high <= 1'b0;
@@ -64,6 +61,33 @@ module rse_pack (
         any_low <= any_low | ~in_high;
         any_high <= any_high | in_high;
       end
+    end
+  end
+
+  // word register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_valid <= 1'b0;
+    end else if (~word_valid) begin
+      word_valid <= build_valid;
+    end else if (word_ready) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_data <= '0;
+      word_low <= 1'b0;
+      word_high <= 1'b0;
+      word_end <= 1'b0;
+      word_pairs <= '0;
+    end else if (~word_valid) begin
+      word_data <= build_data;
+      word_low <= any_low | (~in_end & ~in_high);
+      word_high <= any_high | (~in_end & in_high);
+      word_end <= in_end;
+      word_pairs <= {1'b0, count} + {2'd0, ~in_end};
     end
   end
 
