@@ -336,6 +336,7 @@ module rse_repack #(
   logic [5:0]   out_meta [3];
   logic         in_flight;
   logic         in_bank;
+  logic         read_armed;
   logic [5:0]   in_meta;
   logic [255:0] arrive_data;
   logic [5:0]   arrive_meta;
@@ -345,7 +346,10 @@ module rse_repack #(
   logic [255:0] rdata [2];
 
   assign queued = {1'b0, out_v[0]} + {1'b0, out_v[1]} + {1'b0, out_v[2]};
-  assign read_go = (fill != 8'd0)
+  // Reads are held off until the cycle after reset, so the read decision is known while fill is
+  // reset. Otherwise a gate netlist can feed fill's own unknown start value back into its reset.
+  assign read_go = read_armed
+                 & (fill != 8'd0)
                  & ((queued + {1'b0, in_flight}) <= 2'd2)
                  & ~(write_go & (write_ptr[0] == read_ptr[0]));
 
@@ -357,7 +361,9 @@ module rse_repack #(
       in_flight <= 1'b0;
       in_bank <= 1'b0;
       in_meta <= 6'd0;
+      read_armed <= 1'b0;
     end else begin
+      read_armed <= 1'b1;
       fill <= fill + {7'd0, write_go} - {7'd0, read_go};
       if (write_go) begin
         write_ptr <= write_ptr + 7'd1;
