@@ -27,6 +27,10 @@ FLOW_SOURCES = $(wildcard rtl/*.sv) constraints/ixia_rse_func.sdc flow/config.mk
 .PHONY: flow-lib flow-synth flow-cells flow-floorplan flow-place flow-gp flow-placed-timing
 .PHONY: flow-checks ci-flow floorplan-check floorplan-check-bad flow-clean
 
+# Up to placement the hold delay cells are barred too, since synthesis and repair_design otherwise
+# take them as small buffers; the clock tree stage frees them for hold repair.
+ORFS_PLACE = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE) HB*"
+
 # approved cell list
 $(FLOW_LIB)/approved_cells.txt: flow/scripts/cell_list.py
 	python3 flow/scripts/cell_list.py $(ORFS_FLOW)/platforms/asap7/lib/NLDM $(FLOW_LIB)
@@ -35,7 +39,7 @@ flow-lib: $(FLOW_LIB)/approved_cells.txt
 
 # synthesis
 flow-synth: flow-lib
-	$(ORFS) synth
+	$(ORFS_PLACE) synth
 	$(MAKE) --no-print-directory flow-cells
 
 CELL_STAGE ?= 1_synth
@@ -45,13 +49,13 @@ flow-cells:
 
 # floorplan and placement
 flow-floorplan: flow-synth
-	$(ORFS) floorplan
+	$(ORFS_PLACE) floorplan
 
 flow-gp: flow-floorplan
-	$(ORFS) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS_PLACE) $(FLOW_RESULTS)/3_3_place_gp.odb
 
 flow-place: flow-floorplan
-	$(ORFS) place
+	$(ORFS_PLACE) place
 
 flow-placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
