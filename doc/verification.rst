@@ -182,8 +182,10 @@ Runs
        in the lowest sixteenth (lane 0 ends every step last), exact and
        near cancellations on every equal index, partial and empty DMA beats before the last at N = 32, an
        eager partner (step s+1 during step s, step s+2 right
-       after), a segment started between two configuration writes (it runs on the committed copy), and
-       a commit during a segment (it applies to the next one).
+       after), a segment started between two configuration writes (it runs on the committed copy),
+       a commit during a segment (it applies to the next one), and at every span from 4 to 32 a one-step
+       segment with a partial DMA beat whose only pair lies one above the kept half's lowest index (in
+       lane 0), with random bits in its absent slots.
    * - ``partner_lead``
      - Back-to-back segments with a new RANGE_BASE and RANK each time, committed while the previous
        segment runs, with the partner's step 0 leading the first DMA beat by 1, 20 and 200 cycles.
@@ -254,7 +256,7 @@ DMA beat to the last segment's last output beat.
      - reported
 
 These values come from the ``workload`` run of the sign-off bench check on the current RTL, which
-also passed the other eleven runs. The whole set of runs took 1.7 s of simulation. The power
+also passed the other eleven runs. The whole set of runs took 1.9 s of simulation. The power
 activity is taken from the same run.
 
 Limits
@@ -271,3 +273,15 @@ The following are not checked:
   merge ends,
 - the scan ports and test modes, which the scan shift simulation covers,
 - lane-dependent rules at 5 lanes, because the testbench's lane bounds assume 4.
+
+An engine that sends a step's final lane beat without ``tx_last`` and then one more beat with keep
+``0000`` and ``tx_last`` meets every TX rule of the interface specification, because a step's last beat
+may hold no pair and nothing bounds the number of beats in a step. The testbench accepts such a stream.
+Rejecting it would need a rule in the specification that a step's last beat is empty only when its
+sources hold no pair left to send.
+
+The RX order check against a lane's last index is exercised only at the indices that the ``errors``
+run places, not with each bit of the last index in turn deciding the comparison. A case written for
+that, with single-pair RX beats for one lane, stopped on the design's assertion that a bank holds at
+most one word more than its pairs need, and was left out. The interface specification does not say
+whether a partner may send such a stream.

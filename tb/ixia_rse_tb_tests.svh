@@ -177,6 +177,30 @@
     check_segments();
   endtask
 
+  // whole beats, then the remainder as a partial beat, with the last flag on the final beat when asked
+  function automatic void append_dma(rse_segment segment, pair_queue_t pairs, bit last);
+    dma_beat_t beat;
+    int count;
+
+    beat = '0;
+    count = 0;
+    foreach (pairs[i]) begin
+      beat.data[64 * count +: 64] = pairs[i];
+      count++;
+      if (count == 4 && !(last && i == pairs.size() - 1)) begin
+        beat.keep = 4'b1111;
+        segment.dma.push_back(beat);
+        beat = '0;
+        count = 0;
+      end
+    end
+    if (count > 0 || last) begin
+      beat.keep = keep_of(count);
+      beat.last = last;
+      segment.dma.push_back(beat);
+    end
+  endfunction
+
   // step counts, spans and RX timing
   task automatic test_steps();
     rse_segment segment;
@@ -288,6 +312,41 @@
     require_capacity(segment);
     launch(segment, 0, 0, RX_IN_STEP);
     wait_ended(segment, 50000);
+
+    // at every span, a partial DMA beat whose only pair lies in lane 0 of the kept half, just above the
+    // half's lowest index, with random bits in its absent slots
+    for (int span = 4; span <= 32; span++) begin
+      pair_queue_t below;
+      pair_queue_t above;
+      pair_queue_t input_list;
+      dma_beat_t partial;
+      longint unsigned kept_low;
+      longint unsigned range_end;
+
+      base = (span == 32) ? 32'd0 : 32'(random_next()) & ~((32'd1 << span) - 1);
+      rank = 16'(random_below(2));
+      kept_low = longint'(base) + (rank[0] ? (64'd1 << (span - 1)) : 0);
+      range_end = longint'(base) + (64'd1 << span);
+      below = spread_pairs(base, kept_low - base, 10, 0);
+      above = spread_pairs(kept_low + 2, range_end - kept_low - 2, 20, 0);
+      partial = '0;
+      partial.data = {random_next(), random_next(), random_next(), 32'(kept_low + 1), random_value(0)};
+      partial.keep = 4'b0001;
+      input_list = below;
+      input_list.push_back(partial.data[63:0]);
+      foreach (above[i])
+        input_list.push_back(above[i]);
+      configure(rank, 1, base, span);
+      segment = segment_from_input(rank, 1, base, span, input_list, random_range(4, 20), 2, 0, 1);
+      segment.dma.delete();
+      append_dma(segment, below, 0);
+      segment.dma.push_back(partial);
+      append_dma(segment, above, 1);
+      segment.predict();
+      require_capacity(segment);
+      launch(segment, 0, 0, RX_EAGER);
+      wait_ended(segment, 50000);
+    end
     check_credits();
     check_status(0, 4'b0010);
     check_segments();
