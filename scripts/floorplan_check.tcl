@@ -256,7 +256,7 @@ foreach bterm [$block getBTerms] {
 rule "pin layers" [expr {$high == 0}] "$high signal pins above M7"
 
 # scan chains
-# Each scan output must be driven by a register, through port buffers at most. The chains are
+# Each scan output must be driven by a register, through port buffers and wire repeaters only. The chains are
 # stitched after global placement, so a database from before that fails here.
 set stitched 0
 proc driver_of {net} {
@@ -269,7 +269,7 @@ foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} continue
   set net [$bterm getNet]
   set depth 0
-  while {$net ne "NULL" && [set driver [driver_of $net]] ne "" && $depth < 8} {
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne "" && $depth < 64} {
     set master [[[$driver getInst] getMaster] getName]
     if {[regexp {^(SDF|DFF)} $master]} { incr stitched; break }
     if {![regexp {^(BUF|HB)} $master]} break

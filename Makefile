@@ -1,0 +1,117 @@
+SHELL = /bin/bash
+SIGNOFF_CONFIG = signoff/ixia_rse.toml
+SIGNOFF_JOBS = 8
+
+include flow/flow.mk
+
+.PHONY: ci ci-dft ci-function model-test cases-check signoff clean
+
+# continuous integration: function checks, model tests, the flow through detailed placement
+ci: ci-function model-test cases-check ci-flow floorplan-check-bad ci-dft
+
+# scan chains and four-state reset on the placed design, with the checks' bad cases
+ci-dft: scan-shift scan-shift-bad reset4-slang reset4-bad-rtl reset4-netlist
+
+ci-function:
+	signoff lock
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff-function
+
+CI_CHECKS = lock,design,bench,mutants
+
+model-test:
+	python3 -m pytest -q model/tests
+
+# the committed vectors must equal a fresh run of their generator
+cases-check:
+	python3 model/gen_cases.py --check
+
+# full sign-off from a clean checkout
+signoff: flow-final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf build/*
+
+# scan, four-state reset and cell checks
+DFT_WORK = build/dft
+OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: scan-shift scan-shift-final scan-shift-bad scan-swap-bad reset4 reset4-netlist reset4-bad
+.PHONY: reset4-slang reset4-bad-rtl
+.PHONY: cell-audit cell-audit-bad clock-skew clock-skew-bad
+
+# scan shift through every chain of the stitched netlist
+scan-shift:
+	python3 tests/scan/scan_shift.py --odb $(FLOW_RESULTS)/3_3_place_gp.odb \
+		--chains $(FLOW_RESULTS)/scan_chains.txt --work $(DFT_WORK)/shift_placed --jobs 4
+
+scan-shift-final:
+	python3 tests/scan/scan_shift.py --netlist $(FLOW_RESULTS)/6_final.v \
+		--chains $(FLOW_RESULTS)/scan_chains.txt --work $(DFT_WORK)/shift_final --jobs 4
+
+# the shift simulation must reject a chain with one flop skipped
+scan-shift-bad:
+	SCAN_DB_IN=$(FLOW_RESULTS)/3_3_place_gp.odb SCAN_CHAIN_FILE=$(FLOW_RESULTS)/scan_chains.txt \
+		SCAN_NETLIST_OUT=$(DFT_WORK)/broken_chain.v $(OPENROAD_CHECK) tests/cases/scan_skip_flop.tcl
+	@if python3 tests/scan/scan_shift.py --netlist $(DFT_WORK)/broken_chain.v \
+		--chains $(FLOW_RESULTS)/scan_chains.txt --work $(DFT_WORK)/shift_broken --jobs 4; then \
+		echo "scan-shift-bad: a broken chain passed"; exit 1; fi
+
+# the swap must stop on a flop without a scan version
+scan-swap-bad:
+	@if PROJECT_ROOT=$(CURDIR) SCAN_DB_IN=$(FLOW_RESULTS)/1_synth.odb \
+		$(OPENROAD_CHECK) tests/scan/swap_bad.tcl; then \
+		echo "scan-swap-bad: a flop without a scan version passed"; exit 1; fi
+
+# four-state reset simulation, RTL and synthesized netlist
+reset4:
+	python3 tests/reset4/reset4.py --work $(DFT_WORK)/reset4_rtl
+
+reset4-netlist:
+	python3 tests/reset4/reset4.py --work $(DFT_WORK)/reset4_synth --netlist $(FLOW_RESULTS)/1_2_yosys.v
+
+# Icarus cannot build the RTL as written yet; the slang elaboration of it can be simulated
+reset4-slang:
+	python3 tests/reset4/reset4.py --slang --work $(DFT_WORK)/reset4_slang
+
+reset4-bad-rtl:
+	rm -rf $(DFT_WORK)/rtl_no_reset && cp -r rtl $(DFT_WORK)/rtl_no_reset
+	sed -i '/ring_out_frame <= 1.b0;/d' $(DFT_WORK)/rtl_no_reset/rse_ring.sv
+	@if python3 tests/reset4/reset4.py --slang --rtl-dir $(DFT_WORK)/rtl_no_reset \
+		--work $(DFT_WORK)/reset4_rtl_bad; then \
+		echo "reset4-bad-rtl: a register without reset passed"; exit 1; fi
+
+reset4-bad:
+	@if python3 tests/reset4/reset4.py --work $(DFT_WORK)/reset4_bad --netlist $(FLOW_RESULTS)/1_2_yosys.v \
+		--drop-reset 'ring_out_frame$$_SDFF_PP0_'; then \
+		echo "reset4-bad: a flop without reset passed"; exit 1; fi
+
+# cell audit of the routed database
+cell-audit:
+	AUDIT_DB=$(FLOW_RESULTS)/6_final.odb AUDIT_CELLS=$(FLOW_LIB)/approved_cells.txt \
+		$(OPENROAD_CHECK) scripts/cell_audit.tcl
+
+cell-audit-bad:
+	@for kind in off_list slvt hold; do \
+		AUDIT_DB=$(FLOW_RESULTS)/3_3_place_gp.odb AUDIT_BAD=$$kind AUDIT_BAD_DB=$(DFT_WORK)/audit_bad_$$kind.odb \
+			$(OPENROAD_CHECK) tests/cases/audit_bad.tcl || exit 1; \
+		if AUDIT_DB=$(DFT_WORK)/audit_bad_$$kind.odb AUDIT_CELLS=$(FLOW_LIB)/approved_cells.txt \
+			$(OPENROAD_CHECK) scripts/cell_audit.tcl; then \
+			echo "cell-audit-bad: $$kind passed"; exit 1; fi; \
+	done
+
+# register skew and insertion at the slow corner after the clock tree
+clock-skew:
+	SKEW_DB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD_CHECK) scripts/clock_skew.tcl
+
+clock-skew-bad:
+	SKEW_GOOD_DB=$(FLOW_RESULTS)/4_cts.odb SKEW_BAD_DB=$(DFT_WORK)/skew_bad.odb \
+		$(OPENROAD_CHECK) tests/cases/skew_bad.tcl
+	@if SKEW_DB=$(DFT_WORK)/skew_bad.odb $(OPENROAD_CHECK) scripts/clock_skew.tcl; then \
+		echo "clock-skew-bad: a late register passed"; exit 1; fi
+
+# the README's layout picture, from the database after detailed placement
+layout-image:
+	IMAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_OUT=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -no_init -exit -threads 1 flow/scripts/layout_image.tcl
+	convert build/layout_full.png -resize 900x doc/layout.png
