@@ -23,7 +23,7 @@ run in the first full layout pass, and the status column names the run record on
      - The packet engine delivers RX beats in step order, holds early beats itself and returns TX
        credits independently of RX (integration requirements)
      - ``test=steps``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 2
      - Over the whole run the DMA-bound load leaves the lanes idle, and four lanes give about 3.3 pairs
        per cycle against 3.5
@@ -31,7 +31,7 @@ run in the first full layout pass, and the status column names the run record on
      - The figure is taken over the step phases with a 32-cycle gap budget, and both figures are
        reported. The lane count is not raised for it
      - ``test=workload``, both figures
-     - planned
+     - 3.67 and 3.40 (bench, commit 0f0055a)
    * - 3
      - From step 1 each kept pair takes a whole bank word, so a bank overflows after 64 pairs, and a
        rewritten word without a write mask loses pairs
@@ -39,7 +39,7 @@ run in the first full layout pass, and the status column names the run record on
      - One 4-pair word packer per source lane on the kept path, and a straddling word is written to
        both child lanes
      - ``test=directed`` scoreboard, assertion of at most ceil(pairs/4)+1 words per bank
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 4
      - In back-to-back segments a partner leading by 20 cycles sends step-0 beats that are steered with
        the last step's bounds and dropped, last beat included, so the segment hangs
@@ -47,7 +47,7 @@ run in the first full layout pass, and the status column names the run record on
      - A segment starts on its first accepted DMA beat and takes the configuration then. Early step-0
        RX beats wait in the RX FIFO (row 16)
      - ``test=partner_lead``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 5
      - A core reset alone clears the engine's TX credits, the packet engine never grants them again,
        and the next segment stalls on its first far pair
@@ -55,7 +55,7 @@ run in the first full layout pass, and the status column names the run record on
      - Link-up levels in both directions. A side that sees the other down clears its send credits, and
        both advertise their free receive entries when the link comes up (row 18)
      - ``test=core_reset``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 6
      - A bad ``rx_step`` or pair on a step's last beat drops the only last flag and hangs the segment,
        and a beat sent without a credit returns one
@@ -63,7 +63,7 @@ run in the first full layout pass, and the status column names the run record on
      - Errors drop the pairs but keep the last flag, an uncredited beat returns no credit, and abort
        ends a segment with ``dma_out_error``
      - ``test=errors``, ``test=abort``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 7
      - After a core reset a DMA beat in the first cycle takes the cleared configuration, and a segment
        can start between two configuration writes
@@ -71,7 +71,7 @@ run in the first full layout pass, and the status column names the run record on
      - The core's copy has a valid bit, a commit publishes the whole set in one handshake, and
        ``dma_in_ready`` waits for a valid, enabled copy (row 15)
      - ``test=core_reset``, ``test=ring_reset``, ``test=directed``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 8
      - An asynchronously asserted reset reaches about 11,000 synchronous-reset flops at an untimed
        moment, so a port handshake can complete into logic partly in reset
@@ -80,14 +80,14 @@ run in the first full layout pass, and the status column names the run record on
        reset, and the port handshake registers enter reset no later than the logic behind them
      - ``test=reset_random``, ``test=reset_min``, assertion of no port handshake during internal
        reset, four-state reset simulation
-     - planned
+     - bench and assertion pass (commit 0f0055a); four-state simulation passes on the RTL and a fresh synthesis
    * - 9
      - A registered ``dma_out_ready`` is seen a cycle late and loses or repeats a beat
      - high
      - ``dma_out_ready`` steers the 2-entry output skid directly, about 200 ps of the 450 ps left
        inside
      - ``test=backpressure``, slow-corner timing report from ``dma_out_ready`` (layout)
-     - planned
+     - bench passes (commit 0f0055a); timing report waits for the layout
    * - 10
      - A 50 to 80 ps bank clock advance sized at SS shrinks to 29 to 48 ps at FF, against a hold that
        the typical-only view keeps at 50 ps, so the 4,752 bank inputs fail hold by up to 9 ps
@@ -95,14 +95,14 @@ run in the first full layout pass, and the status column names the run record on
      - The advance is at least 45 ps at FF, about 80 ps at SS
      - Fast-corner hold report on every bank input after the clock tree, with the count of hold
        buffers on those nets (layout)
-     - planned
+     - planned (layout)
    * - 11
      - Synthesis prefers DFFHQx4, which has no scan version, so the flops cannot become scan flops
      - high
      - Synthesis is also kept off DFFHQx4, the falling-edge flops and the asynchronous set and reset
        flop
      - Flop-type count after synthesis, scan shift simulation through all 16 chains (layout)
-     - planned
+     - flop count and shift simulation pass on the placement (trial5); routed netlist planned
    * - 12
      - Setting the lane count by cell count ignores the throughput that the lanes serve
      - medium
@@ -110,7 +110,7 @@ run in the first full layout pass, and the status column names the run record on
        target binds at either count, and the floorplan takes the count from the netlist
      - First-synthesis cell count at 4 and 5 lanes in the run records, ``test=workload``, macro count
        4L+2 in the CI floorplan check
-     - planned
+     - counts in trial1 and trial2, workload 3.67, macro count passes (trial5)
    * - 13
      - A supply grid on M5 over the macros breaks the rule that power uses only M8 and M9
      - medium
@@ -118,7 +118,7 @@ run in the first full layout pass, and the status column names the run record on
        on M3 to M7
      - CI floorplan check (supply layers, macro count, orientations), supply layers on the routed grid
        (layout)
-     - planned
+     - floorplan check passes on the placement (trial5); routed grid planned
    * - 14
      - An engine that drops pairs sends its partner an incomplete half, and the partner's result is
        wrong with ``dma_out_error`` at 0
@@ -126,14 +126,14 @@ run in the first full layout pass, and the status column names the run record on
      - ``tx_error`` on each step's last beat carries the segment error, and ``rx_error`` on a received
        last beat sets the partner error, which joins ``dma_out_error``
      - ``test=errors``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 15
      - The ring side resends the old configuration when the core leaves reset, so the tail of an
        interrupted DMA input starts a segment
      - high
      - No resend. The core's copy stays invalid until the host commits again
      - ``test=core_reset``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 16
      - An early step-0 RX beat starts a segment before the host's commit has reached the core, and the
        host cannot tell when a commit has been taken
@@ -141,7 +141,7 @@ run in the first full layout pass, and the status column names the run record on
      - A segment starts only on its first accepted DMA beat, and STATUS shows commit_pending, which the
        host waits for before it starts the DMA
      - ``test=partner_lead``, ``test=directed``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 17
      - An abort that ends only the current RX step leaves the later steps' partners waiting for TX
        steps that never come, and their beats reach the next segment
@@ -149,7 +149,7 @@ run in the first full layout pass, and the status column names the run record on
      - Abort runs the segment out through step S-1, sends an empty last beat with ``tx_error`` for
        every unsent step, and outputs one error beat
      - ``test=abort``
-     - planned
+     - passes (bench, commit 0f0055a)
    * - 18
      - Advertising all 8 RX credits at link-up while FIFO entries are still occupied lets the packet
        engine overrun the FIFO
@@ -157,4 +157,4 @@ run in the first full layout pass, and the status column names the run record on
      - Each side advertises only its free receive entries, and an occupied entry returns its credit
        once, when it drains
      - ``test=core_reset``, ``rx_link_up`` dropped with beats in the FIFO
-     - planned
+     - passes (bench, commit 0f0055a)

@@ -303,13 +303,23 @@ read those runs' databases and netlists, except where the table names another in
      - Current RTL through slang
      - No control output unknown in 200 cycles after reset
    * - Four-state reset, netlists
-     - Current synthesized netlist and its global placement netlist
+     - A synthesized netlist of the RTL before commit 18e93ff, and its global placement netlist
      - Fails in both: ``dma_out_valid`` unknown from clk cycle 5 after the release (41,070 ps) and
        ``dma_out_keep`` from cycle 6, with the bank address of ``u_repack`` unknown from the rising edge
        before (40,515 ps)
    * - Four-state reset, netlists
      - Earlier synthesized netlist and its global placement netlist
      - No control output unknown in 200 cycles after reset, in either
+   * - Four-state reset, netlist
+     - Fresh synthesis of commit 18e93ff, whose repacker holds its bank reads off until the cycle after
+       reset
+     - No control output unknown in 200 cycles after reset
+   * - Shift simulation
+     - Global placement netlist of run trial5 (commit bf7e15f)
+     - All 16 chains match their length and inversion (15,838 flops)
+   * - Cell audit
+     - Database after detailed placement of run trial5
+     - 0 off the list, SLVT 25.06%, no hold buffer
    * - Four-state reset, bad cases
      - RTL copy and earlier synthesized netlist, ``ring_out_frame`` without reset
      - Both fail, ``ring_out_frame`` unknown at the first ``ring_clk`` sample
@@ -323,6 +333,9 @@ read those runs' databases and netlists, except where the table names another in
      - Trial tree of the stock builder on an earlier placement (not the flow's tree)
      - Fails: ``clk`` skew 232.5 ps and insertion 769.1 ps, ``ring_clk`` 131.0 ps and 425.2 ps
 
-The four-state failure of the current netlist is a listed miss. The shift simulation and the cell audit
-have not yet run on a routed netlist or database, and the clock skew check not on the flow's own tree.
-No database has yet passed the clock skew check.
+The four-state failure came from an unknown read decision of the repacker that fed back into its own
+fill count's reset logic in one synthesis. Commit 18e93ff holds that decision at a known 0 during reset,
+and a fresh synthesis then passes, but a register whose next value includes its own value could meet
+the same pessimism in another synthesis, so the netlist run stays in CI. The shift simulation and the
+cell audit have not yet run on a routed netlist or database, and the clock skew check not on the flow's
+own tree. No database has yet passed the clock skew check.
