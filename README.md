@@ -62,8 +62,9 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make scan-shift`, `make reset4-netlist`, `make cell-audit`, `make clock-skew` | The project's own checks (see the DFT document) |
 | `make layout-image` | The picture above, from the placed database (needs ImageMagick's `convert`) |
 
-`build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
-committed files.
+`make ci` took 46 minutes on 15 cores from a clean clone with an empty HOME (commit ef5b0a4), most of
+it in the flow. `build/` holds every result and can be a link to a cache folder; `make` rebuilds it
+from the committed files.
 
 ## Documents
 
