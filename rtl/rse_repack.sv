@@ -49,9 +49,9 @@ module rse_repack #(
   logic       write_go;
   logic       read_go;
 
-  // Six beats can still be on their way to the banks when a read is issued (the held beat,
-  // three tokens, the new word and the final flush), so reads stop six short of full.
-  assign space_ok = (fill <= 8'd122);
+  // Seven beats can still be on their way to the banks when a read is issued (the held beat,
+  // four tokens, the new word and the final flush), so reads stop seven short of full.
+  assign space_ok = (fill <= 8'd121);
 
   // unload sequence
   state_t           state;
@@ -71,6 +71,7 @@ module rse_repack #(
   token_t           token_a;
   token_t           token_b;
   token_t           token_c;
+  token_t           token_d;
   token_t           token_new;
   logic             pipe_busy;
   logic             wb_final;
@@ -84,7 +85,7 @@ module rse_repack #(
   assign lane_is_last = (lane == LW'(LANES - 1));
   assign abort_now = (lane == '0) ? seg_aborted : aborted;
   assign pairs = abort_now ? 10'd0 : res_pairs[lane];
-  assign pipe_busy = token_a.valid | token_b.valid | token_c.valid | wb_final;
+  assign pipe_busy = token_a.valid | token_b.valid | token_c.valid | token_d.valid | wb_final;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -172,9 +173,11 @@ module rse_repack #(
     if (rst) begin
       token_b <= '0;
       token_c <= '0;
+      token_d <= '0;
     end else begin
       token_b <= token_a;
       token_c <= token_b;
+      token_d <= token_c;
     end
   end
 
@@ -195,7 +198,10 @@ module rse_repack #(
     assign res_addr[j] = addr_q;
   end
 
-  // realign
+  // lane select
+  // The selected word is registered before the realign, since the read data crosses the die from
+  // the lane banks and the lane select and rotation do not fit behind it in one cycle.
+  logic [255:0] word_select;
   logic [255:0] word_in;
   logic [63:0]  in_pair [4];
   logic [63:0]  rot [4];
@@ -208,12 +214,21 @@ module rse_repack #(
   logic         emit;
 
   always_comb begin
-    word_in = '0;
+    word_select = '0;
     for (int j = 0; j < LANES; j++) begin
-      word_in = word_in | ({256{token_c.lane[j]}} & res_data[j]);
+      word_select = word_select | ({256{token_c.lane[j]}} & res_data[j]);
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_in <= '0;
+    end else if (token_c.valid) begin
+      word_in <= word_select;
+    end
+  end
+
+  // realign
   for (genvar p = 0; p < 4; p++) begin : g_pair
     assign in_pair[p] = word_in[64*p+63:64*p];
     assign rot[p] = in_pair[(p - rc) % 4];
@@ -224,9 +239,9 @@ module rse_repack #(
     end
   end
 
-  assign data_token = token_c.valid & ~token_c.finish;
-  assign finish_token = token_c.valid & token_c.finish;
-  assign total = {1'b0, rc} + token_c.count;
+  assign data_token = token_d.valid & ~token_d.finish;
+  assign finish_token = token_d.valid & token_d.finish;
+  assign total = {1'b0, rc} + token_d.count;
   assign emit = data_token & (total >= 3'd4);
 
   always_ff @(posedge clk) begin
