@@ -16,7 +16,7 @@ ci-function:
 	signoff lock
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff-function
 
-CI_CHECKS = lock,design,bench,mutants
+CI_CHECKS = lock,design,bench,coverage,mutants
 
 model-test:
 	python3 -m pytest -q model/tests
@@ -115,3 +115,27 @@ layout-image:
 	IMAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_OUT=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -no_init -exit -threads 1 flow/scripts/layout_image.tcl
 	convert build/layout_full.png -resize 900x doc/layout.png
+
+# design review covers on the routed database: bank input hold with the clock advance at the fast
+# corner, and the paths from dma_out_ready at the slow corner
+COVER_DB ?= $(FLOW_RESULTS)/6_final.odb
+COVER_SPEF = $(if $(wildcard $(FLOW_RESULTS)/6_final.spef),$(FLOW_RESULTS)/6_final.spef)
+
+.PHONY: bank-hold bank-hold-bad ready-timing ready-timing-bad
+bank-hold:
+	BANK_DB=$(COVER_DB) $(if $(COVER_SPEF),BANK_SPEF=$(COVER_SPEF)) $(OPENROAD_CHECK) scripts/bank_hold.tcl
+
+bank-hold-bad:
+	BANK_GOOD_DB=$(COVER_DB) BANK_BAD_DB=$(DFT_WORK)/bank_hold_bad.odb $(OPENROAD_CHECK) tests/cases/bank_hold_bad.tcl
+	@if BANK_DB=$(DFT_WORK)/bank_hold_bad.odb $(OPENROAD_CHECK) scripts/bank_hold.tcl; then \
+		echo "bank-hold-bad: a bank clocked after its registers passed"; exit 1; fi
+
+ready-timing:
+	READY_DB=$(COVER_DB) $(if $(COVER_SPEF),READY_SPEF=$(COVER_SPEF)) $(OPENROAD_CHECK) scripts/ready_timing.tcl
+
+# the same paths with the packet engine's ready arriving 400 ps later must fail
+ready-timing-bad:
+	sed 's/-max 560 \[get_ports dma_out_ready\]/-max 960 [get_ports dma_out_ready]/' \
+		constraints/ixia_rse_func.sdc > $(DFT_WORK)/ready_bad.sdc
+	@if READY_DB=$(COVER_DB) READY_SDC=$(CURDIR)/$(DFT_WORK)/ready_bad.sdc $(OPENROAD_CHECK) scripts/ready_timing.tcl; then \
+		echo "ready-timing-bad: a late dma_out_ready passed"; exit 1; fi

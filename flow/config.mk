@@ -53,11 +53,21 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+	-balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 # the port budgets follow the built tree, so the constraints are read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export IXIA_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# setup repair works on the worst tenth of the failing endpoints, which bounds its run time at this size
+export TNS_END_PERCENT = 10
+
+# routing
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

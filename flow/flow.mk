@@ -8,6 +8,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ixia_rse/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/ixia_rse/base
 FLOW_LIB = $(CURDIR)/build/flow/lib
 FLOW_THREADS = 8
+ROUTE_THREADS = 12
 
 # the platform sets its own list after reading flow/config.mk, so this one goes on make's command line
 FLOW_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG*
@@ -95,14 +96,72 @@ ci-flow: flow-place flow-checks
 flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 
+# one stage again from the saved database before it, e.g. STEP=do-cts
+.PHONY: flow-step
+flow-step:
+	$(ORFS) $(STEP)
+
 # the whole flow to the GDS
 .PHONY: flow-final
 flow-final: flow-floorplan
-	$(ORFS) finish
-	$(ORFS) gds
+	$(ORFS) cts
+	$(ORFS_ROUTE) finish
+	$(ORFS_ROUTE) gds
+
+# routing runs on more threads than the stages before it, at a fixed count
+ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS))
 
 # packet engine pin order, generated from the placed database and committed beside its generator
 .PHONY: pin-order
 pin-order:
 	PIN_ORDER_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb PIN_ORDER_OUT=flow/pin_order.csv \
 		openroad -no_init -no_splash -exit -threads 1 flow/scripts/pin_order.tcl
+
+# hand-off views of the routed block: GDS, abstract, netlist, SPEF and timing model a corner, SDC
+# Each corner runs in a session of its own with only its Liberty loaded. For a trial on an unrouted
+# database, set VIEWS_PARASITICS=placement (no SPEF) and point VIEWS_DB and VIEWS_GDS elsewhere.
+VIEWS = $(CURDIR)/build/views
+VIEWS_WORK = $(VIEWS)/work
+VIEWS_DB ?= $(FLOW_RESULTS)/6_final.odb
+VIEWS_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEWS_PARASITICS ?= extract
+VIEWS_PLATFORM = $(ORFS_FLOW)/platforms/asap7
+VIEWS_LIBS_SLOW = $(or $(wildcard $(FLOW_LIB)/asap7sc7p5t_*_SS_*.lib*),$(error no slow Liberty in $(FLOW_LIB))) \
+	$(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+VIEWS_LIBS_FAST = $(or $(wildcard $(FLOW_LIB)/asap7sc7p5t_*_FF_*.lib*),$(error no fast Liberty in $(FLOW_LIB))) \
+	$(VIEWS_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEWS_PARASITICS=$(VIEWS_PARASITICS) \
+	VIEWS_SDC=$(CURDIR)/constraints/ixia_rse_func.sdc VIEWS_PLATFORM_DIR=$(VIEWS_PLATFORM) \
+	VIEWS_RCX_RULES=$(VIEWS_PLATFORM)/rcx_patterns.rules
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+VIEWS_CHECK = python3 scripts/check_views.py --outline $(VIEWS_WORK)/die_outline.txt
+
+.PHONY: views views-check views-check-bad
+views:
+	@for view in $(VIEWS_DB) $(VIEWS_GDS); do test -f $$view || { echo "views: $$view is missing"; exit 1; }; done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS_WORK)
+	cp $(VIEWS_GDS) $(VIEWS)/ixia_rse.gds
+	$(VIEWS_ENV) VIEWS_CORNER=slow VIEWS_LIBS="$(VIEWS_LIBS_SLOW)" \
+		$(VIEWS_OPENROAD) -log $(VIEWS_WORK)/slow.log flow/scripts/write_timing_view.tcl
+	$(VIEWS_ENV) VIEWS_CORNER=fast VIEWS_LIBS="$(VIEWS_LIBS_FAST)" \
+		$(VIEWS_OPENROAD) -log $(VIEWS_WORK)/fast.log flow/scripts/write_timing_view.tcl
+	$(VIEWS_ENV) VIEWS_LIBS="$(VIEWS_LIBS_SLOW)" \
+		$(if $(filter extract,$(VIEWS_PARASITICS)),VIEWS_SPEF=$(VIEWS)/ixia_rse_slow.spef) \
+		$(VIEWS_OPENROAD) -log $(VIEWS_WORK)/views.log flow/scripts/write_views.tcl
+	$(MAKE) --no-print-directory views-check views-check-bad
+	ls -l $(VIEWS)
+
+views-check:
+	$(VIEWS_CHECK) --lef $(VIEWS)/ixia_rse.lef --slow $(VIEWS)/ixia_rse_slow.lib --fast $(VIEWS)/ixia_rse_fast.lib
+
+# the check must reject the tool's own abstract, which obstructs the notch, and a fast model with
+# the slow delays
+views-check-bad:
+	@if $(VIEWS_CHECK) --lef $(VIEWS_WORK)/ixia_rse_bloated.lef \
+		--slow $(VIEWS)/ixia_rse_slow.lib --fast $(VIEWS)/ixia_rse_fast.lib > $(VIEWS_WORK)/check_bad_lef.log; then \
+		echo "views-check-bad: an abstract with the notch obstructed passed"; exit 1; fi
+	@if $(VIEWS_CHECK) --lef $(VIEWS)/ixia_rse.lef \
+		--slow $(VIEWS)/ixia_rse_slow.lib --fast $(VIEWS)/ixia_rse_slow.lib > $(VIEWS_WORK)/check_bad_lib.log; then \
+		echo "views-check-bad: a fast model with the slow delays passed"; exit 1; fi
+	@grep -h -m2 FAIL $(VIEWS_WORK)/check_bad_lef.log $(VIEWS_WORK)/check_bad_lib.log
+	@echo "views-check-bad: both bad cases rejected"

@@ -1,8 +1,19 @@
-# constraints again on the built tree
-# The port budgets count from the mean clock arrival, which exists only now, so the SDC is read again
-# before timing repair.
+# constraints on the built tree
+# The port budgets count from the mean clock arrival, which exists only now, so the SDC is read again.
+# scan_en is left free so that the shift paths get hold repair too.
 set ::clock_tree_built 1
 read_sdc $::env(IXIA_SDC)
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# bank taps
+source $::env(FLOW_DIR)/scripts/bank_taps.tcl
+
+# setup and hold repair
 repair_timing_helper
 detailed_placement
+global_connect
+
+source $::env(FLOW_DIR)/scripts/timing_report.tcl
+estimate_parasitics -placement
+timing_report $::env(REPORTS_DIR)/4_cts_timing.rpt

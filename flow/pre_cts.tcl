@@ -1,0 +1,39 @@
+# clock wires
+# The platform estimates clock wires at the M2/M3 resistance, and the tree is routed on M5.
+set_wire_rc -clock -layer M5
+
+# clock gates
+# The wrapper's one-drive gate gives 200 ps of delay and 390 ps of slew into a bank's clock pin at the
+# slow corner, so every gate is sized up before the tree is built.
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# bank gates off the tree
+# Each bank's clock gate is taken off clk here and hung on the built tree at a point ahead of the
+# register arrival (post_cts.tcl), so that the bank inputs meet hold through the clock advance.
+set ::ixia_bank_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set to_bank 0
+  foreach load [$gated getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} { set to_bank 1 }
+  }
+  if {!$to_bank} continue
+  set clock_pin [$inst findITerm CLK]
+  lappend ::ixia_bank_gates [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+set banks 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr banks }
+}
+puts "pre_cts: $banks banks, [llength $::ixia_bank_gates] bank clock gates taken off the tree"
+if {[llength $::ixia_bank_gates] != $banks} {
+  error "pre_cts: $banks banks but [llength $::ixia_bank_gates] bank clock gates"
+}
