@@ -67,6 +67,7 @@ export TNS_END_PERCENT = 10
 
 # routing
 export SKIP_REPORT_METRICS = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
 # finish
