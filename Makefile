@@ -4,7 +4,7 @@ SIGNOFF_JOBS = 8
 
 include flow/flow.mk
 
-.PHONY: ci ci-dft ci-function model-test cases-check signoff clean
+.PHONY: ci ci-dft ci-function model-test cases-check signoff routed-checks clean
 
 # continuous integration: function checks, model tests, the flow through detailed placement
 ci: ci-function model-test cases-check ci-flow floorplan-check-bad ci-dft
@@ -28,6 +28,11 @@ cases-check:
 # full sign-off from a clean checkout
 signoff: flow-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory routed-checks
+
+# the project's own checks of the routed database, each with its bad case
+routed-checks: scan-shift-final reset4-final cell-audit cell-audit-bad clock-skew clock-skew-bad \
+	bank-hold bank-hold-bad ready-timing ready-timing-bad views
 
 clean:
 	rm -rf build/*
@@ -37,7 +42,7 @@ DFT_WORK = build/dft
 OPENROAD_CHECK = openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: scan-shift scan-shift-final scan-shift-bad scan-swap-bad reset4 reset4-netlist reset4-bad
-.PHONY: reset4-slang reset4-bad-rtl
+.PHONY: reset4-slang reset4-bad-rtl reset4-final
 .PHONY: cell-audit cell-audit-bad clock-skew clock-skew-bad
 
 # scan shift through every chain of the stitched netlist
@@ -71,6 +76,9 @@ reset4-netlist:
 	python3 tests/reset4/reset4.py --work $(DFT_WORK)/reset4_synth --netlist $(FLOW_RESULTS)/1_2_yosys.v
 
 # Icarus cannot build the RTL as written yet; the slang elaboration of it can be simulated
+reset4-final:
+	python3 tests/reset4/reset4.py --work $(DFT_WORK)/reset4_final --netlist $(FLOW_RESULTS)/6_final.v
+
 reset4-slang:
 	python3 tests/reset4/reset4.py --slang --work $(DFT_WORK)/reset4_slang
 

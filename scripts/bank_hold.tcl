@@ -38,8 +38,8 @@ set block [ord::get_db_block]
 set sum 0.0
 set count 0
 foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+  if {$master ne "NULL" && [$master isBlock]} continue
   set arrival [get_property $pin arrival_min_rise]
   if {![string is double -strict $arrival]} { bank_fail "no arrival at [get_full_name $pin]" }
   set sum [expr {$sum + $arrival}]

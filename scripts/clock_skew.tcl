@@ -52,8 +52,8 @@ foreach clock {clk ring_clk} {
     if {![string is double -strict $arrival]} {
       skew_fail "no arrival at [get_full_name $pin]"
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master eq "NULL" || ![$master isBlock]} {
       lappend arrivals [list $arrival [get_full_name $pin]]
     }
   }
