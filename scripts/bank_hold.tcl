@@ -31,6 +31,8 @@ if {[info exists ::env(BANK_SPEF)]} {
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
+# the port budgets count from the mean clock arrival, which needs the parasitics
+read_sdc $sdc
 puts "bank_hold: fast corner, $parasitics"
 
 # mean register arrival on clk

@@ -28,6 +28,8 @@ if {[info exists ::env(READY_SPEF)]} {
   estimate_parasitics -placement
   puts "ready_timing: slow corner, placement estimate"
 }
+# the port budgets count from the mean clock arrival, which needs the parasitics
+read_sdc $sdc
 
 # paths from dma_out_ready through the output skid
 set paths [find_timing_paths -from [get_ports dma_out_ready] -path_delay max -group_path_count 1000 -endpoint_path_count 1]
