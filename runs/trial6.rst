@@ -116,6 +116,11 @@ The slacks are the flow's own reports with placement parasitics (slow-corner set
 hold). ``make ready-timing`` on the clock tree database, which reads the constraints again once
 the parasitics exist, gives -59.1 ps for the 790 paths from ``dma_out_ready``.
 
+The two new covers were each seen to fail on a bad input made from the clock tree database.
+``make bank-hold-bad`` moves the first bank driver onto a register leaf net, and the check rejects it
+(advance -63.0 ps, worst bank input hold -118.0 ps). ``make ready-timing-bad`` gives
+``dma_out_ready`` 400 ps more input delay, and the check rejects it (-459.1 ps).
+
 Open after this run
 -------------------
 

@@ -9,7 +9,7 @@ banks, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Placed layout](doc/layout.png)
 
-The picture is the database after detailed placement of run trial5 (commit bf7e15f): the L-shaped
+The picture is the database after detailed placement of run trial6 (RTL of commit 7f02011): the L-shaped
 core with the packet engine's notch at the upper right, lanes 0 to 2 along the bottom and lane 3 at
 the top, each a tile of four banks with its logic in the channel between them, and the repacker's
 two banks at the left.
