@@ -33,8 +33,44 @@ Hand-off views
    * - Cell audit
      - Instances off the approved list and the SLVT share, from the routed database
 
-All views are built by ``make`` from the same routed database. The Liberty model times the block as a
+All views are built by ``make views`` from the same routed database and its GDS into ``build/views``,
+and the target then checks the abstract and the models. The Liberty model times the block as a
 whole, so the NIC's timing does not see paths inside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``ixia_rse.gds``
+     - The routed block. The banks are empty cells, because the kit ships no layout for
+       ``fakeram7_64x256``
+   * - ``ixia_rse.lef``
+     - Abstract with the pins, the M9 supply pins, and an obstruction in the shape of the L on every
+       layer
+   * - ``ixia_rse.v``
+     - Netlist of the routed block without tap, fill and decap cells
+   * - ``ixia_rse_slow.lib``, ``ixia_rse_fast.lib``
+     - Timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), cell ``ixia_rse``
+   * - ``ixia_rse_slow.spef``, ``ixia_rse_fast.spef``
+     - Parasitics extracted with the kit's OpenRCX rules
+   * - ``ixia_rse_func.sdc``
+     - Constraints of the ``func`` mode as read on the routed tree
+
+Each corner's model and SPEF come from an OpenROAD session of its own with only that corner's
+Liberty loaded, since a session with both corners gives the fast model the slow clock-to-output and
+hides hold misses at the NIC. The models are written from the ``func`` constraints without the input
+driving cells, which the model would otherwise count into every arc. They hold the latency of the
+block's trees on ``clk`` and ``ring_clk``, which the NIC's tree must allow for, and carry no derate
+and no clock uncertainty.
+
+The abstract's size is the bounding box of the L, since LEF has no other outline. The notch carries no
+obstruction. The kit's technology LEF defines no OVERLAP layer, so a placer that checks overlap by the
+abstract's size will report the packet engine as overlapping the block. The kit's extraction rules
+hold one RC corner, so the two SPEF files hold the same parasitics. The ``shift`` mode's constraints
+are not written by the target yet. The target has run only on a trial database after a plain clock tree, with
+placement parasitics, since no routed database exists yet.
 
 Placement
 ---------
