@@ -261,6 +261,24 @@ directly has no tree, and the check fails.
 ``tests/cases/skew_bad.tcl`` puts one scan flop twenty buffers behind its tree leaf. On the trial tree
 it became the latest register (929.6 ps) and raised the ``clk`` skew from 232.5 to 393.1 ps.
 
+Bank clock advance and the ready paths
+--------------------------------------
+
+``scripts/bank_hold.tcl`` reads a database after the clock tree with the fast-corner Liberty only,
+and ``scripts/ready_timing.tcl`` with the slow-corner Liberty only. Both read the functional
+constraints with the tree taken as built, parasitics from a SPEF or else from placement, and then the
+constraints again, since the port budgets count from the mean clock arrival. The first gives every
+bank's clock advance over the mean register arrival and the worst hold slack on its inputs, and
+counts the hold buffers that drive bank inputs. It fails on an advance under 45 ps or a negative
+hold slack. The second times every path from ``dma_out_ready`` and fails on a negative slack.
+
+.. code-block:: text
+
+    make bank-hold ready-timing COVER_DB=build/flow/results/asap7/ixia_rse/base/4_cts.odb
+
+``tests/cases/bank_hold_bad.tcl`` moves the first bank clock driver onto a register leaf net, and
+``make ready-timing-bad`` gives ``dma_out_ready`` 400 ps more input delay.
+
 Results
 -------
 
@@ -332,10 +350,29 @@ read those runs' databases and netlists, except where the table names another in
    * - Clock skew
      - Trial tree of the stock builder on an earlier placement (not the flow's tree)
      - Fails: ``clk`` skew 232.5 ps and insertion 769.1 ps, ``ring_clk`` 131.0 ps and 425.2 ps
+   * - Clock skew
+     - The flow's tree of run trial6
+     - Fails: ``clk`` skew 152.1 ps and insertion 674.0 ps, ``ring_clk`` 73.0 ps and 414.7 ps
+   * - Cell audit
+     - Database after the clock tree of run trial6
+     - 0 off the list, SLVT 23.91%, hold buffers 2.23% of the area (3,425)
+   * - Bank clock advance
+     - Database after the clock tree of run trial6
+     - Fails: lane 3 and the repacker lead by 23.9 to 28.3 ps; every bank input meets hold (worst
+       10.3 ps) with no hold buffer on it
+   * - Bank clock advance, bad case
+     - The same database, first bank driver on a leaf net
+     - Fails, advance -63.0 ps
+   * - ``dma_out_ready`` paths
+     - Database after the clock tree of run trial6
+     - Fails, -59.1 ps over 790 paths
+   * - ``dma_out_ready`` paths, bad case
+     - The same database, 400 ps later ready
+     - Fails, -459.1 ps
 
 The four-state failure came from an unknown read decision of the repacker that fed back into its own
 fill count's reset logic in one synthesis. Commit 18e93ff holds that decision at a known 0 during reset,
 and a fresh synthesis then passes, but a register whose next value includes its own value could meet
 the same pessimism in another synthesis, so the netlist run stays in CI. The shift simulation and the
-cell audit have not yet run on a routed netlist or database, and the clock skew check not on the flow's
-own tree. No database has yet passed the clock skew check.
+cell audit have not yet run on a routed netlist or database. No database has yet passed the clock
+skew check.
