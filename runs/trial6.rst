@@ -124,7 +124,11 @@ The two new covers were each seen to fail on a bad input made from the clock tre
 Open after this run
 -------------------
 
-- The lane gate enable: fixed in the RTL after this run (commit bb97234), not yet laid out.
+- The lane gate enable. A registered enable (commit bb97234) passed the bench, coverage and
+  mutants, but in the four-state reset simulation of its synthesized netlist the repacker's state
+  register went unknown two cycles after the release, although every repacker input was known, and
+  ``dma_out_valid`` followed in the twelfth cycle. The netlist of this run passes the same
+  simulation. The change was taken back out.
 - ``scan_en`` needs its own buffer tree ahead of global routing, so that neither the router nor the
   repair meets a 16,122-pin net.
 - The bank taps must not share one buffer. Lane 3 and the repacker fall short of the advance.

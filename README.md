@@ -16,25 +16,25 @@ two banks at the left.
 
 ## Status
 
-The block is not signed off. The RTL is frozen at commit 504682c (see `runs/rtl_freeze.rst`): a later
-change needs a reason from a report, a review or a failing test. The first full layout pass, run
-trial6 (`runs/trial6.rst`), carried the RTL of commit 7f02011 through the clock tree and a global
-route with no overflow; detailed routing, the GDS and the full `signoff` run have not been run, so
-every check that needs the routed database is open in `signoff/pending`. The one RTL change that
-trial6 called for, the lane clock-gate enable register, came after it, so the frozen RTL has been
-carried only through placement (in CI).
+The block is not signed off, and the RTL is not frozen yet. The first full layout pass, run trial6
+(`runs/trial6.rst`), carried the RTL of commit 7f02011 through the clock tree and a global route with
+no overflow; detailed routing, the GDS and the full `signoff` run have not been run, so every check
+that needs the routed database is open in `signoff/pending`. Trial6 calls for one RTL change, a
+registered enable for each lane clock gate. A version of it (commit bb97234) passed the bench,
+coverage and mutants but failed the four-state reset simulation of its synthesized netlist, so it was
+taken back out and the freeze waits for it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps, after placement | within 55 ps of the period | -3.0 ps (TNS -10.2 ps) | trial6, ideal clocks |
-| Slow-corner setup, after the clock tree | 0 ps at sign-off | -83.0 ps at the lane gates' enables (RTL changed since), -58.5 ps into `dma_in_ready`, -59.1 ps from `dma_out_ready` (`make ready-timing`) | trial6, placement parasitics |
+| Slow-corner setup, after the clock tree | 0 ps at sign-off | -83.0 ps at the lane gates' enables, -58.5 ps into `dma_in_ready`, -59.1 ps from `dma_out_ready` (`make ready-timing`) | trial6, placement parasitics |
 | Fast-corner hold, after the clock tree | 0 ps at sign-off | 9.1 ps | trial6, placement parasitics |
 | Routed setup and hold, DRC, LVS, IR drop | sign-off | not run | |
 | Global route overflow | 0 | 0 | trial6 |
-| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | bench `test=workload`, commit 504682c |
-| Bench runs | all pass | 12 of 12 | `signoff --only bench`, commit 504682c |
-| Coverage | 90% of lines and branches | 98.3% and 98.0% | `signoff --only coverage`, commit 504682c |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit 504682c |
+| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | bench `test=workload`, commit 7f02011 |
+| Bench runs | all pass | 12 of 12 | `signoff --only bench`, commit 7f02011 |
+| Coverage | 90% of lines and branches | 98.3% and 98.0% | `signoff --only coverage`, commit 7f02011 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff --only mutants`, commit 0f0055a |
 | Standard cells | about 50,000 | 115,143 after synthesis, 124,643 placed with 9,280 taps, 128,839 after the clock tree | trial6 |
 | SRAM macros | 4L + 2 = 18 | 18 | trial6 |
 | Starting utilization on the L | 53% | 53.0% (56.2% after placement) | trial5 |
@@ -51,9 +51,7 @@ Open items stand in `signoff/pending`, with the sign-off checks that wait for th
 the project's own targets. The cell count is more than twice the requirements' figure of about 50,000;
 the locked limits plan 100,000, so the sign-off size check does not catch this, and both are listed
 there. Two mutants survive: one gives a TX stream that the interface specification allows, and the other
-needs a directed RX case that the bench does not have yet (see the verification plan's limits). The
-bench alone does not notice a missing term in the lane clock enable, which only adds latency; the
-`gate_open` assertion catches it.
+needs a directed RX case that the bench does not have yet (see the verification plan's limits).
 
 ## Building and testing
 
