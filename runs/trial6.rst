@@ -130,7 +130,7 @@ Open after this run
   ``dma_out_valid`` followed in the twelfth cycle. The netlist of this run passes the same
   simulation. The change was taken back out.
 - ``scan_en`` needs its own buffer tree ahead of global routing, so that neither the router nor the
-  repair meets a 16,122-pin net. On a trial copy of the placement, freeing ``scan_en`` ahead of the
+  repair meets a 16,122-pin net. On a trial copy of the placement of commit bb97234's RTL, freeing ``scan_en`` ahead of the
   placement repair gave it a tree (137,308 instances against 135,725) in 84 s of ``repair_design``,
   and detailed placement then read -8.8 ps at SS. That hook is not in the flow yet.
 - The bank taps must not share one buffer. Lane 3 and the repacker fall short of the advance.
