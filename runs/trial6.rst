@@ -127,8 +127,10 @@ Open after this run
 - The lane gate enable. A registered enable (commit bb97234) passed the bench, coverage and
   mutants, but in the four-state reset simulation of its synthesized netlist the repacker's state
   register went unknown two cycles after the release, although every repacker input was known, and
-  ``dma_out_valid`` followed in the twelfth cycle. The netlist of this run passes the same
-  simulation. The change was taken back out.
+  ``dma_out_valid`` followed in the twelfth cycle. A monitor on that netlist showed every repacker
+  input known and stable, and the repacker's ``lane`` register as the first unknown flop, at the
+  first edge after the release. The netlist of this run passes the same simulation. The change was
+  taken back out until the cause is found.
 - ``scan_en`` needs its own buffer tree ahead of global routing, so that neither the router nor the
   repair meets a 16,122-pin net. On a trial copy of the placement of commit bb97234's RTL, freeing ``scan_en`` ahead of the
   placement repair gave it a tree (137,308 instances against 135,725) in 84 s of ``repair_design``,
