@@ -61,7 +61,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench and mutant checks of `signoff`, the model's tests and vectors, the flow through detailed placement with its constraint, floorplan and early sign-off checks, the scan shift and four-state reset simulations, and the checks' bad cases |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks of `signoff`, the model's tests and vectors, the flow through detailed placement with its constraint, floorplan and early sign-off checks, the scan shift and four-state reset simulations, and the checks' bad cases |
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | The flow to the GDS (routing on 12 threads) |
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it |
@@ -72,7 +72,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make scan-shift`, `make reset4-netlist`, `make cell-audit`, `make clock-skew` | The project's own checks (see the DFT document) |
 | `make layout-image` | The picture above, from the placed database (needs ImageMagick's `convert`) |
 
-`make ci` took 46 minutes on 15 cores from a clean clone with an empty HOME (commit ef5b0a4), most of
+`make ci` took 43 minutes on 15 cores from a clean clone with an empty HOME (commit b3b7555), most of
 it in the flow. `build/` holds every result and can be a link to a cache folder; `make` rebuilds it
 from the committed files.
 
