@@ -50,6 +50,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 
 # clock tree
@@ -69,6 +70,9 @@ export TNS_END_PERCENT = 10
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# the technology LEF has no antenna rules and the platform no diode, so antenna repair only loops
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -37,3 +37,27 @@ puts "pre_cts: $banks banks, [llength $::ixia_bank_gates] bank clock gates taken
 if {[llength $::ixia_bank_gates] != $banks} {
   error "pre_cts: $banks banks but [llength $::ixia_bank_gates] bank clock gates"
 }
+
+# clock pin buffers
+# The tree builder puts its root buffers at the sinks' centre, 150 um from the pin, and the port then
+# drives that wire alone (161 ps and 297 ps of slew at the slow corner). A buffer at each pin drives it.
+set pin_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach clock_port {clk ring_clk} {
+  set port [$block findBTerm $clock_port]
+  set port_net [$port getNet]
+  set pin_box [$port getBBox]
+  set buffer [odb::dbInst_create $block $pin_master ${clock_port}_pin_buffer]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {max([$pin_box yMin], [$core yMin])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set root_net [odb::dbNet_create $block ${clock_port}_root]
+  $root_net setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $root_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $root_net
+}

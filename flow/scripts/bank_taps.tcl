@@ -8,8 +8,8 @@ proc ::ixia_register_mean {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+    if {$master ne "NULL" && [$master isBlock]} continue
     set arrival [get_property $pin arrival_min_rise]
     if {![string is double -strict $arrival]} continue
     set sum [expr {$sum + $arrival}]
@@ -94,8 +94,9 @@ dict for {owner gate_names} $groups {
 
 # candidate taps
 # Each group tries the nearest early buffers in turn, all groups at once, and keeps the tap that gives
-# the smallest advance at or above the target, or else the largest.
-set trials 8
+# the smallest advance at or above the target, or else the largest. Two groups on one buffer slowed it
+# by up to 40 ps, so a tap that another group holds is not taken.
+set trials 12
 dict for {owner gate_names} $groups {
   lassign [[dict get $drivers $owner] getLocation] driver_x driver_y
   set near {}
@@ -122,6 +123,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
   dict for {owner gate_names} $groups {
     set output [lindex [dict get $candidates $owner] $trial]
     if {$output eq ""} { set output [dict get $chosen $owner] }
+    if {$output eq ""} { set output [lindex [dict get $candidates $owner] 0] }
     set input [[dict get $drivers $owner] findITerm A]
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect [$output getNet]
@@ -133,7 +135,11 @@ for {set trial 0} {$trial < $trials} {incr trial} {
     set advance [::ixia_group_advance $gate_names $register_mean]
     set best [dict get $chosen_advance $owner]
     set better [expr {$best < $bank_advance ? $advance > $best : ($advance >= $bank_advance && $advance < $best)}]
-    if {$better} {
+    set held 0
+    dict for {other tap} $chosen {
+      if {$other ne $owner && $tap eq [dict get $trying $owner]} { set held 1 }
+    }
+    if {$better && !$held} {
       dict set chosen $owner [dict get $trying $owner]
       dict set chosen_advance $owner $advance
     }
@@ -141,6 +147,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 }
 
 dict for {owner gate_names} $groups {
+  if {[dict get $chosen $owner] eq ""} { error "post_cts: no free tap for the banks of $owner" }
   set input [[dict get $drivers $owner] findITerm A]
   $input disconnect
   $input connect [[dict get $chosen $owner] getNet]
