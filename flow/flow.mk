@@ -101,9 +101,9 @@ flow-clean:
 flow-step:
 	$(ORFS) $(STEP)
 
-# the whole flow to the GDS
+# the whole flow to the GDS, placement with the hold delay cells barred
 .PHONY: flow-final
-flow-final: flow-floorplan
+flow-final: flow-place
 	$(ORFS) cts
 	$(ORFS_ROUTE) finish
 	$(ORFS_ROUTE) gds
