@@ -165,3 +165,14 @@ views-check-bad:
 		echo "views-check-bad: a fast model with the slow delays passed"; exit 1; fi
 	@grep -h -m2 FAIL $(VIEWS_WORK)/check_bad_lef.log $(VIEWS_WORK)/check_bad_lib.log
 	@echo "views-check-bad: both bad cases rejected"
+
+# timing repair on the routed database, with routed parasitics, then fill, report and GDS again
+# The stage reads the filled database of the route stage and writes 5_4_eco.odb, so it can be run
+# again from the same input.
+.PHONY: flow-eco
+flow-eco:
+	test -f $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-finish do-gds

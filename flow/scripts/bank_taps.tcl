@@ -152,6 +152,34 @@ dict for {owner gate_names} $groups {
   $input disconnect
   $input connect [[dict get $chosen $owner] getNet]
 }
+
+# shared taps
+# A group that no free tap brings to the advance may share one, so long as every other group keeps
+# 50 ps, or what it had if that was less.
+dict for {owner gate_names} $groups {
+  if {[dict get $chosen_advance $owner] >= $bank_advance} continue
+  set input [[dict get $drivers $owner] findITerm A]
+  foreach output [dict get $candidates $owner] {
+    $input disconnect
+    $input connect [$output getNet]
+    estimate_parasitics -placement
+    set register_mean [::ixia_register_mean]
+    set advance [::ixia_group_advance $gate_names $register_mean]
+    set others_kept 1
+    dict for {other other_gates} $groups {
+      if {$other eq $owner} continue
+      set floor [expr {min(50.0, [dict get $chosen_advance $other])}]
+      if {[::ixia_group_advance $other_gates $register_mean] < $floor} { set others_kept 0 }
+    }
+    if {$others_kept && $advance > [dict get $chosen_advance $owner]} {
+      dict set chosen $owner $output
+      dict set chosen_advance $owner $advance
+    }
+  }
+  $input disconnect
+  $input connect [[dict get $chosen $owner] getNet]
+}
+
 estimate_parasitics -placement
 set register_mean [::ixia_register_mean]
 dict for {owner gate_names} $groups {

@@ -1,0 +1,114 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+# constraints on the built tree
+# As in the clock tree stage, the port budgets follow the tree and scan_en is free, so that the
+# shift paths keep their hold repair.
+set ::clock_tree_built 1
+read_sdc $::env(IXIA_SDC)
+unset_case_analysis [get_ports scan_en]
+
+# routed parasitics
+# One extraction is read into each corner on its own, since a single read leaves the fast corner's
+# hold a few picoseconds off sign-off's.
+proc ::ixia_read_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc ::ixia_slack_report {title} {
+  puts "eco: $title"
+  foreach corner {slow fast} {
+    puts [format "eco:   corner %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner]]
+  }
+}
+
+::ixia_read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+::ixia_slack_report "routed, before the repair"
+
+# cells and nets before the repair
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc ::ixia_net_pins {net} {
+  lsort [lmap pin [$net getITerms] {string cat [[$pin getInst] getName] / [[$pin getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [::ixia_net_pins $net]
+}
+
+# repair
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# placement of new and resized cells
+# Every other cell is locked, so that detailed placement moves only what the repair touched.
+set moved_back {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend moved_back $inst
+  }
+}
+detailed_placement
+foreach inst $moved_back {
+  $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [::ixia_net_pins $net]}]
+  if {!$touched} {
+    foreach pin [$net getITerms] {
+      if {[dict exists $changed_cells [[$pin getInst] getName]]} { set touched 1; break }
+    }
+  }
+  if {!$touched} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "eco: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route of the touched nets
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -droute_end_iter 64 -verbose 1
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+::ixia_read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+::ixia_slack_report "after the repair and route"
+source $::env(FLOW_DIR)/scripts/timing_report.tcl
+timing_report $::env(REPORTS_DIR)/5_4_eco_timing.rpt
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
