@@ -311,10 +311,17 @@ each lane, so every unit leaves reset in the same cycle. The port handshake outp
 ``dma_out_valid``, ``tx_valid``, ``tx_link_up`` and ``rx_credit``) are also gated by the piped reset,
 so they close in the first cycle of the internal reset, one edge before the units' own registers clear.
 
-Each lane's registers run on a gated clock whose enable is the lane's reset or any activity: an incoming
-write, an end marker, a full lane write register, a merge, drain or unload in progress, a set ready to
-start, an item in the far buffer or the packer's word register, a change of the abort level, or a result
-read.
+Each lane's registers run on a gated clock, which must run in every cycle with lane activity: the
+lane's reset, an incoming write or end marker, a full lane write register, a merge, drain or unload in
+progress, a set ready to start, an item in the far buffer or the packer's word register, a change of the
+abort level, or a result read. Because the gate receives its clock ahead of the lane registers, its
+enable (``wake``) comes straight from a register on ``clk``, loaded one cycle ahead from registers and
+register inputs that announce this activity: the lane's reset and ``seg_begin`` a cycle early, the abort
+level's next value, a kept beat or a parent's packer word in or entering its register, an RX beat popped
+into or held in the steering register, and the lane's own state. The enable can open for a cycle
+without activity. That is harmless, because a lane register that loads in such a cycle (a lane write
+register's address or data, pipeline data, or the drain's end flag) is read only with a valid bit or a
+state that leaves it unused.
 
 Instance names
 --------------
@@ -348,16 +355,18 @@ The RTL holds concurrent assertions, read by simulation and ignored by synthesis
    * - ``rse_lane``
      - At the end of each merge, a bank's word count is at most its own pairs divided by 4, rounded up,
        plus 1 (not applied to the step-0 kept bank, which may hold partial DMA beats)
+   * - ``rse_lane``
+     - The lane clock gate's registered enable is 1 in every cycle with lane activity (``gate_open``)
 
 Unit tests
 ----------
 
 Two tests cover the core datapath below the top-level testbench. ``tests/rse_step_range/run.sh`` checks
 every step's base, mask, rank bit and lane boundaries of 400 random configurations against the interface
-specification's formulas at 4 and 5 lanes. ``tests/rtla_assertions/run.sh`` builds three altered copies of
+specification's formulas at 4 and 5 lanes. ``tests/rtla_assertions/run.sh`` builds four altered copies of
 the RTL (a DMA ready held open in reset, a receive bank write one edge late, a receive bank that skips a
-word at every write) and requires each assertion above to fire, and the unaltered design to pass the same
-reset sequence without one. ``tests/rtla_lanes5/run.sh`` runs the testbench's runs on a five-lane build.
+word at every write, a lane clock enable that leaves out RX beats) and requires each assertion above to
+fire, and the unaltered design to pass the same reset sequence without one. ``tests/rtla_lanes5/run.sh`` runs the testbench's runs on a five-lane build.
 
 Limitations
 -----------
@@ -369,8 +378,10 @@ Limitations
 - A lane waits for its own output to drain before it starts the next step, which adds the adder depth to
   the step gap of a lane whose next banks are already full.
 - The next segment's step-0 merge in a lane waits until the repacker has released that lane's result.
-- The lane clock gate's enable is an explicit list of activity terms. A missing term would stop a lane
-  register, and only the testbench runs cover the list.
+- The lane activity that the clock gate must follow is an explicit list. A missing entry would stop a
+  lane register, and only the testbench runs cover the list, through the ``gate_open`` assertion.
+- Every lane's clock gate opens for any RX beat in the steering path and any DMA beat in the split
+  register, whichever lanes the beat reaches.
 - An abort reaches the lanes' output through a register, so pairs that leave the adder in the cycle
   after the abort is taken are still sent.
 - The word-count assertion does not cover the step-0 kept bank, and the RX latency assertion starts from

@@ -180,6 +180,7 @@ module ixia_rse #(
   logic [15:0]      rank_bits;
   logic [LANES:0][31:0] first_bound;
   logic             aborting;
+  logic             aborting_next;
   logic             seg_error;
   logic [LANES-1:0] lane_final;
   logic             results_open;
@@ -242,6 +243,7 @@ module ixia_rse #(
     .rank_bits(rank_bits),
     .first_bound(first_bound),
     .aborting(aborting),
+    .aborting_next(aborting_next),
     .seg_error(seg_error),
     .lane_final(lane_final),
     .results_open(results_open),
@@ -408,6 +410,8 @@ module ixia_rse #(
   logic             steer_kept_end;
   logic [255:0]     steer_kept_word;
   logic             rx_open;
+  logic             steer_valid;
+  logic             recv_pending;
 
   for (genvar j = 0; j < LANES; j++) begin : g_dma_free
     assign dma_kept_free[j] = kept_free[j] & (kept_step[j] == 4'd0);
@@ -431,6 +435,7 @@ module ixia_rse #(
     .head_step(head_step),
     .head_error(head_error),
     .head_pop(head_pop),
+    .steer_valid(steer_valid),
     .kept_valid(split_kept_valid),
     .kept_data(split_kept_data),
     .kept_hit(split_kept_hit),
@@ -450,7 +455,11 @@ module ixia_rse #(
     .rx_open(rx_open)
   );
 
+  // an rx beat popped now or held in the steering register can reach every lane
+  assign recv_pending = head_pop | steer_valid;
+
   // kept words from each parent lane to its two child lanes
+  logic [LANES-1:0]        pack_pending;
   logic [LANES-1:0]        pack_valid;
   logic [LANES-1:0][255:0] pack_data;
   logic [LANES-1:0]        pack_low;
@@ -463,6 +472,7 @@ module ixia_rse #(
   logic [LANES-1:0]        lane_kept_write;
   logic [LANES-1:0]        lane_kept_end;
   logic [LANES-1:0][255:0] lane_kept_data;
+  logic [LANES-1:0]        lane_kept_pending;
 
   for (genvar p = 0; p < LANES; p++) begin : g_parent
     logic lower_ready;
@@ -506,6 +516,7 @@ module ixia_rse #(
     logic from_upper;
     logic end_lower;
     logic end_upper;
+    logic pending_upper;
 
     assign end_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT] & pack_end[LOWER_PARENT];
     assign from_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT] & ((c % 2 == 1) ? pack_high[LOWER_PARENT] : pack_low[LOWER_PARENT]);
@@ -513,14 +524,19 @@ module ixia_rse #(
     if (UPPER_PARENT < LANES) begin : g_upper
       assign end_upper = pack_move[UPPER_PARENT] & pack_upper[UPPER_PARENT] & pack_end[UPPER_PARENT];
       assign from_upper = pack_move[UPPER_PARENT] & pack_upper[UPPER_PARENT] & (((c + LANES) % 2 == 1) ? pack_high[UPPER_PARENT] : pack_low[UPPER_PARENT]);
+      assign pending_upper = pack_pending[UPPER_PARENT];
     end else begin : g_no_upper
       assign end_upper = 1'b0;
       assign from_upper = 1'b0;
+      assign pending_upper = 1'b0;
     end
 
     assign lane_kept_write[c] = steer_kept_write[c] | from_lower | from_upper;
     assign lane_kept_end[c] = steer_kept_end | end_lower | end_upper;
     assign lane_kept_data[c] = (steer_kept_write[c] | steer_kept_end) ? steer_kept_word : (pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT]) ? pack_data[LOWER_PARENT] : pack_data[UPPER_PARENT % LANES];
+
+    // a kept beat in or entering the split register, or a word in or entering a parent's word register
+    assign lane_kept_pending[c] = split_kept_valid | load_valid | pack_pending[LOWER_PARENT] | pending_upper;
   end
 
   // merge lanes
@@ -540,22 +556,28 @@ module ixia_rse #(
     ) u_lane (
       .clk(clk),
       .rst(lane_rst[j]),
+      .rst_next(core_reset),
       .scan_en(scan_en),
+      .seg_start(seg_start),
       .seg_begin(seg_begin),
       .seg_steps(seg_steps),
       .first_base(first_base),
       .first_log(first_log),
       .rank_bits(rank_bits),
       .aborting(aborting),
+      .aborting_next(aborting_next),
+      .recv_pending(recv_pending),
       .recv_write(recv_write[j]),
       .recv_end(recv_end),
       .recv_data(recv_data),
       .recv_free(recv_free[j]),
+      .kept_pending(lane_kept_pending[j]),
       .kept_write(lane_kept_write[j]),
       .kept_end(lane_kept_end[j]),
       .kept_data(lane_kept_data[j]),
       .kept_free(kept_free[j]),
       .kept_step(kept_step[j]),
+      .pack_pending(pack_pending[j]),
       .pack_valid(pack_valid[j]),
       .pack_data(pack_data[j]),
       .pack_low(pack_low[j]),

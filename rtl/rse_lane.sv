@@ -4,26 +4,32 @@ module rse_lane #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_next,
   input  logic         scan_en,
 
+  input  logic         seg_start,
   input  logic         seg_begin,
   input  logic [4:0]   seg_steps,
   input  logic [31:0]  first_base,
   input  logic [4:0]   first_log,
   input  logic [15:0]  rank_bits,
   input  logic         aborting,
+  input  logic         aborting_next,
 
+  input  logic         recv_pending,
   input  logic         recv_write,
   input  logic         recv_end,
   input  logic [255:0] recv_data,
   output logic         recv_free,
 
+  input  logic         kept_pending,
   input  logic         kept_write,
   input  logic         kept_end,
   input  logic [255:0] kept_data,
   output logic         kept_free,
   output logic [3:0]   kept_step,
 
+  output logic         pack_pending,
   output logic         pack_valid,
   output logic [255:0] pack_data,
   output logic         pack_low,
@@ -63,6 +69,13 @@ module rse_lane #(
 
   logic lane_clk;
   logic wake;
+  logic wake_next;
+
+  // The gate takes its clock ahead of the lane registers, so its enable comes straight from a register
+  // on clk that is loaded one cycle ahead. Its next value holds the lane's reset, so it needs no reset.
+  always_ff @(posedge clk) begin
+    wake <= wake_next;
+  end
 
   rse_clock_gate u_clock_gate (
     .clk(clk),
@@ -875,6 +888,7 @@ module rse_lane #(
 
   assign word_ready = final_step | pack_ready;
   assign pack_valid = word_valid & ~final_step;
+  assign pack_pending = word_valid | out_valid;
   assign pack_data = word_data;
   assign pack_low = word_low;
   assign pack_high = word_high;
@@ -914,9 +928,19 @@ module rse_lane #(
 
   assign res_data = res_from_recv ? recv_out : kept_out;
 
-  // lane clock runs whenever anything can change
-  assign wake = rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
-              | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting) | far_valid
-              | word_valid;
+  // lane clock enable for the next cycle
+  // Each term is a register or the short logic in front of one, so no steering decision reaches the
+  // gate. Together they cover every cycle of the activity that the assertion below lists. The adder
+  // and the packer's word register need no term of their own, because they hold items only in MERGE
+  // and DRAIN.
+  assign wake_next = rst_next | seg_start | (aborting_next != aborting) | kept_pending | recv_pending
+                   | (state != IDLE) | merge_start | holds_result[read_set] | kept_reg_end | recv_reg_end
+                   | far_valid;
+
+  // lane activity, kept for simulation only
+  gate_open: assert property (@(posedge clk)
+    (rst | seg_begin | kept_write | kept_end | recv_write | recv_end | kept_reg_write | kept_reg_end | recv_reg_write | recv_reg_end
+     | (state != IDLE) | merge_start | holds_result[read_set] | res_rd | res_read_late | err_overflow | final_done | (discard != aborting)
+     | far_valid | word_valid) |-> wake);
 
 endmodule

@@ -27,6 +27,7 @@ module rse_seq #(
   output logic [15:0]      rank_bits,
   output logic [LANES:0][31:0] first_bound,
   output logic             aborting,
+  output logic             aborting_next,
   output logic             seg_error,
 
   input  logic [LANES-1:0] lane_final,
@@ -129,13 +130,13 @@ module rse_seq #(
   // abort runs the segment out
   assign abort_take = abort_req & active & ~all_done & ~aborting;
 
+  assign aborting_next = ~all_done & (aborting | abort_take);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       aborting <= 1'b0;
-    end else if (all_done) begin
-      aborting <= 1'b0;
-    end else if (abort_take) begin
-      aborting <= 1'b1;
+    end else begin
+      aborting <= aborting_next;
     end
   end
 

@@ -18,6 +18,7 @@ module rse_steer #(
   input  logic [3:0]         head_step,
   input  logic               head_error,
   output logic               head_pop,
+  output logic               steer_valid,
 
   input  logic               kept_valid,
   input  logic [255:0]       kept_data,
@@ -48,7 +49,6 @@ module rse_steer #(
   // rx head to steering register
   logic         open;
   logic [3:0]   expect_head;
-  logic         steer_valid;
   logic [255:0] steer_data;
   logic [3:0]   steer_keep;
   logic         steer_last;

@@ -1,6 +1,7 @@
 #!/bin/sh
 # each RTL assertion must fire on a design that breaks its rule (a DMA ready held open in reset, a
-# receive bank write one edge late, a receive bank that skips a word at every write), and not on the design itself
+# receive bank write one edge late, a receive bank that skips a word at every write, a lane clock
+# enable that leaves out RX beats), and not on the design itself
 set -e
 out=build/rtla/assertions
 rm -rf "$out"
@@ -17,6 +18,10 @@ if kind == "words":
     path = folder + "/rse_lane.sv"
     text = open(path).read()
     text = text.replace("assign recv_count_next[x] = recv_count[x] + 7'd1;", "assign recv_count_next[x] = recv_count[x] + 7'd2;")
+elif kind == "wake":
+    path = folder + "/rse_lane.sv"
+    text = open(path).read()
+    text = text.replace("| kept_pending | recv_pending", "| kept_pending")
 elif kind == "reset":
     path = folder + "/ixia_rse.sv"
     text = open(path).read()
@@ -29,7 +34,7 @@ else:
     text = text.replace("  logic         recv_reg_write;", "  logic         recv_reg_write;\n  logic         recv_write_late;")
 open(path, "w").write(text)
 PY
-  grep -q "recv_write_late\|dma_ready_unit | rst;\|7'd2;" "$out/$1/rtl/$2"
+  grep -q "recv_write_late\|dma_ready_unit | rst;\|7'd2;\|aborting) | kept_pending$" "$out/$1/rtl/$2"
 }
 
 run_broken() {
@@ -62,6 +67,8 @@ echo "PASS no assertion fires on the design itself in the reset test"
 break_design reset ixia_rse.sv
 break_design latency rse_lane.sv
 break_design words rse_lane.sv
+break_design wake rse_lane.sv
 run_broken reset reset_tb "reset_tb.dut:" tests/rtla_assertions/reset_tb.sv ""
 run_broken latency ixia_rse_tb "g_rx_latency" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken words ixia_rse_tb "g_word_bound" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
+run_broken wake ixia_rse_tb "gate_open" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
