@@ -10,6 +10,7 @@
     "rtl/rse_pack.sv",
     "rtl/rse_partition.sv",
     "rtl/rse_repack.sv",
+    "rtl/rse_reset_mask.sv",
     "rtl/rse_reset_sync.sv",
     "rtl/rse_ring.sv",
     "rtl/rse_rx.sv",

@@ -311,6 +311,13 @@ each lane, so every unit leaves reset in the same cycle. The port handshake outp
 ``dma_out_valid``, ``tx_valid``, ``tx_link_up`` and ``rx_credit``) are also gated by the piped reset,
 so they close in the first cycle of the internal reset, one edge before the units' own registers clear.
 
+Registers take their synchronous reset through their next-value logic, which synthesis may
+restructure. The repacker's lane index (``lane``) selects its own next value through ``res_ready`` and
+``res_pairs``. When synthesis folds the reset into that selection, the reset still clears the index
+from either start value, but a four-state simulation of the netlist keeps it unknown through the whole
+reset. The index therefore takes its reset from ``rse_reset_mask`` (instance ``u_repack.u_lane_reset``),
+a module that synthesis keeps whole, so the reset stays an AND gate at the index flops.
+
 Each lane's registers run on a gated clock, which must run in every cycle with lane activity: the
 lane's reset, an incoming write or end marker, a full lane write register, a merge, drain or unload in
 progress, a set ready to start, an item in the far buffer or the packer's word register, a change of the
@@ -378,6 +385,9 @@ Limitations
 - A lane waits for its own output to drain before it starts the next step, which adds the adder depth to
   the step gap of a lane whose next banks are already full.
 - The next segment's step-0 merge in a lane waits until the repacker has released that lane's result.
+- Only the repacker's lane index has its reset kept apart from its next-value logic. Any other register
+  whose next value depends on its own value can be synthesized so that it stays unknown through reset
+  in the four-state netlist simulation, and only that simulation shows it.
 - The lane activity that the clock gate must follow is an explicit list. A missing entry would stop a
   lane register, and only the testbench runs cover the list, through the ``gate_open`` assertion.
 - Every lane's clock gate opens for any RX beat in the steering path and any DMA beat in the split

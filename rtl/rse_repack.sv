@@ -90,7 +90,6 @@ module rse_repack #(
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= START;
-      lane <= '0;
       words <= 8'd0;
       tail <= 3'd0;
       word <= 7'd0;
@@ -120,8 +119,6 @@ module rse_repack #(
               release_start <= lane_onehot;
               if (lane_is_last) begin
                 state <= FINISH;
-              end else begin
-                lane <= lane + LW'(1);
               end
             end else begin
               state <= READ;
@@ -138,7 +135,6 @@ module rse_repack #(
               if (lane_is_last) begin
                 state <= FINISH;
               end else begin
-                lane <= lane + LW'(1);
                 state <= START;
               end
             end
@@ -152,12 +148,53 @@ module rse_repack #(
         end
         default: begin
           if (!pipe_busy) begin
-            lane <= '0;
             state <= START;
           end
         end
       endcase
     end
+  end
+
+  // lane index
+  // The reset is applied in rse_reset_mask, apart from the next-value logic. The index selects its own
+  // next value through res_ready and res_pairs, and with the reset folded into that selection a
+  // four-state simulation of the netlist kept lane[1] unknown through the whole reset.
+  logic [LW-1:0] lane_next;
+  logic [LW-1:0] lane_reset;
+
+  always_comb begin
+    lane_next = lane;
+    case (state)
+      START: begin
+        if (res_ready[lane] && pairs == 10'd0 && !lane_is_last) begin
+          lane_next = lane + LW'(1);
+        end
+      end
+      READ: begin
+        if (space_ok && {1'b0, word} == words - 8'd1 && !lane_is_last) begin
+          lane_next = lane + LW'(1);
+        end
+      end
+      DRAIN: begin
+        if (!pipe_busy) begin
+          lane_next = '0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  rse_reset_mask #(
+    .WIDTH(LW)
+  ) u_lane_reset (
+    .rst(rst),
+    .d(lane_next),
+    .q(lane_reset)
+  );
+
+  always_ff @(posedge clk) begin
+    lane <= lane_reset;
   end
 
   always_comb begin
