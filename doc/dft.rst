@@ -373,6 +373,13 @@ read those runs' databases and netlists, except where the table names another in
 The four-state failure came from an unknown read decision of the repacker that fed back into its own
 fill count's reset logic in one synthesis. Commit 18e93ff holds that decision at a known 0 during reset,
 and a fresh synthesis then passes, but a register whose next value includes its own value could meet
-the same pessimism in another synthesis, so the netlist run stays in CI. The shift simulation and the
+the same pessimism in another synthesis, so the netlist run stays in CI. It met it a second time with
+the registered lane clock-gate enable. That change left the repacker's RTL as it was, but its
+synthesis then folded the reset of the repacker's lane index into the index's own selection logic,
+and ``u_repack.lane[1]`` stayed unknown through the whole reset (the only one of 12,424 reset flops),
+so ``dma_out_valid`` went unknown 12 cycles after the release. Forced to 0 or to 1 during reset, the
+flop took 0 and the run passed, so the hardware resets correctly and the unknown is the simulator's
+pessimism. The index's reset is now applied in ``rse_reset_mask``, a kept module whose AND gate sits
+at the flops, and the netlist passes. Only that register is protected this way. The shift simulation and the
 cell audit have not yet run on a routed netlist or database. No database has yet passed the clock
 skew check.

@@ -130,7 +130,10 @@ Open after this run
   ``dma_out_valid`` followed in the twelfth cycle. A monitor on that netlist showed every repacker
   input known and stable, and the repacker's ``lane`` register as the first unknown flop, at the
   first edge after the release. The netlist of this run passes the same simulation. The change was
-  taken back out until the cause is found.
+  taken back out until the cause was found. The monitor had started at the release, and the flop
+  had been unknown through the whole reset: synthesis had folded its reset into its own selection
+  logic. Commit 0ebcb78 applies that reset in a kept AND gate and puts the registered enable back
+  (the DFT document, four-state section).
 - ``scan_en`` needs its own buffer tree ahead of global routing, so that neither the router nor the
   repair meets a 16,122-pin net. On a trial copy of the placement of commit bb97234's RTL, freeing ``scan_en`` ahead of the
   placement repair gave it a tree (137,308 instances against 135,725) in 84 s of ``repair_design``,
