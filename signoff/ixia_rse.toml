@@ -1,10 +1,14 @@
 include = "signoff/ixia_rse.limits.toml"
 design = "design.json"
 
+# a trial's own build folder: signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base
+[vars]
+results = "build/flow/results/asap7/ixia_rse/base"
+
 [files]
-synth = "build/flow/results/asap7/ixia_rse/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ixia_rse/base/6_final.odb"
-gds = "build/flow/results/asap7/ixia_rse/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]
