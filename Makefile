@@ -108,9 +108,9 @@ cell-audit-bad:
 			echo "cell-audit-bad: $$kind passed"; exit 1; fi; \
 	done
 
-# register skew and insertion at the slow corner after the clock tree
+# register skew and insertion at the slow corner, on the routed database with its parasitics
 clock-skew:
-	SKEW_DB=$(FLOW_RESULTS)/4_cts.odb $(OPENROAD_CHECK) scripts/clock_skew.tcl
+	SKEW_DB=$(COVER_DB) $(if $(COVER_SPEF),SKEW_SPEF=$(COVER_SPEF)) $(OPENROAD_CHECK) scripts/clock_skew.tcl
 
 clock-skew-bad:
 	SKEW_GOOD_DB=$(FLOW_RESULTS)/4_cts.odb SKEW_BAD_DB=$(DFT_WORK)/skew_bad.odb \
@@ -118,9 +118,10 @@ clock-skew-bad:
 	@if SKEW_DB=$(DFT_WORK)/skew_bad.odb $(OPENROAD_CHECK) scripts/clock_skew.tcl; then \
 		echo "clock-skew-bad: a late register passed"; exit 1; fi
 
-# the README's layout picture, from the database after detailed placement
+# the README's layout picture, from the routed database
+IMAGE_STAGE ?= 6_final
 layout-image:
-	IMAGE_DB=$(FLOW_RESULTS)/3_5_place_dp.odb IMAGE_OUT=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_DB=$(FLOW_RESULTS)/$(IMAGE_STAGE).odb IMAGE_OUT=$(CURDIR)/build/layout_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -no_init -exit -threads 1 flow/scripts/layout_image.tcl
 	convert build/layout_full.png -resize 900x doc/layout.png
 

@@ -11,6 +11,7 @@ unset_case_analysis [get_ports scan_en]
 # routed parasitics
 # One extraction is read into each corner on its own, since a single read leaves the fast corner's
 # hold a few picoseconds off sign-off's.
+define_process_corner -ext_model_index 0 X
 proc ::ixia_read_parasitics {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -47,7 +48,16 @@ foreach net [$block getNets] {
 }
 
 # repair
-remove_fillers
+# Fill and decap cells are taken out so that new cells find room, and placed again after the route.
+set fill_masters $::env(FILL_CELLS)
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "eco: $fill_count fill and decap cells taken out"
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 repair_timing_helper -setup
