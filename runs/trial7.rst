@@ -63,9 +63,9 @@ Detailed route
 --------------
 
 The first pass took 26.7 minutes and left 94,734 violations, with 37.6 GB of peak memory on 12
-threads. Two detailed routes of this size do not fit in the machine's 48 GB together, so this run
-was stopped in its second pass when trial 8, which carries the frozen RTL, reached detailed
-routing.
+threads. The second pass had reached 30% and 77,288 violations after 8.5 minutes. Two detailed
+routes of this size do not fit in the machine's 48 GB together, and this one could not end before
+trial 8, which carries the RTL to be frozen, reached detailed routing, so it was stopped there.
 
 Summary
 -------
