@@ -488,13 +488,17 @@ station and its registers, which sit near the ring pins.
 
 The flow builds the tree in three steps. Before the tree is built, every clock gate is sized up from
 the wrapper's ICGx1 to ICGx4 (a one-drive gate gives about 200 ps of delay and 390 ps of slew into a
-bank's 25 fF clock pin at SS), and the 18 bank gates are taken off ``clk``. The tree builder then
+bank's 25 fF clock pin at SS), the 18 bank gates are taken off ``clk``, and each clock port gets a
+BUFx24 at its pin, because the port's own driver cannot drive the 150 µm to the tree's root buffers
+(161 ps and 297 ps of slew at SS without it). The tree builder then
 builds an H-tree for the registers on ``clk`` and, behind each lane gate, one for the lane's
 registers, with clusters of up to 30 sinks within 60 µm, LVT buffers from BUFx4 to BUFx16f, a BUFx24
 root and clock wires estimated on M5. Finally the bank gates of each lane, and those of the repacker,
 get one BUFx12f driver placed among them, and the driver is tapped to the tree buffer that gives its
-banks the advance at FF (65 ps aimed, 45 ps required), chosen among the eight nearest early buffers by
-timing each choice. Setup and hold are then repaired on the built tree, with the scan enable left free
+banks the advance at FF (65 ps aimed, 45 ps required), chosen among the twelve nearest early buffers
+by timing each choice. Each group takes a buffer of its own, because five groups on one buffer slowed
+it by up to 40 ps. A group that no free buffer brings to the advance may share one, provided the
+other groups keep at least 50 ps. Setup and hold are then repaired on the built tree, with the scan enable left free
 so that the shift paths get hold repair too.
 
 Cells and threshold voltages
