@@ -498,8 +498,8 @@ get one BUFx12f driver placed among them, and the driver is tapped to the tree b
 banks the advance at FF (65 ps aimed, 45 ps required), chosen among the twelve nearest early buffers
 by timing each choice. Each group takes a buffer of its own, because five groups on one buffer slowed
 it by up to 40 ps. A group that no free buffer brings to the advance may share one, provided every
-other group keeps 50 ps, or its own advance where that was less. Setup and hold are then repaired on the built tree, with the scan enable left free
-so that the shift paths get hold repair too.
+other group keeps 50 ps, or its own advance where that was less. Setup and hold are then repaired
+on the built tree, with the scan enable left free so that the shift paths get hold repair too.
 
 Cells and threshold voltages
 ----------------------------
