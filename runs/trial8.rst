@@ -1,0 +1,56 @@
+Trial 8: the frozen RTL to the routed database
+==============================================
+
+RTL at commit 0ebcb78 (the freeze, ``runs/rtl_freeze.rst``) and flow scripts at commit 7e33184. The
+run was ``make flow-final FLOW_VARIANT_NAME=r8`` in ``build/flow-r8``, on 8 threads to global routing
+and 12 in detailed routing. The flow is that of trial 7, with one change: a bank group that no free
+tree buffer brings to the advance may share one, if every other group keeps 50 ps.
+
+Placement
+---------
+
+Synthesis gave 115,184 cells. Placement repair, with ``scan_en`` free, inserted its buffer tree,
+and detailed placement with its setup repair left::
+
+    corner slow: setup wns -6.7 ps, tns -10.2 ps, hold wns 17.4 ps
+    corner fast: setup wns 263.5 ps, tns 0.0 ps, hold wns -8.6 ps
+
+The four-state reset simulation of the synthesized netlist and the scan shift simulation of the
+placed netlist (16 chains, 16,103 flops) pass.
+
+Clock tree
+----------
+
+With the registered lane enables, the tree stage (25 minutes) ended at::
+
+    corner slow: setup wns -3.7 ps, tns -3.7 ps, hold wns 10.3 ps
+    corner fast: setup wns 252.6 ps, tns 0.0 ps, hold wns 7.1 ps
+
+The lane gates no longer appear among the worst paths. The tap search gave the lanes' banks
+advances of 79.3 to 134.3 ps. The repacker's banks again found every nearby early buffer taken, and
+share lane 2's tap at 39.1 ps, short of the 45 ps. On this database, with placement parasitics and the
+platform's clock wire resistance::
+
+    clk: 15859 registers, arrival 572.8 to 819.8 ps, mean 658.1 ps
+    FIGURE clk_register_skew_ps 247.0
+    FIGURE ring_clk_register_skew_ps 56.9
+    FIGURE ring_clk_insertion_ps 361.5
+    FIGURE bank_worst_hold_ps 12.0
+    FIGURE bank_clock_advance_min_ps 39.0
+    FIGURE bank_hold_buffers 0
+    FIGURE dma_out_ready_slack_ps -21.9
+
+The two lane drivers on the pin buffer and on the first delay buffer load the trunk, and the mean
+register arrival is 92 ps later than in trial 7.
+
+Global route
+------------
+
+No overflow after 12 extra iterations (7 minutes of routing, 42 minutes for the stage with its
+repair). The stage's closing report, with global-route parasitics::
+
+    corner slow: setup wns -57.4 ps, tns -410.5 ps, hold wns 10.0 ps
+    corner fast: setup wns 250.1 ps, tns 0.0 ps, hold wns -2.2 ps
+
+The worst paths end in lane 1's adder tag register, the repacker's input word and lane 1's bank gate
+enables.
