@@ -7,7 +7,7 @@ trial5,bf7e15f,3_5_place_dp,-7.2,-109.7,-8.6,,,15065,124618
 trial6,7f02011,3_5_place_dp,-3.0,-10.2,-8.9,,,15064,124643
 trial6,7f02011,4_cts,-83.0,-2483.9,9.1,,,15654,128839
 trial6,7f02011,5_1_grt,,,,0,,,
-trial7,fbb7fb6,3_5_place_dp,-5.8,-5.8,-9.2,,,,126949
+trial7,fbb7fb6,3_5_place_dp,-5.8,-5.8,-9.2,,,,126231
 trial7,fbb7fb6,4_cts,-2.5,-2.5,9.5,,,,130602
 trial7,fbb7fb6,5_1_grt,-66.0,-367.3,8.2,0,,,132219
 trial7,fbb7fb6,5_2_route (stopped),,,,,,,

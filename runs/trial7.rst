@@ -73,7 +73,7 @@ Summary
 =================  ========  =========  =========  ========  ===========
 Stage              WNS ps    TNS ps     hold ps    overflow  cells
 =================  ========  =========  =========  ========  ===========
-detailed place     -5.8      -5.8       -9.2                 126,949
+detailed place     -5.8      -5.8       -9.2                 126,231
 clock tree         -2.5      -2.5       9.5                  130,602
 global route       -66.0     -367.3     8.2        0         132,219
 =================  ========  =========  =========  ========  ===========
