@@ -87,9 +87,9 @@ run in the first full layout pass, and the status column names the run record on
      - ``dma_out_ready`` steers the 2-entry output skid directly, about 200 ps of the 450 ps left
        inside
      - ``test=backpressure``, slow-corner timing report from ``dma_out_ready`` (layout)
-     - bench passes (commit 0f0055a); after the clock tree of trial6, ``make ready-timing`` finds the
-       790 paths from ``dma_out_ready`` missing the slow corner by up to 59.1 ps (placement
-       parasitics), open
+     - bench passes (commit 0f0055a); after the clock tree, ``make ready-timing`` finds the 790
+       paths from ``dma_out_ready`` missing the slow corner by up to 59.1 ps in trial6, meeting it by
+       13.9 ps in trial7 and missing it by 21.9 ps in trial8 (placement parasitics), open
    * - 10
      - A 50 to 80 ps bank clock advance sized at SS shrinks to 29 to 48 ps at FF, against a hold that
        the typical-only view keeps at 50 ps, so the 4,752 bank inputs fail hold by up to 9 ps
@@ -97,9 +97,9 @@ run in the first full layout pass, and the status column names the run record on
      - The advance is at least 45 ps at FF, about 80 ps at SS
      - Fast-corner hold report on every bank input after the clock tree, with the count of hold
        buffers on those nets (layout)
-     - trial6, after the clock tree at FF with placement parasitics: every bank input meets hold
-       (worst 10.3 ps) with no hold buffer on a bank input, lanes 0 to 2 lead by 47.0 to 62.1 ps,
-       lane 3 and the repacker by 23.9 to 28.3 ps, open
+     - trial8, after the clock tree at FF with placement parasitics: every bank input meets hold
+       (worst 12.0 ps) with no hold buffer on a bank input, the lanes' banks lead by 79.3 to
+       134.3 ps and the repacker's by 39.1 ps, open
    * - 11
      - Synthesis prefers DFFHQx4, which has no scan version, so the flops cannot become scan flops
      - high
