@@ -54,3 +54,31 @@ repair). The stage's closing report, with global-route parasitics::
 
 The worst paths end in lane 1's adder tag register, the repacker's input word and lane 1's bank gate
 enables.
+
+Detailed route
+--------------
+
+Detailed routing started at 10:00 on 12 threads, with 33 to 40 GB of memory. The violation count
+after each pass, and the pass times:
+
+=====  ==========  ========
+Pass   Violations  Minutes
+=====  ==========  ========
+0      101,202     25.3
+1      42,712      27.3
+2      43,728      21.7
+3      16,019      17.3
+4      10,876      10.4
+5      8,813       8.6
+6      7,549       8.3
+7      6,763       8.1
+=====  ==========  ========
+
+The route had not ended when this record was written. In the report after pass 5, 5,296 of the
+8,813 markers were end-of-line and cut spacing rules, 2,367 shorts and 991 metal spacing, nearly all
+on M2 to M4. They cluster in the lane channels between the bank pairs: 2,342 in the 20 µm square at
+(60, 40) µm in lane 0's channel, which the result bus to the repacker also crosses, and 3,700 in the
+column from (140, 20) to (160, 120) µm along lane 1's channel. The layout picture shows those
+channels filled solid with cells. Global routing saw no overflow there, because its 25% reserve on
+M2 and M3 does not cover the pin density of channels packed to the full. The next placement should
+cap the density inside the lane channels, or widen them, before any further routing trial.
