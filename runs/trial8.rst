@@ -77,8 +77,8 @@ Pass   Violations  Minutes
 The route had not ended when this record was written. In the report after pass 5, 5,296 of the
 8,813 markers were end-of-line and cut spacing rules, 2,367 shorts and 991 metal spacing, nearly all
 on M2 to M4. They cluster in the lane channels between the bank pairs: 2,342 in the 20 µm square at
-(60, 40) µm in lane 0's channel, which the result bus to the repacker also crosses, and 3,700 in the
-column from (140, 20) to (160, 120) µm along lane 1's channel. The layout picture shows those
+(60, 40) µm in lane 0's channel, which the result bus to the repacker also crosses, and 4,618 in the
+column from (140, 20) to (180, 140) µm along lane 1's channel. The layout picture shows those
 channels filled solid with cells. Global routing saw no overflow there, because its 25% reserve on
 M2 and M3 does not cover the pin density of channels packed to the full. The next placement should
 cap the density inside the lane channels, or widen them, before any further routing trial.
