@@ -176,3 +176,9 @@ flow-eco:
 	test -f $(FLOW_RESULTS)/5_4_eco.odb
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) do-finish do-gds
+
+# densest bins of standard cell area, e.g. in the lane channels
+.PHONY: flow-density
+flow-density:
+	DENSITY_DB=$(FLOW_RESULTS)/$(CHECK_STAGE).odb openroad -no_init -no_splash -exit -threads 1 \
+		flow/scripts/cell_density.tcl
