@@ -82,3 +82,13 @@ column from (140, 20) to (180, 140) µm along lane 1's channel. The layout pictu
 channels filled solid with cells. Global routing saw no overflow there, because its 25% reserve on
 M2 and M3 does not cover the pin density of channels packed to the full. The next placement should
 cap the density inside the lane channels, or widen them, before any further routing trial.
+
+The channels fill up after global placement, not in it. ``make flow-density`` on trial 8 shows no
+10 µm bin above 64% of its row area after global placement, against 88 to 98% after detailed
+placement at the channels' upper ends, where they meet the trunk: (70, 70), (50, 70), (160, 70) and
+(150, 70) µm. Placement's repair, with the ``scan_en`` tree, and its setup repair put their buffers
+there. A placement-only trial from trial 8's placed pins, with routability-driven global placement
+(``GPL_ROUTABILITY_DRIVEN=1`` in ``build/flow-rd``), took the densest bins from 98, 94, 93 and 88% to
+93, 86, 80% and under 75%, and the bins at 90% or more from 5 to 2, with setup at -3.1 ps (TNS
+-12.3 ps) after detailed placement against -6.7 ps. It was not carried further. Lane 0's channel stays
+at 93%, so a density cap or wider channels are still needed there.
