@@ -72,9 +72,12 @@ Pass   Violations  Minutes
 5      8,813       8.6
 6      7,549       8.3
 7      6,763       8.1
+8      6,271       8.0
+9      5,752       10.8
+10     4,032       15.1
 =====  ==========  ========
 
-The route had not ended when this record was written. In the report after pass 5, 5,296 of the
+The route had not ended when this record was written, in its twelfth pass. In the report after pass 5, 5,296 of the
 8,813 markers were end-of-line and cut spacing rules, 2,367 shorts and 991 metal spacing, nearly all
 on M2 to M4. They cluster in the lane channels between the bank pairs: 2,342 in the 20 µm square at
 (60, 40) µm in lane 0's channel, which the result bus to the repacker also crosses, and 4,618 in the

@@ -18,8 +18,8 @@ two banks at the left.
 
 The block is not signed off. The RTL is frozen at commit 0ebcb78 (`runs/rtl_freeze.rst`). Run trial8
 (`runs/trial8.rst`) carries the frozen RTL through the clock tree and a global route with no overflow
-into detailed routing, which had not ended when these figures were taken: after 7 passes it still had
-7,549 violations, most of them in the narrow lane channels between the bank pairs. No routed database,
+into detailed routing, which had not ended when these figures were taken: after 11 passes it still had
+4,032 violations, most of them in the narrow lane channels between the bank pairs. No routed database,
 GDS or full `signoff` run exists yet, so every check that needs them is open in `signoff/pending`.
 
 | Target | Specification | Measured | Source |
@@ -31,7 +31,7 @@ GDS or full `signoff` run exists yet, so every check that needs them is open in 
 | Paths from `dma_out_ready` at SS, after the clock tree | 0 ps | -21.9 ps | `make ready-timing`, trial8 |
 | Routed setup and hold, DRC, LVS, IR drop | sign-off | not run | |
 | Global route overflow | 0 | 0 | trial8 |
-| Detailed route violations | 0 | 7,549 after 7 passes, not ended | trial8 |
+| Detailed route violations | 0 | 4,032 after 11 passes, not ended | trial8 |
 | Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | bench `test=workload`, commit 4b7dee7 |
 | Bench runs | all pass | 12 of 12 | `make ci`, commit 4b7dee7 |
 | Coverage | 90% of lines and branches | 98.28% and 98.07% | `make ci`, commit 4b7dee7 |
