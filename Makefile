@@ -118,6 +118,12 @@ clock-skew-bad:
 	@if SKEW_DB=$(DFT_WORK)/skew_bad.odb $(OPENROAD_CHECK) scripts/clock_skew.tcl; then \
 		echo "clock-skew-bad: a late register passed"; exit 1; fi
 
+# feed points of each rail on the M9 straps, for the drop analysis, from the floorplan's grid
+.PHONY: feed-points
+feed-points:
+	FEED_DB=$(FLOW_RESULTS)/2_floorplan.odb FEED_OUT=signoff/ixia_rse.feeds.toml \
+		$(OPENROAD_CHECK) flow/scripts/feed_points.tcl
+
 # the README's layout picture, from the routed database
 IMAGE_STAGE ?= 6_final
 layout-image:

@@ -1,5 +1,7 @@
-include = "signoff/ixia_rse.limits.toml"
+include = ["signoff/ixia_rse.limits.toml", "signoff/ixia_rse.feeds.toml"]
 design = "design.json"
+# checks at 131,000 cells outlast the default time-outs
+patience = 4
 
 # a trial's own build folder: signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base
 [vars]
