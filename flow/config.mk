@@ -33,6 +33,7 @@ export ABC_AREA = 0
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export LANE_CHANNEL_UM ?= 28.0
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -110,7 +110,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # detailed route of the touched nets
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
