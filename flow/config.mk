@@ -48,7 +48,7 @@ export PLACE_DENSITY = 0.62
 # the smallest buffer on the list is a hold delay cell, which buffer_ports would otherwise take
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl

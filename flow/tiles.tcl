@@ -54,7 +54,9 @@ if {[dict size $repack_banks] != 2} { error "tiles: the repacker has [dict size 
 # right, with the lane logic in the channel between their pin edges. Set A is the lower pair.
 set site 0.054
 set track 0.048
-set lane_channel 28.0
+# Channels of 28 um packed to 88-98% of their rows after placement repair and slowed detailed
+# routing, so the lane channel is 36 um. The lower row has room to spare on the right.
+set lane_channel 36.0
 set tile_width [expr {2 * $macro_width + $lane_channel}]
 set stack_pitch [expr {ceil($macro_height / $track - 1e-6) * $track}]
 set tile_height [expr {$stack_pitch + $macro_height}]
