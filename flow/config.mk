@@ -74,8 +74,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 # the technology LEF has no antenna rules and the platform no diode, so antenna repair only loops
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# Detailed routing stops after 14 passes. At this size a pass takes 8 to 27 minutes, and the markers
-# left then are judged by sign-off's routing and drc checks.
+# Detailed routing stops after its pass 14, the fifteenth. At this size a pass takes 8 to 27 minutes,
+# and the markers left then are judged by sign-off's routing and drc checks.
 export DETAILED_ROUTE_END_ITERATION = 14
 
 # finish

@@ -14,3 +14,6 @@ trial7,fbb7fb6,5_2_route (stopped),,,,,,,
 trial8,7e33184,3_5_place_dp,-6.7,-10.2,-8.6,,,,126750
 trial8,7e33184,4_cts,-3.7,-3.7,7.1,,,,131153
 trial8,7e33184,5_1_grt,-57.4,-410.5,-2.2,0,,,133040
+trial9,7f5cd3e,3_5_place_dp,-3.2,-12.7,-8.8,,,,
+trial9,7f5cd3e,4_cts,-14.7,-32.1,8.7,,,,
+trial9,7f5cd3e,5_1_grt,-68.2,-4420.3,-6.3,0,,,

@@ -58,33 +58,47 @@ enables.
 Detailed route
 --------------
 
-Detailed routing started at 10:00 on 12 threads, with 33 to 40 GB of memory. The violation count
-after each pass, and the pass times:
+The first detailed route started at 10:00 on 12 threads, with 33 to 40 GB of memory, and was ended
+with the session in its twelfth pass. It was run again from the saved global route
+(``make flow-step STEP=do-5_2_route FLOW_VARIANT_NAME=r8 FLOW_THREADS=12``) with the route stage
+ending after its pass 14 (``DETAILED_ROUTE_END_ITERATION = 14``). The second run gave the same count
+as the first after every pass that both reached, so the router repeats exactly at 12 threads. Its
+pass times were longer, since the first passes shared the machine with a trial 9 floorplan and
+later ones with trial 9's placement and a CI run.
 
-=====  ==========  ========
-Pass   Violations  Minutes
-=====  ==========  ========
-0      101,202     25.3
-1      42,712      27.3
-2      43,728      21.7
-3      16,019      17.3
-4      10,876      10.4
-5      8,813       8.6
-6      7,549       8.3
-7      6,763       8.1
-8      6,271       8.0
-9      5,752       10.8
-10     4,032       15.1
-=====  ==========  ========
+=====  ==========  ==============  ==============
+Pass   Violations  Minutes, run 1  Minutes, run 2
+=====  ==========  ==============  ==============
+0      101,202     25.3            27.1
+1      42,712      27.3            37.1
+2      43,728      21.7            24.9
+3      16,019      17.3            19.4
+4      10,876      10.4            13.3
+5      8,813       8.6             10.8
+6      7,549       8.3             8.9
+7      6,763       8.1             9.1
+8      6,271       8.0             9.5
+9      5,752       10.8            11.8
+10     4,032       15.1            17.5
+11     3,279                       17.8
+12     2,868                       14.8
+13     2,607                       21.4
+14     2,217                       18.5
+=====  ==========  ==============  ==============
 
-The route had not ended when this record was written, in its twelfth pass. In the report after pass 5, 5,296 of the
-8,813 markers were end-of-line and cut spacing rules, 2,367 shorts and 991 metal spacing, nearly all
-on M2 to M4. They cluster in the lane channels between the bank pairs: 2,342 in the 20 µm square at
-(60, 40) µm in lane 0's channel, which the result bus to the repacker also crosses, and 4,618 in the
-column from (140, 20) to (180, 140) µm along lane 1's channel. The layout picture shows those
-channels filled solid with cells. Global routing saw no overflow there, because its 25% reserve on
-M2 and M3 does not cover the pin density of channels packed to the full. The next placement should
-cap the density inside the lane channels, or widen them, before any further routing trial.
+The stage took 4 hours 28 minutes (4 hours 22 in the router) and 41.8 GB at its peak. The 2,217
+markers left are 994 end-of-line keep-out, 530 shorts, 300 metal spacing, 245 end-of-line
+spacing, 117 cut spacing and 30 cut shorts, on M2 (668), M3 (669), M4 (447) and above. Half of them (1,113) lie in the 20 µm square at (60, 40) µm
+in lane 0's channel, and most of the rest in lane 1's channel between (140, 20) and (160, 100) µm.
+
+In the report after pass 5, 5,296 of the 8,813 markers were end-of-line and cut spacing rules, 2,367
+shorts and 991 metal spacing, nearly all on M2 to M4. They cluster in the lane channels between the
+bank pairs: 2,342 in the 20 µm square at (60, 40) µm in lane 0's channel, which the result bus to the
+repacker also crosses, and 4,618 in the column from (140, 20) to (180, 140) µm along lane 1's channel.
+The layout picture shows those channels filled solid with cells. Global routing saw no overflow
+there, because its 25% reserve on M2 and M3 does not cover the pin density of channels packed to the
+full. The next placement should cap the density inside the lane channels, or widen them, before any
+further routing trial.
 
 The channels fill up after global placement, not in it. ``make flow-density`` on trial 8 shows no
 10 µm bin above 64% of its row area after global placement, against 88 to 98% after detailed
