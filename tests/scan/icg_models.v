@@ -13,9 +13,30 @@ module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   assign GCLK = CLK & enabled;
 endmodule
 
-module ICGx1_ASAP7_75t_L (GCLK, ENA, SE, CLK);
-  output GCLK;
-  input ENA, SE, CLK;
-
-  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+// the other sizes and flavours on the approved list, which repair and the tree may choose
+`define ixia_icg_size(name) \
+module name (GCLK, ENA, SE, CLK); \
+  output GCLK; \
+  input ENA, SE, CLK; \
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK)); \
 endmodule
+
+`ixia_icg_size(ICGx1_ASAP7_75t_L)
+`ixia_icg_size(ICGx2_ASAP7_75t_L)
+`ixia_icg_size(ICGx2_ASAP7_75t_R)
+`ixia_icg_size(ICGx2p67DC_ASAP7_75t_L)
+`ixia_icg_size(ICGx2p67DC_ASAP7_75t_R)
+`ixia_icg_size(ICGx3_ASAP7_75t_L)
+`ixia_icg_size(ICGx3_ASAP7_75t_R)
+`ixia_icg_size(ICGx4_ASAP7_75t_L)
+`ixia_icg_size(ICGx4_ASAP7_75t_R)
+`ixia_icg_size(ICGx4DC_ASAP7_75t_L)
+`ixia_icg_size(ICGx4DC_ASAP7_75t_R)
+`ixia_icg_size(ICGx5_ASAP7_75t_L)
+`ixia_icg_size(ICGx5_ASAP7_75t_R)
+`ixia_icg_size(ICGx5p33DC_ASAP7_75t_L)
+`ixia_icg_size(ICGx5p33DC_ASAP7_75t_R)
+`ixia_icg_size(ICGx6p67DC_ASAP7_75t_L)
+`ixia_icg_size(ICGx6p67DC_ASAP7_75t_R)
+`ixia_icg_size(ICGx8DC_ASAP7_75t_L)
+`ixia_icg_size(ICGx8DC_ASAP7_75t_R)
