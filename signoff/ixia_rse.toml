@@ -63,9 +63,11 @@ from = ["*u_cfg_sync*event_errors*", "*u_cfg_sync*event_segments*"]
 reason = "the gathered events are held in the core until the acknowledge, and the ring side takes them when the synchronized request toggles"
 
 # reset state of the other domain
+# The core side's source is its central reset pipe register, which synthesis merges with lane 0's
+# equal one, so the netlist names it lane_rst[0].
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_core_reset*second", "*u_ring_reset*second"]
+from = ["lane_rst[0]", "*u_ring_reset*second"]
 reason = "each domain sees the other's internal reset through a two-flop synchronizer"
 
 # function
