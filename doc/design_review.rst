@@ -89,7 +89,8 @@ run in the first full layout pass, and the status column names the run record on
      - ``test=backpressure``, slow-corner timing report from ``dma_out_ready`` (layout)
      - bench passes (commit 0f0055a); after the clock tree, ``make ready-timing`` finds the 790
        paths from ``dma_out_ready`` missing the slow corner by up to 59.1 ps in trial6, meeting it by
-       13.9 ps in trial7 and missing it by 21.9 ps in trial8 (placement parasitics), open
+       13.9 ps in trial7 and missing it by 21.9 ps in trial8 (placement parasitics); on trial8's routed
+       database with extracted parasitics they miss by 17.0 ps, open
    * - 10
      - A 50 to 80 ps bank clock advance sized at SS shrinks to 29 to 48 ps at FF, against a hold that
        the typical-only view keeps at 50 ps, so the 4,752 bank inputs fail hold by up to 9 ps
@@ -97,16 +98,17 @@ run in the first full layout pass, and the status column names the run record on
      - The advance is at least 45 ps at FF, about 80 ps at SS
      - Fast-corner hold report on every bank input after the clock tree, with the count of hold
        buffers on those nets (layout)
-     - trial8, after the clock tree at FF with placement parasitics: every bank input meets hold
-       (worst 12.0 ps) with no hold buffer on a bank input, the lanes' banks lead by 79.3 to
-       134.3 ps and the repacker's by 39.1 ps, open
+     - trial8, routed, extracted parasitics at FF (``make bank-hold``): all 4,752 bank inputs meet
+       hold (worst 54.1 ps) with no hold buffer on a bank input, and every bank leads its registers
+       by 79.5 ps or more, closed
    * - 11
      - Synthesis prefers DFFHQx4, which has no scan version, so the flops cannot become scan flops
      - high
      - Synthesis is also kept off DFFHQx4, the falling-edge flops and the asynchronous set and reset
        flop
      - Flop-type count after synthesis, scan shift simulation through all 16 chains (layout)
-     - flop count and shift simulation pass on the placement (trial5); routed netlist planned
+     - flop count and shift simulation pass on the placement (trial5); the shift simulation passes
+       through all 16 chains (16,103 flops) on trial8's routed netlist, closed
    * - 12
      - Setting the lane count by cell count ignores the throughput that the lanes serve
      - medium
@@ -122,7 +124,8 @@ run in the first full layout pass, and the status column names the run record on
        on M3 to M7
      - CI floorplan check (supply layers, macro count, orientations), supply layers on the routed grid
        (layout)
-     - floorplan check passes on the placement (trial5); routed grid planned
+     - floorplan check passes on the placement (trial5) and on trial8's routed database, with no
+       supply strap on M3 to M7, closed
    * - 14
      - An engine that drops pairs sends its partner an incomplete half, and the partner's result is
        wrong with ``dma_out_error`` at 0
