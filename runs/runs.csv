@@ -17,3 +17,4 @@ trial8,7e33184,5_1_grt,-57.4,-410.5,-2.2,0,,,133040
 trial9,7f5cd3e,3_5_place_dp,-3.2,-12.7,-8.8,,,,
 trial9,7f5cd3e,4_cts,-14.7,-32.1,8.7,,,,
 trial9,7f5cd3e,5_1_grt,-68.2,-4420.3,-6.3,0,,,
+trial8,7e33184,6_final (signoff),-186.8,-41030,0.65,,2220,16529,133040

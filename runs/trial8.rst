@@ -109,3 +109,92 @@ there. A placement-only trial from trial 8's placed pins, with routability-drive
 93, 86, 80% and under 75%, and the bins at 90% or more from 5 to 2, with setup at -3.1 ps (TNS
 -12.3 ps) after detailed placement against -6.7 ps. It was not carried further. Lane 0's channel stays
 at 93%, so a density cap or wider channels are still needed there.
+
+Fill, report and GDS
+--------------------
+
+Fill, the final report (with extraction) and the GDS merge ran with
+``make flow-step STEP="do-5_3_fillcell do-5_route do-5_route.sdc do-finish" FLOW_VARIANT_NAME=r8``
+and ``STEP=do-gds``, in 9 minutes together. The GDS is 272 MB.
+
+Sign-off
+--------
+
+The full run, ``signoff run signoff/ixia_rse.toml -D results=build/flow-r8/results/asap7/ixia_rse/base
+-j 8 --record``, ran both modes at every corner on the routed database, the GDS and the synthesized
+netlist. Its verdict was FAIL. Most of the failed rows were pending entries written before the routed
+database existed, under which nothing failed any more (placement, structure, grid, equivalence, RTL
+comparison, macros, gate simulation, parasitics, corners, power and antenna); those entries are gone
+from ``signoff/pending``. The checks that failed on the design:
+
+=============  ============================================================================
+Check          Result
+=============  ============================================================================
+slack          func, SS: setup -186.8 ps, 1,146 of 36,994 endpoints, TNS -41.03 ns (worst
+               from lane 3's read set to the repacker's input word). Hold meets at every
+               corner, by 0.65 ps at FF.
+               Shift, every corner: one path from ``ring_rst_n`` to the core's
+               synchronizer of the ring reset, -3.41 ns against a 1,111 ps bound that
+               included the port's 4 ns shift budget
+electrical     slew over 320 ps at 1,576 pins at SS (worst 625 ps), capacitance over
+               23.04 fF at 34 pins
+clocks         clock slew over 60 ps at 115 of 16,115 clock pins at TT (worst 104.9 ps)
+ir             13.99% on VDD (97.9 mV) and 11.11% on VSS, at lane 3's banks, fed at 32 M9
+               points per rail
+routing        2,220 markers, 497 shorts and no open in 138,145 signal nets
+lvs            212 shorts in the GDS trace, at the routing markers
+drc            12 rules beyond a stock block's in 222 of 1,107 windows: 380 V6 spacing
+               markers in the supply via stacks, and M4 to M7 and V4 to V5 spacing around
+               the routing markers in lanes 0 and 1
+crossings      the core's reset level that feeds the ring side's synchronizer has no entry,
+               since synthesis merges the central reset pipe register with lane 0's and the
+               netlist names it ``lane_rst[0]``
+=============  ============================================================================
+
+Lines of the run's log::
+
+    OPEN  slack        32 of 36 items passed, 1201 s
+            fail setup/func/SS: -0.18676 ns (at least 0), u_lane[3].u_lane/read_set$_SDFFE_PP0P_/QN
+                 to u_repack/word_in[4]$_SDFFE_PP0P_/D; 1146 of 36994 endpoints miss, by 41.03 ns in all
+    OPEN  ir           0 of 2 items passed, 1555 s
+            fail drop/VDD: 13.993 % (at most 3), 97.9 mV at u_lane[3].u_lane/u_bank_kept_b/u_macro
+    OPEN  routing      4 of 36 items passed, 3688 s
+    PASS  goals        1 of 1 items passed, 0 s
+
+The figures that ``--record`` wrote to ``runs/signoff.csv`` include ``setup_slack_ns`` of -3.413,
+which is the shift-mode path described below, and ``power_mw`` of 125.96 for the workload at TT.
+
+The shift path and the crossing were faults in the constraints and the configuration, and both were
+mended after the run (the shift constraints leave the test bypass from ``ring_rst_n`` into the core's
+synchronizer untimed, and the crossing entry names ``lane_rst[0]``). The rest are open in
+``signoff/pending``.
+
+Routed checks
+-------------
+
+``make routed-checks FLOW_VARIANT_NAME=r8`` on the routed database, with the final report's SPEF:
+
+=====================================  ====================================  ==========
+Check                                  Result                                Target
+=====================================  ====================================  ==========
+Cell audit                             0 off the list, SLVT 26.84%           0, 32%
+Hold buffers                           4,688, 2.89% of cell area             under 10%
+``clk`` register skew and insertion    175.7 ps, 594.2 ps                    40, 350 ps
+``ring_clk`` skew and insertion        39.7 ps, 251.8 ps                     40, 350 ps
+Bank inputs at FF                      4,752 meet hold, worst 54.1 ps,       45 ps
+                                       advance 79.5 ps or more, no hold
+                                       buffer
+``dma_out_ready`` paths at SS          -17.0 ps                              0 ps
+Scan shift, routed netlist             16 chains, 16,103 flops, pass
+Four-state reset, routed netlist       pass
+Hand-off views                         written, and the views check passes
+=====================================  ====================================  ==========
+
+The shift and four-state runs first failed to build, since the routed netlist uses ICGx4 clock gates
+and the simulations had a model of ICGx1 only. With every approved clock gate modelled, both pass.
+Each bad case of these checks was rejected again.
+
+The register skew comes from the tree, not the wires: with placement parasitics and the platform's
+clock wire resistance it read 247.0 ps, and with routed parasitics 175.7 ps. The lane clock gates
+are reached about 485 ps after the pin (placement parasitics), and the DMA input registers at the
+left edge are the latest.
