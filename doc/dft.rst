@@ -380,6 +380,10 @@ and ``u_repack.lane[1]`` stayed unknown through the whole reset (the only one of
 so ``dma_out_valid`` went unknown 12 cycles after the release. Forced to 0 or to 1 during reset, the
 flop took 0 and the run passed, so the hardware resets correctly and the unknown is the simulator's
 pessimism. The index's reset is now applied in ``rse_reset_mask``, a kept module whose AND gate sits
-at the flops, and the netlist passes. Only that register is protected this way. The shift simulation and the
-cell audit have not yet run on a routed netlist or database. No database has yet passed the clock
-skew check.
+at the flops, and the netlist passes. Only that register is protected this way. On trial8's routed netlist the shift
+simulation passes through all 16 chains (16,103 flops) and the four-state run passes. Both first
+stopped at the build, because repair had resized the lane clock gates to ICGx4 and the simulations
+modelled ICGx1 only. ``tests/scan/icg_models.v`` now models every clock gate on the approved list.
+The cell audit passes on the routed database (no instance off the list, SLVT 26.84% of instances,
+hold buffers 2.89% of standard cell area). No database has yet passed the clock skew check (trial8
+routed: ``clk`` 175.7 ps of register skew and 594.2 ps of insertion at SS).
