@@ -65,6 +65,8 @@ set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # ring reset into the core
-# In shift the test bypass takes ring_rst_n straight to the core's synchronizer of the ring reset,
-# whose first stage is off the chains, so that crossing is not timed. The ring side stays timed.
-set_false_path -from [get_ports ring_rst_n] -to [get_clocks clk]
+# In shift the test bypass takes ring_rst_n straight to the core's synchronizer of the ring reset.
+# The port's 4 ns shift budget counts in its arrival, so the crossing's bound of one core period
+# starts after it.
+set_max_delay 5111 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_clocks clk]
+set_false_path -hold -from [get_ports ring_rst_n] -to [get_clocks clk]

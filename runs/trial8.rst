@@ -165,9 +165,12 @@ The figures that ``--record`` wrote to ``runs/signoff.csv`` include ``setup_slac
 which is the shift-mode path described below, and ``power_mw`` of 125.96 for the workload at TT.
 
 The shift path and the crossing were faults in the constraints and the configuration, and both were
-mended after the run (the shift constraints leave the test bypass from ``ring_rst_n`` into the core's
-synchronizer untimed, and the crossing entry names ``lane_rst[0]``). The rest are open in
-``signoff/pending``.
+mended after the run. The shift constraints bound the path from ``ring_rst_n`` into the core's
+synchronizer at one core period after the port's shift budget, and the crossing entry names
+``lane_rst[0]``. Partial runs on the same database show both mended (``build/signoff-r8-fix`` for the
+crossings, ``build/signoff-r8-fix2`` for the timing and constraint checks). A first attempt at the
+shift path, a false path, passed the timing but failed the constraint check, which wants every
+crossing bounded. The rest are open in ``signoff/pending``.
 
 Routed checks
 -------------

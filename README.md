@@ -26,8 +26,9 @@ at -186.8 ps on a database that has had no repair after routing, and a static dr
 Most of the other failures were pending entries written before the routed database existed, and those
 entries have been removed. Two were faults of the project's own files, a crossing entry that missed a
 register merged by synthesis and a shift-mode path from `ring_rst_n` that was timed against its shift
-budget. Both were mended after the run, and a partial run on the same database (`build/signoff-r8-fix`,
-crossings and timing only) shows them passing.
+budget. Both were mended after the run, and partial runs on the same database (`build/signoff-r8-fix` for the
+crossings, `build/signoff-r8-fix2` for slack and the constraint checks) show them passing, with only
+the slow-corner setup of `func` still open.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
