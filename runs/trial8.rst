@@ -58,8 +58,8 @@ enables.
 Detailed route
 --------------
 
-The first detailed route started at 10:00 on 12 threads, with 33 to 40 GB of memory, and was ended
-with the session in its twelfth pass. It was run again from the saved global route
+The first detailed route started at 10:00 on 12 threads, with 33 to 40 GB of memory, and was stopped
+in its twelfth pass. It was run again from the saved global route
 (``make flow-step STEP=do-5_2_route FLOW_VARIANT_NAME=r8 FLOW_THREADS=12``) with the route stage
 ending after its pass 14 (``DETAILED_ROUTE_END_ITERATION = 14``). The second run gave the same count
 as the first after every pass that both reached, so the router repeats exactly at 12 threads. Its
