@@ -212,6 +212,11 @@ run in the first full layout pass, and the status column names the run record on
      - When no tree buffer gives a lane's banks an advance inside the window, the tap search takes one
        outside it, and lane 2's bank gates are clocked 440 ps before the lane's registers
      - high
-     - Open
-     - Tree stage report of each group's advance, slow-corner setup into the bank gates' enables
-     - trial 13: advance 161.6 ps against the 130 ps ceiling, -159.7 ps at global routing, open
+     - The advance counts from the mean clock arrival of the registers of the lane that owns the
+       banks; a group past the ceiling gets delay stages, and the tree stage stops with an error on
+       any group left outside 45 to 130 ps; ``scripts/bank_hold.tcl`` counts the same way
+     - Tree stage report of each group's advance, slow-corner setup into the bank gates' enables,
+       ``make bank-hold`` and its bad case
+     - trial 13: advance 161.6 ps against the 130 ps ceiling, -159.7 ps at global routing; trial 14:
+       48.2 to 118.7 ps, bank gate enables at -2.9 ps or better at global routing; routed figures
+       open

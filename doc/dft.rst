@@ -268,7 +268,8 @@ Bank clock advance and the ready paths
 and ``scripts/ready_timing.tcl`` with the slow-corner Liberty only. Both read the functional
 constraints with the tree taken as built, parasitics from a SPEF or else from placement, and then the
 constraints again, since the port budgets count from the mean clock arrival. The first gives every
-bank's clock advance over the mean register arrival and the worst hold slack on its inputs, and
+bank's clock advance over the mean register arrival of the lane that owns it (or of the repacker),
+the reference that the tree stage taps to, and the worst hold slack on its inputs, and
 counts the hold buffers that drive bank inputs. It fails on an advance under 45 ps or a negative
 hold slack. The second times every path from ``dma_out_ready`` and fails on a negative slack.
 
@@ -357,12 +358,12 @@ read those runs' databases and netlists, except where the table names another in
      - Database after the clock tree of run trial6
      - 0 off the list, SLVT 23.91%, hold buffers 2.23% of the area (3,425)
    * - Bank clock advance
-     - Database after the clock tree of run trial6
-     - Fails: lane 3 and the repacker lead by 23.9 to 28.3 ps; every bank input meets hold (worst
-       10.3 ps) with no hold buffer on it
+     - Database after the clock tree of run trial14, placement parasitics, advance per owning lane
+     - Passes: advance 48.2 ps or more (lane 3 the least); every bank input meets hold (worst
+       34.2 ps) with no hold buffer on it
    * - Bank clock advance, bad case
      - The same database, first bank driver on a leaf net
-     - Fails, advance -63.0 ps
+     - Fails, advance -99.9 ps, worst input hold -156.4 ps
    * - ``dma_out_ready`` paths
      - Database after the clock tree of run trial6
      - Fails, -59.1 ps over 790 paths

@@ -588,8 +588,13 @@ builds an H-tree for the registers on ``clk`` and, behind each lane gate, one fo
 registers, with clusters of up to 30 sinks within 45 µm, LVT buffers from BUFx4 to BUFx16f, a BUFx24
 root and clock wires estimated on M5. Finally the bank gates of each lane, and those of the repacker,
 get one BUFx12f driver placed among them, and the driver is tapped to the tree buffer that gives its
-banks the advance at FF (65 ps aimed, 45 ps required), chosen among the twelve nearest early buffers
-by timing each choice. Each group takes a buffer of its own, because five groups on one buffer slowed
+banks the advance at FF (65 ps aimed, 45 ps required, 130 ps at most), chosen among the twelve nearest
+early buffers by timing each choice. The advance counts from the mean clock arrival of the registers
+of the lane that owns the banks, or of the repacker, since a lane's registers sit behind its own clock
+gate and reach the clock up to 15 ps from the block's mean. A group whose best tap is still past
+the ceiling gets HB4xp67 delay stages between its tap and its driver, up to six, and the stage
+stops with an error if any group is left outside 45 to 130 ps: past the ceiling, the bank gates'
+enables fail setup at SS by more than repair recovers. Each group takes a buffer of its own, because five groups on one buffer slowed
 it by up to 40 ps. A group that no free buffer brings to the advance may share one, provided every
 other group keeps 50 ps, or its own advance where that was less. Setup and hold are then repaired
 on the built tree, with the scan enable left free so that the shift paths get hold repair too.

@@ -35,21 +35,45 @@ if {[info exists ::env(BANK_SPEF)]} {
 read_sdc $sdc
 puts "bank_hold: fast corner, $parasitics"
 
-# mean register arrival on clk
+# mean register arrival on clk, for the block and for each lane and the repacker
+# A lane's registers sit behind the lane's own clock gate, so each bank's advance counts from the
+# registers of the lane or repacker that owns it, the reference that the tree stage taps to.
 set block [ord::get_db_block]
+set owners {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {![regexp {^(.*)/u_bank_[^/]*/} [$inst getName] -> owner]} {
+    bank_fail "bank [$inst getName] belongs to no lane and not to the repacker"
+  }
+  if {$owner ni $owners} { lappend owners $owner }
+}
 set sum 0.0
 set count 0
+set owner_sum [dict create]
+set owner_count [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-  set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-  if {$master ne "NULL" && [$master isBlock]} continue
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} continue
   set arrival [get_property $pin arrival_min_rise]
   if {![string is double -strict $arrival]} { bank_fail "no arrival at [get_full_name $pin]" }
   set sum [expr {$sum + $arrival}]
   incr count
+  foreach owner $owners {
+    if {[string first "$owner/" [$inst getName]] == 0} {
+      dict incr owner_count $owner
+      set previous [expr {[dict exists $owner_sum $owner] ? [dict get $owner_sum $owner] : 0.0}]
+      dict set owner_sum $owner [expr {$previous + $arrival}]
+    }
+  }
 }
 if {$count == 0} { bank_fail "no register on clk" }
 set mean [expr {$sum / $count}]
 puts [format "bank_hold: %d registers, mean clock arrival %.1f ps" $count $mean]
+set owner_mean [dict create]
+dict for {owner owner_total} $owner_sum {
+  dict set owner_mean $owner [expr {$owner_total / [dict get $owner_count $owner]}]
+  puts [format "bank_hold: %d registers of %s, mean clock arrival %.1f ps" [dict get $owner_count $owner] $owner [dict get $owner_mean $owner]]
+}
 
 # hold buffers ahead of a pin
 # repair_timing names its hold buffers hold<N>; the chain back to the first other cell is counted.
@@ -107,7 +131,10 @@ foreach inst [$block getInsts] {
     incr bank_buffers [hold_chain $iterm]
   }
   if {![string is double -strict $clock_arrival]} { bank_fail "no clock arrival at $name" }
-  set advance [expr {$mean - $clock_arrival}]
+  if {![regexp {^(.*)/u_bank_[^/]*/} $name -> owner] || ![dict exists $owner_mean $owner]} {
+    bank_fail "bank $name belongs to no lane or repacker with registers on clk"
+  }
+  set advance [expr {[dict get $owner_mean $owner] - $clock_arrival}]
   if {$advance < $worst_advance} { set worst_advance $advance }
   incr hold_buffers $bank_buffers
   puts [format "%-52s %9.1f %9.1f %7d" $name $advance $bank_slack $bank_buffers]

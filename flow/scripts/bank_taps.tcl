@@ -1,25 +1,61 @@
-# register arrival at the fast corner
-# The bank inputs' hold binds at the fast corner, so the advance is set there, from the early arrivals.
-# The taps load the tree, so the mean is taken again after each pass.
 set block [ord::get_db_block]
 
-proc ::ixia_register_mean {} {
-  set block [ord::get_db_block]
+# bank clock groups
+set groups [dict create]
+foreach entry $::ixia_bank_gates {
+  set gate_name [lindex $entry 0]
+  if {[regexp {^(.*)/u_bank_[^/]*/u_clock_gate} $gate_name -> owner]} {
+    dict lappend groups $owner $gate_name
+  } else {
+    error "post_cts: bank gate $gate_name belongs to no lane and not to the repacker"
+  }
+}
+
+# register arrival at the fast corner
+# The bank inputs' hold binds at the fast corner, so the advance is set there, from the early arrivals.
+# A lane's registers sit behind the lane's own clock gate and reach the clock after the block's mean, so
+# each group's advance counts from the registers of its own lane, or of the repacker.
+# The taps load the tree, so the means are taken again after each pass.
+proc ::ixia_register_mean {pins} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
-    set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
-    if {$master ne "NULL" && [$master isBlock]} continue
+  foreach pin $pins {
     set arrival [get_property $pin arrival_min_rise]
     if {![string is double -strict $arrival]} continue
     set sum [expr {$sum + $arrival}]
     incr count
   }
+  if {$count == 0} { error "post_cts: no clock arrival at [llength $pins] registers" }
   return [expr {$sum / $count}]
 }
 
-set register_mean [::ixia_register_mean]
-puts [format "post_cts: mean register arrival %.1f ps" $register_mean]
+proc ::ixia_register_means {} {
+  set means [dict create]
+  dict for {owner pins} $::ixia_register_pins {
+    dict set means $owner [::ixia_register_mean $pins]
+  }
+  return $means
+}
+
+set register_pins {}
+set ::ixia_register_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lappend register_pins $pin
+  dict for {owner gate_names} $groups {
+    if {[string first "$owner/" [$inst getName]] == 0} { dict lappend ::ixia_register_pins $owner $pin }
+  }
+}
+puts [format "post_cts: mean register arrival %.1f ps" [::ixia_register_mean $register_pins]]
+dict for {owner gate_names} $groups {
+  if {![dict exists $::ixia_register_pins $owner]} { error "post_cts: no register on clk in $owner" }
+}
+set register_means [::ixia_register_means]
+dict for {owner mean} $register_means {
+  set count [llength [dict get $::ixia_register_pins $owner]]
+  puts [format "post_cts: %d registers of %s, mean arrival %.1f ps" $count $owner $mean]
+}
 
 # tree buffers ahead of the gates
 set tree_pins {}
@@ -50,15 +86,6 @@ set bank_advance_floor 45.0
 set bank_advance_max 130.0
 set ::ixia_advance_window [list $bank_advance_floor $bank_advance $bank_advance_max]
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set groups [dict create]
-foreach entry $::ixia_bank_gates {
-  set gate_name [lindex $entry 0]
-  if {[regexp {^(.*)/u_bank_[^/]*/u_clock_gate} $gate_name -> owner]} {
-    dict lappend groups $owner $gate_name
-  } else {
-    error "post_cts: bank gate $gate_name belongs to no lane and not to the repacker"
-  }
-}
 
 proc ::ixia_bank_arrival {gate_name} {
   set gate [[ord::get_db_block] findInst $gate_name]
@@ -91,7 +118,7 @@ dict for {owner gate_names} $groups {
     [[$block findInst $gate_name] findITerm CLK] connect $net
   }
   dict set drivers $owner $driver
-  dict set latest $owner [expr {$register_mean - $bank_advance - 40.0}]
+  dict set latest $owner [expr {[dict get $register_means $owner] - $bank_advance - 40.0}]
   incr index
 }
 
@@ -99,7 +126,8 @@ dict for {owner gate_names} $groups {
 # Each group tries the nearest early buffers in turn, all groups at once. The bank gates' enables and
 # the banks' inputs lose in setup what they gain in hold, so a tap with the advance between the target
 # and its ceiling wins, the smallest first. Below the target the largest advance wins while it keeps the
-# fast-corner floor, then a tap past the ceiling, the smallest first. Two groups on one buffer slowed
+# fast-corner floor, then a tap past the ceiling, the smallest first, since delay stages can bring an
+# early tap back into the window and nothing can bring a late one. Two groups on one buffer slowed
 # it by up to 40 ps, so a tap that another group holds is not taken.
 set trials 12
 dict for {owner gate_names} $groups {
@@ -114,6 +142,7 @@ dict for {owner gate_names} $groups {
   dict set candidates $owner [lmap item [lrange [lsort -real -index 0 $near] 0 [expr {$trials - 1}]] {lindex $item 1}]
   dict set chosen $owner ""
   dict set chosen_advance $owner -1e9
+  dict set tried $owner {}
 }
 
 proc ::ixia_advance_rank {advance} {
@@ -149,9 +178,12 @@ for {set trial 0} {$trial < $trials} {incr trial} {
     dict set trying $owner $output
   }
   estimate_parasitics -placement
-  set register_mean [::ixia_register_mean]
+  set register_means [::ixia_register_means]
   dict for {owner gate_names} $groups {
-    set advance [::ixia_group_advance $gate_names $register_mean]
+    set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
+    if {$trial < [llength [dict get $candidates $owner]]} {
+      dict lappend tried $owner [format "%s %.1f" [[[dict get $trying $owner] getInst] getName] $advance]
+    }
     set best [dict get $chosen_advance $owner]
     set better [::ixia_advance_better $advance $best]
     set held 0
@@ -166,6 +198,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 }
 
 dict for {owner gate_names} $groups {
+  puts "post_cts: banks of $owner tried [join [dict get $tried $owner] {, }]"
   if {[dict get $chosen $owner] eq ""} { error "post_cts: no free tap for the banks of $owner" }
   set input [[dict get $drivers $owner] findITerm A]
   $input disconnect
@@ -182,13 +215,13 @@ dict for {owner gate_names} $groups {
     $input disconnect
     $input connect [$output getNet]
     estimate_parasitics -placement
-    set register_mean [::ixia_register_mean]
-    set advance [::ixia_group_advance $gate_names $register_mean]
+    set register_means [::ixia_register_means]
+    set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
     set others_kept 1
     dict for {other other_gates} $groups {
       if {$other eq $owner} continue
       set floor [expr {min(50.0, [dict get $chosen_advance $other])}]
-      if {[::ixia_group_advance $other_gates $register_mean] < $floor} { set others_kept 0 }
+      if {[::ixia_group_advance $other_gates [dict get $register_means $other]] < $floor} { set others_kept 0 }
     }
     if {$others_kept && [::ixia_advance_better $advance [dict get $chosen_advance $owner]]} {
       dict set chosen $owner $output
@@ -199,15 +232,52 @@ dict for {owner gate_names} $groups {
   $input connect [[dict get $chosen $owner] getNet]
 }
 
+# delay stages
+# A group left past the ceiling gets delay cells between its tap and its driver, one at a time, until
+# its advance is back under the ceiling. Past it, the enables of the bank gates fail setup at the slow
+# corner by more than repair recovers.
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set delay_stages_max 6
+set stage_index 0
 estimate_parasitics -placement
-set register_mean [::ixia_register_mean]
+set register_means [::ixia_register_means]
 dict for {owner gate_names} $groups {
-  set advance [::ixia_group_advance $gate_names $register_mean]
-  puts [format "post_cts: banks of %s tap %s, advance %.1f ps" $owner [[[dict get $chosen $owner] getInst] getName] $advance]
+  set driver [dict get $drivers $owner]
+  set stages 0
+  while {$stages < $delay_stages_max
+         && [::ixia_group_advance $gate_names [dict get $register_means $owner]] > $bank_advance_max} {
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set stage [odb::dbInst_create $block $delay_master bank_clock_delay_$stage_index]
+    $stage setLocation {*}[$driver getLocation]
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block bank_clock_delayed_$stage_index]
+    $net setSigType CLOCK
+    $input disconnect
+    [$stage findITerm A] connect $upstream
+    [$stage findITerm Y] connect $net
+    $input connect $net
+    incr stage_index
+    incr stages
+    estimate_parasitics -placement
+    set register_means [::ixia_register_means]
+  }
+  dict set delay_stages $owner $stages
+}
+
+# advance window
+set outside 0
+dict for {owner gate_names} $groups {
+  set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
+  set tap [[[dict get $chosen $owner] getInst] getName]
+  set stages [dict get $delay_stages $owner]
+  puts [format "post_cts: banks of %s tap %s, %d delay stages, advance %.1f ps" $owner $tap $stages $advance]
   if {$advance < $bank_advance} {
     puts "post_cts: banks of $owner short of the $bank_advance ps advance"
   }
-  if {$advance > $bank_advance_max} {
-    puts "post_cts: banks of $owner past the $bank_advance_max ps ceiling"
+  if {$advance < $bank_advance_floor || $advance > $bank_advance_max} {
+    puts "post_cts: banks of $owner outside the $bank_advance_floor to $bank_advance_max ps window"
+    incr outside
   }
 }
+if {$outside > 0} { error "post_cts: $outside bank groups outside the advance window" }
