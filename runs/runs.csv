@@ -27,3 +27,8 @@ trial11,6201877,6_final (signoff),-171.7,-31550,-27.7,,36,16717,134401
 trial12,0dd2865,3_5_place_dp,-102.0,-181.1,-9.2,,,,
 trial12,0dd2865,4_cts,-2.7,-3.1,10.0,,,,
 trial12,0dd2865,5_1_grt,-1.1,-1.9,-7.5,0,,,
+trial13,c1430be,3_5_place_dp,-3.9,-7.6,,,,,
+trial13,c1430be,4_cts,-3.0,,,,,,
+trial13,c1430be,5_1_grt,-159.7,-6945.8,6.8,0,,,
+trial14,90da1f6,4_cts,-7.9,-11.9,-3.6,,,,
+trial14,90da1f6,5_1_grt,-34.3,-59.1,-5.7,0,,,

@@ -4,8 +4,9 @@ Trial 14: bank taps counted from each lane's registers
 Trial 14 is trial 13's placement (RTL of commit c7a99a5, flow and supply grid of commit c1430be) with
 the tree stage's bank tap search changed as trial 13's record asks. It ran from the tree stage on 8
 threads to global routing and on 12 in the detailed route, in ``build/flow-r14``, with trial 13's
-results up to ``3_place`` copied in. ``make flow-final FLOW_VARIANT_NAME=r14`` at the commit of this
-record repeats it from synthesis, since the changed script runs after placement.
+results up to ``3_place`` copied in. The flow is that of commit 90da1f6, and ``make flow-final
+FLOW_VARIANT_NAME=r14`` at that commit repeats it from synthesis, since the changed script runs after
+placement.
 
 Trial 13's detailed route
 -------------------------
@@ -106,4 +107,4 @@ and a new global route would have cost another hour before a three-hour route.
 Detailed route
 --------------
 
-Started at 15:35 on 12 threads, with its peak memory kept by ``/usr/bin/time``.
+Started at 15:33 on 12 threads, with its peak memory kept by ``/usr/bin/time``.

@@ -36,11 +36,15 @@ and RTL of commit c1430be:
 - Clock tree. Bank gates are eight-drive cells beside their banks, and clusters span 45 µm.
 
 Trial 12 (`runs/trial12.rst`) carried the new flow to global routing on the frozen RTL. Trial 13
-(`runs/trial13.rst`) adds the result register and the new grid and is in its detailed route. Its
-global-route stage reads -159.7 ps, because lane 2's bank gates were tapped 161.6 ps ahead of the mean
-register arrival, past the 130 ps ceiling, and that fault of the tap search is open (design review row
-24). The routed-database repair now runs in two processes, but its incremental detailed route needs
-about 45 GB on this block and has not finished on the shared machine, so no repaired database exists.
+(`runs/trial13.rst`) added the result register and the new grid. Its global-route stage read
+-159.7 ps, because the tap search counted lane 2's bank clock advance from the block's mean register
+arrival and took a tap 161.6 ps early, past the 130 ps ceiling (design review row 24). Its detailed
+route left 40,534 violations after three passes, against trial 11's 18,040, and was stopped before it
+ended. Trial 14 (`runs/trial14.rst`, flow of commit 90da1f6) counts each group's advance from its own
+lane's registers: on trial 13's placement every group lands at 48.2 to 118.7 ps, and global routing
+reads -34.3 ps (TNS -59.1 ps, 10 endpoints) with no overflow. Its detailed route is running. The
+routed-database repair runs in two processes, but its incremental detailed route needs about 45 GB on
+this block and has not finished on this machine, so no repaired database exists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
