@@ -116,7 +116,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make layout-image` | The picture above, from the routed database (needs ImageMagick's `convert`) |
 
 `.ci/run`, which installs what it needs and runs `make ci`, took 24 minutes on 15 cores from a clean
-clone with an empty HOME (commit a0db84d), while a trial's flow shared the machine. `build/` holds every result and can be a
+clone with an empty HOME (commit a0db84d), while a trial's flow shared the machine, and 19 minutes
+(1,152 s) on a fresh CI machine at commit e24b608. `build/` holds every result and can be a
 link to a cache folder; `make` rebuilds it from the committed files.
 
 ## Documents
