@@ -108,3 +108,44 @@ Detailed route
 --------------
 
 Started at 15:33 on 12 threads, with its peak memory kept by ``/usr/bin/time``.
+
+Cause of the route's added violations: the supply stacks' pads
+--------------------------------------------------------------
+
+The pad shapes of the supply via stacks were measured on trial 11's and trial 13's floorplan
+databases, and trial 11's route report was read (scripts kept outside the repository; no route was
+run for this analysis).
+
+- The rails are 18 nm wide, under M6's 32 nm minimum width, so pdngen builds a tapered stack and sizes
+  each pad as the layer's minimum width plus twice the 11 nm cut enclosure: 46 x 54 nm on M5, and
+  54 x 54 nm on M6 once a fill shape squares it.
+- In the technology LEF an M6 shape 33 nm or wider needs 72 nm of spacing, not 32 nm (M5 has the same
+  rule from 25 nm), so every pad is in the wide-metal class.
+- The pads are centred on the rails, at multiples of 270 nm, which is not a multiple of the 64 nm M6
+  pitch. Only 3% land on a track, and each blocks 3.59 M6 tracks on average, where a minimum-width wire
+  on its track blocks one. On M5 a pad blocks 4.27 tracks, on M3, M4 and M7 about two.
+- Of the 53 M6 spacing markers in trial 11's pass 5 report, 52 are a signal wire against a supply pad,
+  54 nm long, 1 to 69 nm away: legal beside a 32 nm shape and illegal beside a 54 nm one.
+- The new grid has 32,293 rail stacks against trial 11's 15,857 (one per 1.458 µm² against one per
+  2.916 µm²), and 12,993 bank stacks against 6,070. Along a 5.4 µm M6 wire, 85.1% of the tracks are
+  unusable (trial 11: 43.8%). The route's pass 0 classes scale with the stack count: M6 spacing 1.93
+  times, M5 spacing 2.04, M4 end-of-line 1.98, V4 cut spacing 1.87. The M2 classes barely change.
+
+Fixes judged on trial 11's placement with the drop method of sign-off's ir check (same feed points):
+
+=========================================================  =============  ==========================
+Grid                                                       VDD / VSS      M6 tracks unusable, 5.4 µm
+=========================================================  =============  ==========================
+Commit c1430be                                             2.49% / 2.83%  85.1%
+Stacks redrawn with the LEF's one-cut vias at track         2.47% / 2.83%  23.7%
+crossings, after pdngen
+Stacks on every second rail                                3.00% / 4.28%  not measured
+M9 straps at 10.8 µm                                       grid left unconnected by pdngen
+=========================================================  =============  ==========================
+
+The redrawn stacks keep the drop and every stack, and their pads are minimum-width stubs on their own
+tracks (M6 70 x 32 nm). The KLayout deck on one cell-row and one bank window found no new rule class,
+and 296 V4 AUX.2 markers of the current stacks go. pdngen's own options do not give this: ``-ongrid``
+puts the pads on tracks but leaves M6 54 nm tall, and fixing VIA56 drops every rail stack. This
+redraw is the grid change for the next trial; its effect on the route's markers is expected, not
+measured.
