@@ -248,7 +248,9 @@ Clock skew and insertion
 
 ``scripts/clock_skew.tcl`` reads a database from after the clock tree with the approved Liberty of the
 slow corner, the functional constraints with the tree taken as built, and propagated clocks. Parasitics
-come from ``SKEW_SPEF`` or else from placement. For each of ``clk`` and ``ring_clk`` it takes the late
+come from ``SKEW_SPEF`` or else from placement, with clock wires at the M5 values that the tree stage
+builds the tree with (with the platform's default clock wire the same tree read 245.9 ps of skew and
+801.9 ps of insertion instead of 117.3 ps and 556.5 ps, trial 14). For each of ``clk`` and ``ring_clk`` it takes the late
 rising arrival at every edge-triggered register clock pin, banks excluded because they are clocked early
 on purpose. The register skew is the spread of these arrivals and the insertion is the largest. Both
 clocks are held to 40 ps of skew and 350 ps of insertion. A clock port that drives more than 64 pins
@@ -354,6 +356,12 @@ read those runs' databases and netlists, except where the table names another in
    * - Clock skew
      - The flow's tree of run trial6
      - Fails: ``clk`` skew 152.1 ps and insertion 674.0 ps, ``ring_clk`` 73.0 ps and 414.7 ps
+   * - Clock skew
+     - The flow's tree of run trial14, placement parasitics with M5 clock wires
+     - Fails: ``clk`` skew 117.3 ps and insertion 556.5 ps; ``ring_clk`` 36.8 ps and 274.3 ps meet both
+   * - Clock skew, bad case
+     - The same tree with one scan flop twenty buffers behind its leaf
+     - Fails: ``clk`` skew 438.1 ps and insertion 877.3 ps
    * - Cell audit
      - Database after the clock tree of run trial6
      - 0 off the list, SLVT 23.91%, hold buffers 2.23% of the area (3,425)

@@ -531,7 +531,7 @@ Pins
    * - Notch, left edge
      - 269
      - TX, control signals at the inside corner, then data bit 0 rising away from it
-   * - Bottom, near x = 190 µm
+   * - Bottom, at x = 248 µm
      - 56
      - Ring, clocks, resets and test, in the gap between lane 1 and lane 2
 
@@ -571,12 +571,13 @@ integration notes (Supply).
 Clock tree
 ^^^^^^^^^^
 
-``clk`` enters on the bottom edge near x = 190 µm, and a trunk is built to the centres of the lane tiles
-and of the upper arm. Register skew is held to 40 ps and insertion delay to 350 ps at SS. The bank
-clocks tap the tree ahead of the lane registers by the advance derived above, after each bank's own
-clock gate. A lane clock gate receives its clock earlier than the registers that it feeds, so its
-enable is driven from a register placed beside the gate. ``ring_clk`` feeds a small tree for the ring
-station and its registers, which sit near the ring pins.
+``clk`` enters on the bottom edge at x = 248 µm (trial 14's floorplan), in the gap between lanes 1 and
+2, and a trunk is built to the centres of the lane tiles and of the upper arm. Register skew is held to
+40 ps and insertion delay to 350 ps at SS. The bank clocks tap the tree ahead of the lane registers by
+the advance derived above, after each bank's own clock gate. A lane clock gate receives its clock
+earlier than the registers that it feeds, so its enable is driven from a register placed beside the
+gate. ``ring_clk`` feeds a small tree for the ring station and its registers, which sit near the ring
+pins.
 
 The flow builds the tree in three steps. Before the tree is built, every clock gate is sized up from
 the wrapper's ICGx1 to ICGx4 (a one-drive gate gives about 200 ps of delay and 390 ps of slew into a

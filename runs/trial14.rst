@@ -80,17 +80,21 @@ Stage, slow corner                         Trial 13                            T
 Clock tree, setup after repair             -3.0 ps                             -7.9 ps, TNS -11.9 ps
 Clock tree, hold at FF                     met                                 -3.6 ps (2 hold buffers)
 Clock pins over 60 ps at TT (estimate)     13, worst 100.4 ps                  13, worst 100.4 ps
-``clk`` skew and insertion (estimate)      182.4 ps, 868.0 ps                  245.9 ps, 801.9 ps
-``ring_clk`` skew and insertion            78.2 ps, 398.5 ps                   78.2 ps, 398.5 ps
+``clk`` skew and insertion (estimate)      182.4 ps, 868.0 ps (platform RC)    117.3 ps, 556.5 ps (245.9, 801.9 platform RC)
+``ring_clk`` skew and insertion            78.2 ps, 398.5 ps (platform RC)     36.8 ps, 274.3 ps (78.2, 398.5 platform RC)
 Global route, setup after repair           -159.7 ps, TNS -6.95 ns             -34.3 ps, TNS -59.1 ps (10 endpoints)
 Global route, hold                         6.8 ps at SS                        8.0 ps at SS, -5.7 ps at FF
 Global route, overflow                     0                                   0
 =========================================  ==================================  ==================================
 
 The skew and slew figures come from ``make clock-skew`` and ``make clock-slew`` on the tree stage's
-database with placement parasitics. The ``clk`` skew is wider than trial 13's: the earliest register
-is in lane 3 (556.0 ps) and the latest a DMA input register (801.9 ps). The tree remains the
-furthest target from its limit (40 ps and 350 ps).
+database with placement parasitics. Until commit 90da1f6 the skew check's estimate used the
+platform's default clock wire (51.4 Ω/µm, 0.145 fF/µm), while the tree stage builds and taps the
+tree at the M5 values (19.3 Ω/µm, 0.172 fF/µm); it now uses the M5 values, and both readings are
+given. On trial 11's routed database the M5 estimate gave 113.7 ps and 566.9 ps against the
+extraction's 151.9 ps and 575.2 ps, so it predicts insertion within 8 ps and reads skew about 38 ps
+low. ``ring_clk`` meets both targets by estimate. ``clk`` remains the furthest target from its limit
+(40 ps and 350 ps).
 
 At global routing the repair reached +0.2 ps, and the stage ends at -34.3 ps after the legalization
 that follows it (largest move 18.9 µm) and the incremental global route. The worst path runs from
@@ -149,3 +153,35 @@ and 296 V4 AUX.2 markers of the current stacks go. pdngen's own options do not g
 puts the pads on tracks but leaves M6 54 nm tall, and fixing VIA56 drops every rail stack. This
 redraw is the grid change for the next trial; its effect on the route's markers is expected, not
 measured.
+
+Clock tree: where the ``clk`` skew comes from
+---------------------------------------------
+
+The tree stage's database was timed at SS with the M5 clock wire, and the tree was rebuilt from the
+placement in memory, without detailed placement or repair, for each change below (the rebuild of the
+stage's own settings came within 3 to 6 ps of the stage's tree). Mean arrivals by unit run from
+452.6 ps (lane 3) to 539.0 ps (DMA input); the latest registers are the DMA input's and the
+repacker's, at the far ends of the five-level tree over about 380 x 120 µm, where the last tree node
+drives leaf buffers up to 117 µm away through unbuffered wire. Inside a leaf cluster the spread is
+at most 32 ps (4 ps at the 95th percentile), so nearly all the skew is above the leaves.
+
+- The tree builder counts the lane gates' delay: with ``-no_insertion_delay`` the gated lanes land
+  about 200 ps late.
+- The five bank group drivers hang on trunk nets: lane 0's adds 248 µm of wire to the root net
+  (304 ps of slew there). With the taps removed in memory the tree reads 86.2 ps and 471.9 ps.
+- Delay padding per subtree after the tree, top down, brought 86.2 ps to 38.8 ps at 529.1 ps of
+  insertion with 654 delay cells (about 60 µm²), in memory only.
+- ``-distance_between_buffers 80`` gave a few ps; ``-sink_clustering_levels 2`` and
+  ``-obstruction_aware`` gave the same tree; a clock net repair with a 60 µm wire limit after the
+  tree made the skew worse (117.3 to 131.1 ps).
+
+The insertion has a floor set by the floorplan. The farthest register is 447 µm (Manhattan) from
+``clk`` at (248.3, 0). With optimally repeated BUFx16f on M5 (0.50 ps/µm) the trunk alone is about
+224 ps, and pin buffer, trunk and about three levels and a leaf come to about 392 ps with the 5%
+derate; with the trunk on M7 (0.375 ps/µm) about 334 ps. So the 350 ps insertion target is reachable,
+if at all, only with an M7 trunk. The specification's setup budget leaves the clock no reserve: with
+1,008 ps after uncertainty and register overhead, and about 950 ps of logic after the 5% derate, the
+tree's own on-chip variation (5% of each non-common clock path, about S + 0.10 (I - C) for skew S,
+insertion I and common path C) has about 10 ps. These are the figures the tree target's derivation
+needs; the specification has not been changed. Together they point to three changes for the next
+tree stage: the bank group drivers off the trunk nets, delay padding per subtree, and a trunk on M7.

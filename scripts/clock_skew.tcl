@@ -33,7 +33,10 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(SKEW_SPEF)]} {
   read_spef $::env(SKEW_SPEF)
 } else {
+  # clock wires at the M5 values that the tree stage builds and taps the tree with (flow/pre_cts.tcl),
+  # not the platform's M2/M3 values, which read the skew about twice the tree stage's
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
