@@ -88,7 +88,7 @@ Global route, overflow                     0                                   0
 =========================================  ==================================  ==================================
 
 The skew and slew figures come from ``make clock-skew`` and ``make clock-slew`` on the tree stage's
-database with placement parasitics. Until commit 90da1f6 the skew check's estimate used the
+database with placement parasitics. Before commit 5d506a4 the skew check's estimate used the
 platform's default clock wire (51.4 Ω/µm, 0.145 fF/µm), while the tree stage builds and taps the
 tree at the M5 values (19.3 Ω/µm, 0.172 fF/µm); it now uses the M5 values, and both readings are
 given. On trial 11's routed database the M5 estimate gave 113.7 ps and 566.9 ps against the
