@@ -59,15 +59,15 @@ what misled the old search::
 
 Every group found a tap inside the window, and no delay stage was needed:
 
-====================  ==========================  =================
-Banks of              Tap                         Advance at FF
-====================  ==========================  =================
-Lane 0                ``clk_pin_buffer``          118.7 ps
-Lane 1                ``clkbuf_1_1__f_clk_root``  60.0 ps
-Lane 2                ``clkbuf_0_clk_root``       58.0 ps
-Lane 3                ``clkbuf_regs_0_clk``       48.2 ps
-Repacker              ``clkbuf_1_0_0_clk_root_regs``  65.9 ps
-====================  ==========================  =================
+============  ================================  =============
+Banks of      Tap                               Advance at FF
+============  ================================  =============
+Lane 0        ``clk_pin_buffer``                118.7 ps
+Lane 1        ``clkbuf_1_1__f_clk_root``        60.0 ps
+Lane 2        ``clkbuf_0_clk_root``             58.0 ps
+Lane 3        ``clkbuf_regs_0_clk``             48.2 ps
+Repacker      ``clkbuf_1_0_0_clk_root_regs``    65.9 ps
+============  ================================  =============
 
 Lanes 1 to 3 are under the 65 ps aim and over the 45 ps floor. ``make bank-hold`` on the tree stage's
 database (fast corner, placement parasitics) passes: advance 48.2 ps or more, every one of the 4,752
@@ -141,10 +141,9 @@ Fixes judged on trial 11's placement with the drop method of sign-off's ir check
 Grid                                                       VDD / VSS      M6 tracks unusable, 5.4 µm
 =========================================================  =============  ==========================
 Commit c1430be                                             2.49% / 2.83%  85.1%
-Stacks redrawn with the LEF's one-cut vias at track         2.47% / 2.83%  23.7%
-crossings, after pdngen
+Stacks redrawn after pdngen, one-cut vias on tracks        2.47% / 2.83%  23.7%
 Stacks on every second rail                                3.00% / 4.28%  not measured
-M9 straps at 10.8 µm                                       grid left unconnected by pdngen
+M9 straps at 10.8 µm                                       not built      pdngen left the grid unconnected
 =========================================================  =============  ==========================
 
 The redrawn stacks keep the drop and every stack, and their pads are minimum-width stubs on their own
