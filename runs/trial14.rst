@@ -184,3 +184,35 @@ tree's own on-chip variation (5% of each non-common clock path, about S + 0.10 (
 insertion I and common path C) has about 10 ps. These are the figures the tree target's derivation
 needs; the specification has not been changed. Together they point to three changes for the next
 tree stage: the bank group drivers off the trunk nets, delay padding per subtree, and a trunk on M7.
+
+The redraw as a stage of the supply grid
+----------------------------------------
+
+A script for the end of the supply grid stage was written from the redraw and judged on trial 13's
+floorplan (stage run from trial 13's ``2_3_floorplan_tapcell`` database); it enters the flow with
+the next trial. It finds the stacks by geometry (shapes grouped by overlap, vias classed by their
+layers and cut count, not by pdngen's generated names), checks that each one runs from a rail or a
+bank supply pin up to an M8 strap of its net, and redraws each as one-cut stacks on the columns where
+the M3, M5 and M7 tracks meet (576 nm period), as many as its largest cut count: one on a rail, two on
+a bank pin. A stack that fits no column keeps pdngen's shapes and is logged; a broken stack stops
+the stage.
+
+============================================  ==========================================
+Figure                                        Trial 13's floorplan with the redraw
+============================================  ==========================================
+Stacks found and redrawn, VDD                 22,849 (16,200 rail, 6,649 pin), none kept
+Stacks found and redrawn, VSS                 22,559 (16,093 rail, 6,466 pin), none kept
+One-cut stacks drawn, VDD and VSS             29,376 and 29,025
+Largest move of a rail stack, of a pin stack  279 nm, 567 nm
+``check_power_grid``, VDD and VSS             all shapes connected, no warning
+Static drop, trial 11's placement             VDD 2.47% (17.3 mV), VSS 2.83% (19.8 mV)
+Pads on M3 to M7                              all on a track, at minimum width
+M6 tracks unusable, 5.4 µm wire               23.7% in cell rows, 16.6% over a bank
+Supply grid stage                             81.4 s, 3.30 GB (58.6 s, 2.71 GB without)
+============================================  ==========================================
+
+``check_power_grid`` was also clean on trial 13's placement with the new grid. The stage was seen to
+stop on a stack with one V5 cut removed. The KLayout deck on a cell-row and a bank window found no
+new rule class; the 296 V4 AUX.2 markers of a row window are gone, and over a bank the V5 AUX.2
+markers double (351 to 702) with the second cut, a class that the router's own vias produce too.
+No route has run on this grid, so its effect on the route's markers is not measured.
