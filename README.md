@@ -32,7 +32,10 @@ and RTL of commit c1430be:
 - Slew. The repair counted nets and sign-off pins. Every repair now keeps a 25% margin.
 - IR. The grid's M8 straps were cut at the rails' own stacks. The new grid reads 2.49% (VDD) and 2.83%
   (VSS) with sign-off's drop method on trial 11's database, against 16.00% and 10.77%.
-- Routing. Stacked banks stand ten tracks apart, and the detailed route runs to convergence.
+- Routing. Stacked banks stand ten tracks apart, and the detailed route runs to convergence. The new
+  grid's stack pads (54 nm on M6, off the track grid) doubled the route's violations in trials 13
+  and 14; stacks redrawn on the tracks keep the drop and block a quarter of the M6 tracks that they
+  block now, and enter the flow with the next trial (`runs/trial14.rst`).
 - Clock tree. Bank gates are eight-drive cells beside their banks, and clusters span 45 µm.
 
 Trial 12 (`runs/trial12.rst`) carried the new flow to global routing on the frozen RTL. Trial 13
