@@ -111,7 +111,21 @@ and a new global route would have cost another hour before a three-hour route.
 Detailed route
 --------------
 
-Started at 15:33 on 12 threads, with its peak memory kept by ``/usr/bin/time``.
+Started at 15:33 on 12 threads, with its peak memory kept by ``/usr/bin/time``. Violations after
+each pass, against trial 11 (old grid) and trial 13 (same grid and placement, old taps):
+
+=====================  ============  ============  ============
+Violations after pass  Trial 11      Trial 13      Trial 14
+=====================  ============  ============  ============
+0                      75,336        105,576       103,828
+1                      20,057        43,074        41,428
+2                      18,040        40,534        39,239
+3                      2,048         (stopped)     12,000
+=====================  ============  ============  ============
+
+The route held 42.8 GB at its peak through pass 2 and was in its fifth pass at 17:35, two hours in,
+when this record was written. Fill, the final report, the GDS, the views, the full sign-off and the
+routed checks are chained after it; none of them had run.
 
 Cause of the route's added violations: the supply stacks' pads
 --------------------------------------------------------------
