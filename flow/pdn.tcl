@@ -6,9 +6,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell rails and M9 straps
 # Signals own M3 to M7, so the rails reach the M9 straps by via stacks, whose pads on M3 to M8 are
-# the only supply shapes there. One column of cuts keeps each pad small. The deck spaces V6 and V7
-# cuts 45 nm apart and V8 cuts 57 nm, wider than the technology LEF's arrays, so every stack gets a
-# 0.1 um cut pitch.
+# the only supply shapes there. The deck spaces V6 and V7 cuts 45 nm apart and V8 cuts 57 nm, wider
+# than the technology LEF's arrays, so every stack gets a 0.1 um cut pitch. The pads pdngen draws are
+# off the signal tracks and in the wide-metal spacing class, so restack.tcl redraws the stacks below
+# M8 once the M8 straps are in.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -239,6 +240,8 @@ foreach net_name {VDD VSS} {
   }
   puts "pdn: $net_name $strap_count M8 straps, $via_count V8 cut rows"
 }
+
+source $::env(FLOW_DIR)/restack.tcl
 
 # the floorplan stage runs pdngen again after this file, which must then find no grid
 pdngen -reset
