@@ -72,10 +72,8 @@ proc restack_inside {inner outer} {
 set masters {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
-  set wire [lindex [$net getSWires] 0]
 
   # supply shapes by kind
-  array unset via_box
   array unset via_data
   array unset fill_box
   set via_bins {}
@@ -117,7 +115,6 @@ foreach net_name {VDD VSS} {
         if {$level < 2 || $level > 8} continue
         lassign [$box getViaXY] x y
         incr via_count
-        set via_box($via_count) $box
         set via_data($via_count) [list $level $x $y $name $position]
         lassign [lindex [dict get $masters $name] 2] x0 y0 x1 y1
         foreach key [restack_bins [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]] {
@@ -132,7 +129,7 @@ foreach net_name {VDD VSS} {
         dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] $rect
       } elseif {$type eq "DRCFILL" && $layer_name in {M3 M4 M5 M6 M7}} {
         incr fill_count
-        set fill_box($fill_count) [list $box $layer_name $rect $position]
+        set fill_box($fill_count) [list $layer_name $rect $position]
         foreach key [restack_bins {*}$rect] { dict lappend fill_bins "$layer_name,$key" $fill_count }
       } elseif {$layer_name eq "M8" && $type eq "STRIPE"} {
         foreach key [restack_bins {*}$rect] { dict lappend m8_bins $key $rect }
@@ -277,7 +274,7 @@ foreach net_name {VDD VSS} {
   set kept 0
   set drawn 0
   set largest_move [dict create rail 0 pin 0]
-  set doomed {}
+  array unset doomed
   set drawing {}
   foreach stack $stacks {
     lassign $stack kind ids largest centre base strap
@@ -351,7 +348,7 @@ foreach net_name {VDD VSS} {
         lassign $rect x0 y0 x1 y1
         lappend pads $layer_name [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
       }
-      lappend doomed [list $position $via_box($id)]
+      set doomed($position) 1
     }
     foreach {layer_name rect} $pads {
       lassign $rect x0 y0 x1 y1
@@ -359,10 +356,10 @@ foreach net_name {VDD VSS} {
         if {![dict exists $fill_bins "$layer_name,$key"]} continue
         foreach fill [dict get $fill_bins "$layer_name,$key"] {
           if {![info exists fill_box($fill)]} continue
-          lassign $fill_box($fill) box fill_layer fill_rect position
+          lassign $fill_box($fill) fill_layer fill_rect position
           lassign $fill_rect u0 v0 u1 v1
           if {$u0 >= $x1 || $u1 <= $x0 || $v0 >= $y1 || $v1 <= $y0} continue
-          lappend doomed [list $position $box]
+          set doomed($position) 1
           unset fill_box($fill)
         }
       }
@@ -400,11 +397,39 @@ foreach net_name {VDD VSS} {
     incr redrawn
   }
 
-  # removal, then drawing
-  # Removing a shape walks the wire's list from its head to that shape, and new shapes join at the
-  # head. The old shapes therefore go first, in list order, which cut the redraw from 24 to 6 minutes.
-  foreach item [lsort -integer -index 0 $doomed] { odb::dbSBox_destroy [lindex $item 1] }
-  foreach item $drawing { odb::dbSBox_create $wire {*}$item }
+  # shapes that stay
+  set old_wires [$net getSWires]
+  set copies {}
+  set position 0
+  foreach swire $old_wires {
+    set shapes {}
+    foreach box [$swire getWires] {
+      incr position
+      if {[info exists doomed($position)]} continue
+      set type [$box getWireShapeType]
+      if {[$box isVia]} {
+        set master [$box getBlockVia]
+        if {$master eq "NULL"} { set master [$box getTechVia] }
+        lappend shapes [list $master {*}[$box getViaXY] $type]
+      } else {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $type [$box getDirection]]
+      }
+    }
+    lappend copies [lreverse $shapes]
+  }
+  lset copies 0 [concat [lindex $copies 0] $drawing]
+
+  # new wires in place of the old
+  # Destroying one shape walks its wire's list from the head, which took minutes for the old stacks,
+  # so each wire is copied without them and then destroyed whole. Shapes and wires both join their
+  # lists at the head, so they are copied last first to keep the order that removal in place gave.
+  foreach swire [lreverse $old_wires] shapes [lreverse $copies] {
+    set copy [odb::dbSWire_create $net [$swire getWireType] [$swire getShield]]
+    foreach item $shapes {
+      if {[odb::dbSBox_create $copy {*}$item] eq "NULL"} { error "restack: $net_name shape $item not drawn" }
+    }
+    odb::dbSWire_destroy $swire
+  }
 
   puts "restack: $net_name [llength $stacks] stacks ([dict get $found_count rail] rail, [dict get $found_count pin] pin),\
     $redrawn redrawn, $kept kept, $drawn one-cut stacks, largest move [dict get $largest_move rail] nm on a rail,\
