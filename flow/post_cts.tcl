@@ -6,8 +6,14 @@ read_sdc $::env(IXIA_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
-# bank taps
+# bank taps and delay padding
 source $::env(FLOW_DIR)/scripts/bank_taps.tcl
+
+# constraints on the padded and tapped tree
+# The padding and the taps move the mean clock arrival that the port budgets count from.
+read_sdc $::env(IXIA_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 
 # setup and hold repair
 repair_timing_helper

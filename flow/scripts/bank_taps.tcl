@@ -79,8 +79,10 @@ while {[llength $nets] > 0} {
 puts "post_cts: [llength $tree_pins] buffers on the clk tree"
 
 # bank clock drivers
-# The banks of each lane, and those of the repacker, share one driver placed among their gates, which
-# taps a tree buffer early enough for the advance.
+# The banks of each lane, and those of the repacker, share one driver placed among their gates. The
+# driver hangs on a copy of its tap buffer, placed beside the tap with its input on the tap's input net.
+# Hung on the tap's own output, the long wire to the driver loaded a trunk net and slowed every
+# register below it (lane 0's added 248 um to the root net in trial 14).
 set bank_advance 65.0
 set bank_advance_floor 45.0
 set bank_advance_max 130.0
@@ -96,6 +98,17 @@ proc ::ixia_bank_arrival {gate_name} {
     }
   }
   error "post_cts: $gate_name drives no bank"
+}
+
+proc ::ixia_copy_tap {copy output} {
+  set tap [$output getInst]
+  if {[[$copy getMaster] getName] ne [[$tap getMaster] getName]} { $copy swapMaster [$tap getMaster] }
+  set input [$copy findITerm A]
+  if {[$input getNet] ne "NULL"} { $input disconnect }
+  $input connect [[$tap findITerm A] getNet]
+  lassign [$tap getLocation] x y
+  $copy setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+  $copy setPlacementStatus PLACED
 }
 
 set index 0
@@ -117,7 +130,13 @@ dict for {owner gate_names} $groups {
   foreach gate_name $gate_names {
     [[$block findInst $gate_name] findITerm CLK] connect $net
   }
+  set copy [odb::dbInst_create $block $driver_master bank_clock_tap_$index]
+  set net [odb::dbNet_create $block bank_clock_tapped_$index]
+  $net setSigType CLOCK
+  [$copy findITerm Y] connect $net
+  [$driver findITerm A] connect $net
   dict set drivers $owner $driver
+  dict set copies $owner $copy
   dict set latest $owner [expr {[dict get $register_means $owner] - $bank_advance - 40.0}]
   incr index
 }
@@ -127,8 +146,8 @@ dict for {owner gate_names} $groups {
 # the banks' inputs lose in setup what they gain in hold, so a tap with the advance between the target
 # and its ceiling wins, the smallest first. Below the target the largest advance wins while it keeps the
 # fast-corner floor, then a tap past the ceiling, the smallest first, since delay stages can bring an
-# early tap back into the window and nothing can bring a late one. Two groups on one buffer slowed
-# it by up to 40 ps, so a tap that another group holds is not taken.
+# early tap back into the window and nothing can bring a late one. A copy adds one input pin to the
+# tap's input net and nothing to the tap, so two groups may copy the same buffer.
 set trials 12
 dict for {owner gate_names} $groups {
   lassign [[dict get $drivers $owner] getLocation] driver_x driver_y
@@ -168,30 +187,21 @@ proc ::ixia_group_advance {gate_names register_mean} {
 }
 
 for {set trial 0} {$trial < $trials} {incr trial} {
+  set trying [dict create]
   dict for {owner gate_names} $groups {
     set output [lindex [dict get $candidates $owner] $trial]
-    if {$output eq ""} { set output [dict get $chosen $owner] }
-    if {$output eq ""} { set output [lindex [dict get $candidates $owner] 0] }
-    set input [[dict get $drivers $owner] findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect [$output getNet]
+    if {$output eq ""} continue
+    ::ixia_copy_tap [dict get $copies $owner] $output
     dict set trying $owner $output
   }
+  if {[dict size $trying] == 0} break
   estimate_parasitics -placement
   set register_means [::ixia_register_means]
-  dict for {owner gate_names} $groups {
-    set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
-    if {$trial < [llength [dict get $candidates $owner]]} {
-      dict lappend tried $owner [format "%s %.1f" [[[dict get $trying $owner] getInst] getName] $advance]
-    }
-    set best [dict get $chosen_advance $owner]
-    set better [::ixia_advance_better $advance $best]
-    set held 0
-    dict for {other tap} $chosen {
-      if {$other ne $owner && $tap eq [dict get $trying $owner]} { set held 1 }
-    }
-    if {$better && !$held} {
-      dict set chosen $owner [dict get $trying $owner]
+  dict for {owner output} $trying {
+    set advance [::ixia_group_advance [dict get $groups $owner] [dict get $register_means $owner]]
+    dict lappend tried $owner [format "%s %.1f" [[$output getInst] getName] $advance]
+    if {[::ixia_advance_better $advance [dict get $chosen_advance $owner]]} {
+      dict set chosen $owner $output
       dict set chosen_advance $owner $advance
     }
   }
@@ -199,43 +209,133 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 
 dict for {owner gate_names} $groups {
   puts "post_cts: banks of $owner tried [join [dict get $tried $owner] {, }]"
-  if {[dict get $chosen $owner] eq ""} { error "post_cts: no free tap for the banks of $owner" }
-  set input [[dict get $drivers $owner] findITerm A]
-  $input disconnect
-  $input connect [[dict get $chosen $owner] getNet]
+  ::ixia_copy_tap [dict get $copies $owner] [dict get $chosen $owner]
 }
 
-# shared taps
-# A group that no free tap brings to the advance may share one, so long as every other group keeps
-# 50 ps, or what it had if that was less.
-dict for {owner gate_names} $groups {
-  if {[lindex [::ixia_advance_rank [dict get $chosen_advance $owner]] 0] == 3} continue
-  set input [[dict get $drivers $owner] findITerm A]
-  foreach output [dict get $candidates $owner] {
-    $input disconnect
-    $input connect [$output getNet]
-    estimate_parasitics -placement
-    set register_means [::ixia_register_means]
-    set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
-    set others_kept 1
-    dict for {other other_gates} $groups {
-      if {$other eq $owner} continue
-      set floor [expr {min(50.0, [dict get $chosen_advance $other])}]
-      if {[::ixia_group_advance $other_gates [dict get $register_means $other]] < $floor} { set others_kept 0 }
-    }
-    if {$others_kept && [::ixia_advance_better $advance [dict get $chosen_advance $owner]]} {
-      dict set chosen $owner $output
-      dict set chosen_advance $owner $advance
-    }
+# delay padding per subtree
+# The tree builder leaves the clk registers about 90 ps apart at the slow corner, most of it between
+# subtrees rather than inside the leaf clusters. Delay cells go ahead of each early subtree, top down, so
+# that its registers come within the aim of the latest register without passing it. The padding runs
+# on the tapped tree, because the tap copies load the trunk nets, and it never delays a subtree that
+# holds a tap copy, so the banks keep their clock while their registers can only move later.
+set pad_aim 15.0
+set pad_smallest 42.0
+set pad_delays {HB4xp67_ASAP7_75t_L 84.0 HB3xp67_ASAP7_75t_L 70.0 HB2xp67_ASAP7_75t_L 56.0 HB1xp67_ASAP7_75t_L 44.0}
+set pad_passes 1
+set block [ord::get_db_block]
+set ::ixia_tap_copies [lmap copy [dict values $copies] {$copy getName}]
+
+proc ::ixia_register_arrivals {} {
+  set ::ixia_arrivals [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} continue
+    dict set ::ixia_arrivals $iterm [get_property $pin arrival_max_rise]
   }
-  $input disconnect
-  $input connect [[dict get $chosen $owner] getNet]
+  set ::ixia_spans [dict create]
 }
+
+proc ::ixia_tree_children {net} {
+  set children {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      if {[[$load getMTerm] getName] ne "CLK"} continue
+    } elseif {![regexp {^(BUF|HB|INV)} $master_name]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    lappend children [list $load [$output getNet]]
+  }
+  return $children
+}
+
+# earliest and latest register below a net, and whether a tap copy hangs there
+proc ::ixia_subtree_span {net} {
+  if {[dict exists $::ixia_spans $net]} { return [dict get $::ixia_spans $net] }
+  set early 1e9
+  set late -1e9
+  set holds_copy 0
+  foreach load [$net getITerms] {
+    if {[dict exists $::ixia_arrivals $load]} {
+      set arrival [dict get $::ixia_arrivals $load]
+      set early [expr {min($early, $arrival)}]
+      set late [expr {max($late, $arrival)}]
+    }
+    if {[$load isInputSignal] && [[$load getInst] getName] in $::ixia_tap_copies} { set holds_copy 1 }
+  }
+  foreach child [::ixia_tree_children $net] {
+    lassign [::ixia_subtree_span [lindex $child 1]] child_early child_late child_copy
+    set early [expr {min($early, $child_early)}]
+    set late [expr {max($late, $child_late)}]
+    set holds_copy [expr {$holds_copy || $child_copy}]
+  }
+  dict set ::ixia_spans $net [list $early $late $holds_copy]
+  return [list $early $late $holds_copy]
+}
+
+set root_net [[$block findBTerm clk] getNet]
+set pad_cells 0
+set pad_area 0
+for {set pass 0} {$pass < $pad_passes} {incr pass} {
+  ::ixia_register_arrivals
+  set late [lindex [::ixia_subtree_span $root_net] 1]
+  set floor [expr {$late - $pad_aim}]
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    ::ixia_register_arrivals
+    set next {}
+    set padded 0
+    foreach net $nets {
+      foreach child [::ixia_tree_children $net] {
+        lassign $child input output_net
+        lappend next $output_net
+        lassign [::ixia_subtree_span $output_net] child_early child_late holds_copy
+        if {$child_late < 0 || $holds_copy} continue
+        set remaining [expr {min($late - 3.0 - $child_late, $floor - $child_early)}]
+        if {$remaining < $pad_smallest} continue
+        set upstream [$input getNet]
+        set location [[$input getInst] getLocation]
+        foreach {master_name delay} $pad_delays {
+          while {$remaining >= $delay - 2.0} {
+            set master [[ord::get_db] findMaster $master_name]
+            set cell [odb::dbInst_create $block $master clock_pad_$pad_cells]
+            $cell setLocation {*}$location
+            $cell setPlacementStatus PLACED
+            set net_out [odb::dbNet_create $block clock_pad_net_$pad_cells]
+            $net_out setSigType CLOCK
+            [$cell findITerm A] connect $upstream
+            [$cell findITerm Y] connect $net_out
+            set upstream $net_out
+            set remaining [expr {$remaining - $delay}]
+            incr pad_cells
+            incr pad_area [expr {[$master getWidth] * [$master getHeight]}]
+            incr padded
+          }
+        }
+        $input disconnect
+        $input connect $upstream
+      }
+    }
+    if {$padded > 0} { estimate_parasitics -placement }
+    set nets $next
+  }
+  ::ixia_register_arrivals
+  lassign [::ixia_subtree_span $root_net] early last
+  puts [format "post_cts: padding pass %d, %d delay cells, clk registers %.1f to %.1f ps at the slow corner" \
+    $pass $pad_cells $early $last]
+}
+set dbu [$block getDbUnitsPerMicron]
+puts [format "post_cts: %d padding delay cells, %.1f um2" $pad_cells [expr {double($pad_area) / $dbu / $dbu}]]
 
 # delay stages
-# A group left past the ceiling gets delay cells between its tap and its driver, one at a time, until
-# its advance is back under the ceiling. Past it, the enables of the bank gates fail setup at the slow
-# corner by more than repair recovers.
+# The padding moves registers later and never a bank clock, so it can take a group past the ceiling.
+# A group left past the ceiling gets delay cells between its tap's copy and its driver, one at a time,
+# until its advance is back under the ceiling. Past it, the enables of the bank gates fail setup at the
+# slow corner by more than repair recovers.
 set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
 set delay_stages_max 6
 set stage_index 0
@@ -270,8 +370,10 @@ set outside 0
 dict for {owner gate_names} $groups {
   set advance [::ixia_group_advance $gate_names [dict get $register_means $owner]]
   set tap [[[dict get $chosen $owner] getInst] getName]
+  set copy [[dict get $copies $owner] getName]
   set stages [dict get $delay_stages $owner]
-  puts [format "post_cts: banks of %s tap %s, %d delay stages, advance %.1f ps" $owner $tap $stages $advance]
+  puts [format "post_cts: banks of %s tap %s (copy %s), %d delay stages, advance %.1f ps" \
+    $owner $tap $copy $stages $advance]
   if {$advance < $bank_advance} {
     puts "post_cts: banks of $owner short of the $bank_advance ps advance"
   }
