@@ -547,12 +547,19 @@ banks' M4 supply stripes by two-column stacks. Each M8 strap takes in the M8 pad
 it and is cut to every M9 strap of its net that it crosses, so current spreads between the M9 straps
 on M8 and every strap reaches a fed one. A 0.25 µm M8 strap lies over each bank supply pin, and at a
 row end or bank edge the straps run on to an M9 strap of their net in the gap. No supply strap runs on
-M3 to M7, and via landing pads are the only supply shapes there, on about 1.3% of the M3 tracks, 1.8%
-of M5 and 2.4% of M7. The notch gets nothing on any layer.
+M3 to M7, and via landing pads are the only supply shapes there. The notch gets nothing on any layer.
 
 The M8 straps are drawn by the flow after pdngen, because pdngen drops a via stack that passes any
 shape between its end layers, even one of its own net. A strap on the rails therefore has to come
 after the stacks.
+
+Below M8 every stack is then redrawn with the technology LEF's one-cut vias, VIA23 to VIA78, as many
+one-cut stacks as the stack's largest cut count (one on a rail, two on a bank pin). They stand on the
+columns where an M3, an M5 and an M7 track meet, every 576 nm, and the M4 and M6 pads lie on their own
+tracks at minimum width. pdngen's tapered stacks leave 54 nm pads on M6 off the 64 nm tracks, in the
+72 nm spacing class of wide M6 shapes, and each one blocks between three and four tracks. A stack for
+which no column fits keeps pdngen's shapes and is logged, and a stack with a gap between its rail or
+pin and its M9 strap stops the stage.
 
 IR drop
 ^^^^^^^
@@ -588,16 +595,18 @@ BUFx24 at its pin, because the port's own driver cannot drive the 150 µm to the
 builds an H-tree for the registers on ``clk`` and, behind each lane gate, one for the lane's
 registers, with clusters of up to 30 sinks within 45 µm, LVT buffers from BUFx4 to BUFx16f, a BUFx24
 root and clock wires estimated on M5. Finally the bank gates of each lane, and those of the repacker,
-get one BUFx12f driver placed among them, and the driver is tapped to the tree buffer that gives its
-banks the advance at FF (65 ps aimed, 45 ps required, 130 ps at most), chosen among the twelve nearest
-early buffers by timing each choice. The advance counts from the mean clock arrival of the registers
-of the lane that owns the banks, or of the repacker, since a lane's registers sit behind its own clock
-gate and reach the clock up to 15 ps from the block's mean. A group whose best tap is still past
-the ceiling gets HB4xp67 delay stages between its tap and its driver, up to six, and the stage
+get one BUFx12f driver placed among them. The driver hangs on a copy of a tree buffer, placed beside
+that buffer with its input on the buffer's input net, so that the long wire to the driver loads no net
+of the tree. The copied buffer is the one that gives the banks the advance at FF (65 ps aimed, 45 ps required,
+130 ps at most), chosen among the twelve nearest early buffers by timing each choice. The advance
+counts from the mean clock arrival of the registers of the lane that owns the banks, or of the
+repacker, since a lane's registers sit behind its own clock gate and reach the clock up to 15 ps from
+the block's mean. A pass of delay cells ahead of early subtrees then brings their registers toward the
+latest one, never delaying a subtree that holds a tap copy. A group whose advance is still past the
+ceiling gets HB4xp67 delay stages between its copy and its driver, up to six, and the stage
 stops with an error if any group is left outside 45 to 130 ps: past the ceiling, the bank gates'
-enables fail setup at SS by more than repair recovers. Each group takes a buffer of its own, because five groups on one buffer slowed
-it by up to 40 ps. A group that no free buffer brings to the advance may share one, provided every
-other group keeps 50 ps, or its own advance where that was less. Setup and hold are then repaired
+enables fail setup at SS by more than repair recovers. Since a copy adds only an input pin to the
+net ahead of the copied buffer, two groups may copy the same buffer. Setup and hold are then repaired
 on the built tree, with the scan enable left free so that the shift paths get hold repair too.
 
 Cells and threshold voltages

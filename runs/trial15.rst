@@ -1,0 +1,101 @@
+Trial 15: supply stacks on the signal tracks, tap copies and a second repair at global routing
+==============================================================================================
+
+Trial 15 runs the frozen RTL of commit c7a99a5 from synthesis with three changes that trial 14's
+record asked for:
+
+- The supply via stacks below M8 are redrawn as one-cut stacks on the signal tracks at the end of the
+  supply grid stage (``flow/restack.tcl``, commits ea8cd93 and cb0af65).
+- Each bank group's clock driver hangs on a copy of its tap buffer, placed beside the tap, so that the
+  long wire to the driver no longer loads a trunk net of the ``clk`` tree. A delay padding pass per
+  subtree follows the taps (``flow/scripts/bank_taps.tcl``, commit c76f1e3).
+- The global-route stage repairs timing once more after its last legalization, and routes the nets
+  that this changes again (``flow/global_route.tcl``, commit a7d22e2).
+
+It ran in ``build/flow-t15`` on 8 threads to global routing and 12 in detailed routing. Synthesis and
+the first three floorplan steps were copied from a run of the same RTL and scripts in
+``build/flow-r15``, which started from synthesis at commit ec82c82; ``make flow-final
+FLOW_VARIANT_NAME=t15`` at commit c76f1e3 repeats the whole trial.
+
+The run in ``build/flow-r15`` is the flow of commit ec82c82 from synthesis and reproduces trial 14 to
+the tree stage: 117,309 cells after synthesis, -3.9 ps after placement and the same taps and
+advances, to the tenth of a picosecond. Its global-route stage was used to judge the second repair
+before trial 15 reached that stage, and the tap copies were first judged on its placement.
+
+Supply grid
+-----------
+
+The stage log of trial 15::
+
+    restack: VDD 22849 stacks (16200 rail, 6649 pin), 22727 redrawn, 122 kept, 29254 one-cut stacks, largest move 276 nm on a rail, 564 nm on a pin
+    restack: VSS 22559 stacks (16093 rail, 6466 pin), 22559 redrawn, 0 kept, 29025 one-cut stacks, largest move 264 nm on a rail, 552 nm on a pin
+
+The 122 kept stacks stand on the supply pins of lane 2's ``recv_b`` bank at x = 368.608 µm, where the
+M9 strap overlaps the pins by 96 nm and no track column puts the VIA45 pad inside the overlap. They
+keep pdngen's shapes and are logged one by one. After the redraw every pad on M3 to M7 of the other
+stacks lies on its track at minimum width, and ``check_power_grid`` finds both nets connected (both
+measured on the same floorplan outside the flow). The stage stops with an error on a broken stack,
+which was seen once with one V5 cut removed.
+
+The first version of the script removed pdngen's shapes one at a time, and the stage took 7 min 56 s
+in trial 15 (2 min without the redraw). Commit cb0af65 rebuilds each supply wire instead and takes
+2 min 34 s at 4 threads. Its output was compared shape by shape with the first version's on trial 15's
+floorplan: the same 325,190 VDD and 322,839 VSS shapes, with the same layers, rectangles, types and
+directions, in the same order. The comparison, run with one shape moved by 48 nm, reports the moved
+shape.
+
+Tree stage
+----------
+
+On the reproduced placement of trial 14 (``build/flow-r15``), with the tree stage run on 4 threads:
+
+==========================================  ============================  ============================
+Figure                                      Taps on trunk nets            Tap copies and padding
+==========================================  ============================  ============================
+Setup after the stage, slow corner          -7.9 ps, TNS -11.9 ps         -0.8 ps, TNS -0.8 ps
+Hold after the stage, fast corner           -3.6 ps                       +9.4 ps
+``clk`` skew and insertion (estimate)       117.3 ps, 556.5 ps            89.3 ps, 530.1 ps
+``ring_clk`` skew and insertion             36.8 ps, 274.3 ps             36.8 ps, 274.3 ps
+Worst bank input hold at FF                 34.2 ps                       12.4 ps
+==========================================  ============================  ============================
+
+The padding pass added one delay cell. The latest registers sit behind one lane 2 leaf buffer that
+arrives 106 ps after its parent, and the smallest delay cell gives about 44 ps at SS, so subtrees
+within that of the latest register cannot be padded. Padding the tree without the tap copies, outside
+the flow, brought the estimate to 62.7 ps with 34 cells, and a second pass did not improve it.
+
+Trial 15's own tree stage, on its own placement:
+
+==========================================  ============================
+Figure                                      Trial 15
+==========================================  ============================
+Placement, setup and hold                   +0.2 ps at SS, -8.7 ps at FF
+Tree stage, setup                           -4.6 ps, TNS -20.3 ps
+Tree stage, hold at FF                      +8.7 ps (1,305 hold buffers, mostly on scan inputs)
+``clk`` skew and insertion (estimate)       100.0 ps, 522.0 ps
+``ring_clk`` skew and insertion             37.6 ps, 279.9 ps
+Clock pins over 60 ps at TT (estimate)      81 of 17,170, worst 97.9 ps
+``make bank-hold``                          pass, advance 65.5 ps or more, worst bank input hold 35.6 ps, no hold buffer
+==========================================  ============================
+
+The taps and advances at FF::
+
+    post_cts: banks of u_lane\[0\].u_lane tap clk_pin_buffer (copy bank_clock_tap_0), 0 delay stages, advance 125.8 ps
+    post_cts: banks of u_lane\[1\].u_lane tap clkbuf_0_clk_root (copy bank_clock_tap_1), 0 delay stages, advance 78.8 ps
+    post_cts: banks of u_lane\[2\].u_lane tap wire17304 (copy bank_clock_tap_2), 1 delay stages, advance 95.7 ps
+    post_cts: banks of u_lane\[3\].u_lane tap wire17304 (copy bank_clock_tap_3), 0 delay stages, advance 85.6 ps
+    post_cts: banks of u_repack tap clkbuf_regs_0_clk (copy bank_clock_tap_4), 0 delay stages, advance 65.5 ps
+
+Trial 14's tree had 13 clock pins over 60 ps by the same estimate. The 81 of trial 15 lie on leaf
+nets of 30 registers driven by BUFx16f, worst ``clknet_leaf_255_clk_root_regs``; their cause has not
+been traced. The stage's hold repair inserted 1,305 hold buffers where trial 14's inserted 2, most of
+them on scan inputs, which the stage repairs with ``scan_en`` left free; this was not traced either.
+
+Global route
+------------
+
+On the reproduced placement the second repair took 142 s and brought the stage from trial 14's
+-34.3 ps (TNS -59.1 ps) to +0.2 ps, with hold at SS from 8.0 ps to 10.0 ps; the legalization after it
+moved no cell more than 0.9 µm. Hold at FF stays at -5.7 ps, on paths from ``dma_out_ready`` into the
+repacker's ``out_data`` registers, which the repair leaves because the same paths carry the port's
+450 ps setup budget at SS.
