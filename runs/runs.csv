@@ -32,3 +32,6 @@ trial13,c1430be,4_cts,-3.0,,,,,,
 trial13,c1430be,5_1_grt,-159.7,-6945.8,6.8,0,,,
 trial14,90da1f6,4_cts,-7.9,-11.9,-3.6,,,,
 trial14,90da1f6,5_1_grt,-34.3,-59.1,-5.7,0,,,
+trial15,c76f1e3,3_5_place_dp,0.2,0.0,-8.7,,,,
+trial15,c76f1e3,4_cts,-4.6,-20.3,8.7,,,,
+trial15,c76f1e3,5_1_grt,0.0,0.0,10.0,0,,,

@@ -127,6 +127,10 @@ The route held 42.8 GB at its peak through pass 2 and was in its fifth pass at 1
 when this record was written. Fill, the final report, the GDS, the views, the full sign-off and the
 routed checks are chained after it; none of them had run.
 
+The machine was replaced while the route was in its fifth pass, and the build folder went with it, so
+trial 14 has no routed database, no final report and no sign-off. Trial 15 (``runs/trial15.rst``)
+carries its tap search on.
+
 Cause of the route's added violations: the supply stacks' pads
 --------------------------------------------------------------
 

@@ -86,10 +86,30 @@ The taps and advances at FF::
     post_cts: banks of u_lane\[3\].u_lane tap wire17304 (copy bank_clock_tap_3), 0 delay stages, advance 85.6 ps
     post_cts: banks of u_repack tap clkbuf_regs_0_clk (copy bank_clock_tap_4), 0 delay stages, advance 65.5 ps
 
-Trial 14's tree had 13 clock pins over 60 ps by the same estimate. The 81 of trial 15 lie on leaf
-nets of 30 registers driven by BUFx16f, worst ``clknet_leaf_255_clk_root_regs``; their cause has not
-been traced. The stage's hold repair inserted 1,305 hold buffers where trial 14's inserted 2, most of
-them on scan inputs, which the stage repairs with ``scan_en`` left free; this was not traced either.
+Trial 14's tree had 13 clock pins over 60 ps by the same estimate, and trial 15's tree scripts on
+trial 14's placement give the same 13, so the new scripts do not cause the 81. They come from the new
+placement: the supply redraw changes the global placement (1,804 clock sinks land more than 5 µm from
+where they were), and on it the tree builder forms five leaf clusters of 30 registers in two groups
+far apart, up to 119 µm across against the 45 µm diameter that it is given. Each is driven by one
+BUFx16f:
+
+==================================  ==============  ==================  ==========
+Leaf net                            Pins over 60    Sink span           Worst
+==================================  ==============  ==================  ==========
+``clknet_leaf_73_clk_root_regs``    30              56.5 x 11.1 µm      77.8 ps
+``clknet_leaf_104_clk_root_regs``   30              119.3 x 8.4 µm      77.5 ps
+``clknet_leaf_124_clk_root_regs``   12              88.5 x 17.8 µm      61.5 ps
+``clknet_leaf_255_clk_root_regs``   5               101.4 x 19.4 µm     97.9 ps
+``clknet_leaf_44_clk_root_regs``    4               47.4 x 4.3 µm       61.1 ps
+==================================  ==============  ==================  ==========
+
+No hold buffer sits on a clock net and no sink of these nets moved in the stage. The fix belongs in
+the clustering, or in a split of long leaf nets after the tree. The check reads register and macro
+clock pins only; the input pins of leaf buffers reach 196 ps at TT, which it does not report.
+
+The stage's hold repair inserted 1,305 hold buffers where trial 14's inserted 2, most of them on scan
+inputs, which the stage repairs with ``scan_en`` left free. Trial 15's tree scripts on trial 14's
+placement inserted 2,679. The cause was not traced.
 
 Global route
 ------------
@@ -97,5 +117,27 @@ Global route
 On the reproduced placement the second repair took 142 s and brought the stage from trial 14's
 -34.3 ps (TNS -59.1 ps) to +0.2 ps, with hold at SS from 8.0 ps to 10.0 ps; the legalization after it
 moved no cell more than 0.9 µm. Hold at FF stays at -5.7 ps, on paths from ``dma_out_ready`` into the
-repacker's ``out_data`` registers, which the repair leaves because the same paths carry the port's
-450 ps setup budget at SS.
+repacker's ``out_data`` registers, which the repair leaves. Those registers are port registers, which the specification holds
+within 30 ps of the mean clock arrival that the port budget counts from, and they capture 108.7 ps
+after it: their subtree's buffer ``clkbuf_5_0_0_clk_root_regs`` drives 15 leaf buffers with 128.8 ps
+of slew at TT, and the leaf stage takes 67.7 ps against about 24 ps elsewhere. The fix is in the tree.
+The input's minimum delay of 0 ps is the one that the integration notes give. A separate timing of
+the same database with the constraints read again, in a session of its own, gave +8.9 ps at FF and
+-43.0 ps at SS on the same paths, with another reference register, so the port budget's reference
+moves with the session; this was not traced further.
+
+Trial 15's own stage (1 h 22 min on 8 threads) ended with no overflow, M2 and M3 used to 36% and 38%.
+Its stock repair reached +0.05 ps, and the legalization after it (largest move 19.7 µm) left -5.5 ps,
+TNS -14.0 ps. The second repair took 120 s, and the legalization after it moved no cell more than
+1.0 µm:
+
+=========================================  ==========================  ==========================
+Global route, both corners                 Before the second repair    Stage end
+=========================================  ==========================  ==========================
+Setup at SS                                -5.5 ps, TNS -14.0 ps       0.0 ps, TNS 0.0 ps
+Hold at SS                                 8.9 ps                      10.0 ps
+Hold at FF                                 9.2 ps                      10.0 ps
+=========================================  ==========================  ==========================
+
+The stage's repairs inserted 45 buffers and 849 hold buffers. This is the first trial to reach the
+detailed route with global-route setup met, no overflow and hold met at both corners.
