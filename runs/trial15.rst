@@ -141,3 +141,33 @@ Hold at FF                                 9.2 ps                      10.0 ps
 
 The stage's repairs inserted 45 buffers and 849 hold buffers. This is the first trial to reach the
 detailed route with global-route setup met, no overflow and hold met at both corners.
+
+Detailed route
+--------------
+
+Started at 21:54 on 12 threads from the global route, with peak memory kept by ``/usr/bin/time``.
+Pass 0 took 54 minutes and held 40.6 GB at its peak. Violations after pass 0, by the route log:
+
+=====================  ============  ============  ============
+Class after pass 0     Trial 11      Trial 13      Trial 15
+=====================  ============  ============  ============
+All                    75,336        105,576       85,215
+M6, all kinds                        10,384 (a)    1,402
+=====================  ============  ============  ============
+
+(a) M6 metal spacing alone; trial 11's pass 0 classes are not in its record.
+
+Trial 15's pass 0 by layer and kind::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1195      0    767      0    114      0     82      0
+    EOL                  0      0   5172      0   1796      0   1188      0    254      0     85      0     14
+    Metal Spacing      296      0   2445      0   1502      0    540      0    213      0     70      0     14
+    Recheck             27      0   8437      0   5333      0   1547      0    545      0    386      0     71
+    Short                0      1   9354    426   2521    104   1339     66    389     16    202     15     43
+    eolKeepOut           0      0  24429      0   6036      0   6146      0   1296      0    659      0     78
+
+M6 metal spacing fell from 10,384 in trial 13 to 70, and M5, M6 and M7 together hold 4,319 of the
+85,215. Most of what is left is on M2 (49,837) and M3 (17,188), end-of-line keep-out and
+shorts at the cell pins, which the redraw does not touch and which the later passes cleared in trial
+11. Pass 0 took 54 minutes against trial 11's 21.5.

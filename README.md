@@ -34,27 +34,33 @@ and RTL of commit c1430be:
   (VSS) with sign-off's drop method on trial 11's database, against 16.00% and 10.77%.
 - Routing. Stacked banks stand ten tracks apart, and the detailed route runs to convergence. The new
   grid's stack pads (54 nm on M6, off the track grid) doubled the route's violations in trials 13
-  and 14; stacks redrawn on the tracks keep the drop and block a quarter of the M6 tracks that they
-  block now, and enter the flow with the next trial (`runs/trial14.rst`).
-- Clock tree. Bank gates are eight-drive cells beside their banks, and clusters span 45 µm.
+  and 14. The supply grid stage now redraws the stacks below M8 as one-cut stacks on the signal
+  tracks (`flow/restack.tcl`, `runs/trial15.rst`).
+- Clock tree. Bank gates are eight-drive cells beside their banks, and clusters span 45 µm. Each
+  bank group's driver hangs on a copy of its tap buffer, off the trunk nets.
+- Global routing repairs timing once more after its last legalization.
 
 Trial 12 (`runs/trial12.rst`) carried the new flow to global routing on the frozen RTL. Trial 13
 (`runs/trial13.rst`) added the result register and the new grid. Its global-route stage read
 -159.7 ps, because the tap search counted lane 2's bank clock advance from the block's mean register
 arrival and took a tap 161.6 ps early, past the 130 ps ceiling (design review row 24). Its detailed
 route left 40,534 violations after three passes, against trial 11's 18,040, and was stopped before it
-ended. Trial 14 (`runs/trial14.rst`, flow of commit 90da1f6) counts each group's advance from its own
-lane's registers: on trial 13's placement every group lands at 48.2 to 118.7 ps, and global routing
-reads -34.3 ps (TNS -59.1 ps, 10 endpoints) with no overflow. Its detailed route is running: 12,000
-violations after pass 3, against trial 11's 2,048. The
-routed-database repair runs in two processes, but its incremental detailed route needs about 45 GB on
-this block and has not finished on this machine, so no repaired database exists.
+ended. Trial 14 (`runs/trial14.rst`) counted each group's advance from its own lane's registers and
+read -34.3 ps at global routing; its machine was replaced during its detailed route, and it has no
+routed database. Trial 15 (`runs/trial15.rst`, flow of commit c76f1e3) adds the redrawn stacks, the
+tap copies and the second repair at global routing. It is the first trial to reach the detailed route
+with global-route setup met (0.0 ps, TNS 0), hold met at both corners (10.0 ps) and no overflow.
+Its detailed route left 85,215 violations after pass 0, against trial 14's 103,828 and trial 11's
+75,336, with M6 spacing down from 10,384 (trial 13) to 70; it was still running when these figures
+were written.
+The routed-database repair runs in two processes, but its incremental detailed route needs about
+45 GB on this block and has not finished on this machine, so no repaired database exists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -171.7 ps, 975 endpoints, TNS -31.55 ns | `signoff` slack, trial11 routed |
 | Hold, every mode and corner | 0 ps | -27.7 ps at SS (77 endpoints), -19.0 ps at FF (31), -15.1 ps at TT (5) | `signoff` slack, trial11 routed |
-| Slow-corner setup after the clock tree and after global routing | | -2.2 ps and -24.5 ps | trial11, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | -2.2 ps and -24.5 ps; trial 15: -4.6 ps and 0.0 ps | trial11 and trial15, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.7 ps, 790 endpoints | `make ready-timing`, trial11 routed |
 | Detailed route markers | 0 | 36 (3 shorts, no open) | `signoff` routing, trial11 |
 | LVS (GDS trace) | clean | 2 shorts | `signoff` lvs, trial11 |
