@@ -2,7 +2,7 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 24 are faults that the layout trials found in the
+then in 5 further cases (rows 14 to 18). Rows 19 to 26 are faults that the layout trials found in the
 design, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
@@ -199,7 +199,8 @@ run in the first full layout pass, and the status column names the run record on
      - medium
      - Eight-drive bank gates beside their bank's clock pin, and a 45 µm cluster diameter
      - ``signoff`` clocks slew at TT
-     - trial 11 routed 82 pins over 60 ps; 13 by estimate in trial 13, open until signed off
+     - trial 11 routed 82 pins over 60 ps; 13 by estimate in trial 13, 81 in trial 15 (leaf clusters
+       of two distant register groups), open until signed off
    * - 23
      - A repair buffer on a net that crosses the back-to-back banks of lanes 0 and 1 lands 33 µm from
        any row, so legalization fails unless cells may move a millimetre
@@ -218,5 +219,25 @@ run in the first full layout pass, and the status column names the run record on
      - Tree stage report of each group's advance, slow-corner setup into the bank gates' enables,
        ``make bank-hold`` and its bad case
      - trial 13: advance 161.6 ps against the 130 ps ceiling, -159.7 ps at global routing; trial 14:
-       48.2 to 118.7 ps, bank gate enables at -2.9 ps or better at global routing; routed figures
-       open
+       48.2 to 118.7 ps, bank gate enables at -2.9 ps or better at global routing; trial 15: 65.5
+       to 125.8 ps, global routing met; routed figures open
+   * - 25
+     - The supply via stacks' M6 pads are 54 nm squares off the 64 nm tracks, in the wide-metal
+       spacing class, so each blocks between three and four M6 tracks, and with the stacks of the
+       new grid 85% of the M6 tracks are unusable and the route's violations double
+     - high
+     - The supply grid stage redraws every stack below M8 as one-cut stacks on the track columns, with
+       minimum-width pads on their tracks, and stops on a broken stack
+     - Stage log of stacks redrawn and kept, ``check_power_grid``, the route's M6 classes, ``signoff``
+       routing, drc and ir
+     - trial 15: 122 of 45,408 stacks kept, M6 spacing after pass 0 at 70 against 10,384 in trial
+       13; open until signed off
+   * - 26
+     - A bank group's clock driver hung on a trunk net of the tree, so the long wire to the driver
+       loads the trunk (248 µm on the root net for lane 0) and delays every register below it
+     - medium
+     - The driver hangs on a copy of its tap buffer, placed beside the tap with its input on the tap's
+       input net
+     - ``make clock-skew`` and the tree stage's setup report
+     - on trial 14's placement 117.3 to 89.3 ps of ``clk`` skew by estimate and -7.9 to -0.8 ps of
+       setup; open until signed off
