@@ -171,3 +171,7 @@ M6 metal spacing fell from 10,384 in trial 13 to 70, and M5, M6 and M7 together 
 85,215. Most of what is left is on M2 (49,837) and M3 (17,188), end-of-line keep-out and
 shorts at the cell pins, which the redraw does not touch and which the later passes cleared in trial
 11. Pass 0 took 54 minutes against trial 11's 21.5.
+
+Pass 1 had reached 40% of the block, at 59,541 violations, at 23:30, when this record was written.
+Fill, the final report, the GDS, the views, the full sign-off and the routed checks have not run on
+trial 15.
