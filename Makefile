@@ -14,11 +14,12 @@ ci:
 ci-placed: model-test cases-check ci-flow
 	$(MAKE) --no-print-directory ci-dft
 
-# scan chains on the placed design and four-state reset, with the bad cases of these checks and of the
-# floorplan check
+# the floorplan check's bad cases (a bad floorplan, and two RX pins swapped on the placed database)
+# and the four-state reset simulation of the RTL with its bad case; the netlist simulations (scan
+# shift, four-state reset of the synthesized netlist) run in routed-checks
 ci-dft:
-	$(MAKE) --no-print-directory -j 2 scan-shift scan-shift-bad
-	$(MAKE) --no-print-directory floorplan-check-bad reset4-slang reset4-bad-rtl reset4-netlist
+	$(MAKE) --no-print-directory -j 2 floorplan-check-bad floorplan-check-swap-bad CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory -j 2 reset4-slang reset4-bad-rtl
 
 ci-function:
 	signoff lock
@@ -42,8 +43,9 @@ signoff: flow-final
 
 # the project's own checks of the detailed placement, the netlists and the routed database, each
 # with its bad case
-routed-checks: flow-checks scan-shift-final reset4-final cell-audit cell-audit-bad clock-skew clock-skew-bad \
-	bank-hold bank-hold-bad ready-timing ready-timing-bad
+routed-checks: flow-checks scan-shift scan-shift-bad scan-swap-bad scan-shift-final reset4-netlist reset4-bad \
+	reset4-final cell-audit cell-audit-bad clock-skew clock-skew-bad bank-hold bank-hold-bad ready-timing \
+	ready-timing-bad
 
 clean:
 	rm -rf build/*

@@ -382,7 +382,9 @@ read those runs' databases and netlists, except where the table names another in
 The four-state failure came from an unknown read decision of the repacker that fed back into its own
 fill count's reset logic in one synthesis. Commit 18e93ff holds that decision at a known 0 during reset,
 and a fresh synthesis then passes, but a register whose next value includes its own value could meet
-the same pessimism in another synthesis, so the netlist run stays in CI. It met it a second time with
+the same pessimism in another synthesis, so the netlist run stays in the routed checks (``make routed-checks``, on the
+synthesized and the final netlist; CI runs the RTL's four-state simulation only, to keep CI near 20
+minutes). It met it a second time with
 the registered lane clock-gate enable. That change left the repacker's RTL as it was, but its
 synthesis then folded the reset of the repacker's lane index into the index's own selection logic,
 and ``u_repack.lane[1]`` stayed unknown through the whole reset (the only one of 12,424 reset flops),

@@ -111,7 +111,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, bench, coverage and mutant checks of `signoff` beside the flow through global placement, the model's tests and vectors, the constraint, floorplan and early sign-off checks on the placed database, the scan shift and four-state reset simulations, and the checks' bad cases |
+| `make ci` | The test command: lock, design, bench, coverage and mutant checks of `signoff` beside the flow through global placement, the model's tests and vectors, the constraint, floorplan and early sign-off checks on the placed database with the floorplan check's bad cases (a bad floorplan, two RX pins swapped), and the four-state reset simulation of the RTL with its bad case |
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | The flow to the GDS (routing on 12 threads) |
 | `make flow-final FLOW_VARIANT_NAME=NAME` | The same in `build/flow-NAME`, for a trial beside the main build (`signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base` signs it off) |
@@ -119,7 +119,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it |
 | `make signoff` | The flow to the GDS, the hand-off views, the full `signoff` run and the routed checks |
-| `make routed-checks` | The project's checks of the detailed placement and the routed database, with their bad cases |
+| `make routed-checks` | The project's checks of the detailed placement, the netlists (scan shift on the placed and the final netlist, four-state reset of the synthesized and the final netlist) and the routed database, with their bad cases |
 | `make views` | GDS, LEF abstract on the L, netlist, pin order, SPEF and Liberty at SS, TT and FF, and SDC of both modes in `build/views`; `make views-commit` copies the abstract and models to `views/`, which sign-off compares with the rebuilt ones |
 | `make bank-hold`, `make ready-timing` | The bank-input hold and clock advance at FF, and the paths from `dma_out_ready` at SS |
 | `make scan-shift`, `make reset4-netlist`, `make cell-audit`, `make clock-skew` | The project's own checks (see the DFT document) |
