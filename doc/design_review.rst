@@ -219,7 +219,7 @@ run in the first full layout pass, and the status column names the run record on
      - Tree stage report of each group's advance, slow-corner setup into the bank gates' enables,
        ``make bank-hold`` and its bad case
      - trial 13: advance 161.6 ps against the 130 ps ceiling, -159.7 ps at global routing; trial 14:
-       48.2 to 118.7 ps, bank gate enables at -2.9 ps or better at global routing; trial 15: 65.5
+       48.2 to 118.7 ps, worst bank gate enable within 5 ps at global routing; trial 15: 65.5
        to 125.8 ps, global routing met; routed figures open
    * - 25
      - The supply via stacks' M6 pads are 54 nm squares off the 64 nm tracks, in the wide-metal

@@ -609,6 +609,35 @@ enables fail setup at SS by more than repair recovers. Since a copy adds only an
 net ahead of the copied buffer, two groups may copy the same buffer. Setup and hold are then repaired
 on the built tree, with the scan enable left free so that the shift paths get hold repair too.
 
+The register skew and insertion targets follow from the budgets above:
+
+- Setup. A register-to-register path pays the skew between its launch and capture registers, and the
+  5% derate on both clock paths below the point where they part (the common part is credited back):
+  at most S + 0.10 I for skew S and insertion I. At 40 ps and 350 ps this is at most 75 ps at SS. It
+  falls on the paths between distant units (DMA input to steering, steering to the lanes, lanes to the
+  repacker), whose logic is shorter than a lane's merge and add paths. A tree of 100 ps and 522 ps,
+  trial 15's estimate, costs up to 152 ps there.
+- Hold. At FF the tree runs at about 0.6 of its SS delay, so the same targets cost at most about 45 ps
+  of hold between distant registers, repaired by hold buffers within their 10% area budget. Inside a
+  leaf cluster the spread was at most 32 ps in trial 14, and 4 ps at the 95th percentile.
+- The bank clock advance. A group's advance is its lane's register insertion less the bank path
+  (tap, driver, wire, gate), so a shorter tree shortens the advance by about 0.6 of the cut at FF. In
+  trial 15 lane 0's banks hang on the pin buffer, the earliest tap there is, with 125.8 ps of advance
+  at 522 ps of insertion. Cut to 350 ps, with the bank path as it is, the advance would be about
+  125.8 - 0.6 x 172 = 23 ps, short of the 45 ps required. The 350 ps target therefore needs a faster
+  bank path than one BUFx12f driver over the long wire, about 40 ps faster at SS for lane 0, such as a
+  buffered bank trunk from the pin buffer.
+- The floorplan. The farthest register lies 447 µm (Manhattan) from ``clk`` at (248.3, 0). With
+  optimally repeated BUFx16f on M5 (0.50 ps/µm) the trunk alone takes about 224 ps, and pin buffer,
+  trunk, three levels and a leaf come to about 392 ps with the derate. A trunk on M7 (0.375 ps/µm)
+  brings this to about 334 ps.
+
+The targets stay at 40 ps of register skew and 350 ps of insertion at SS, a clock cost of at most
+75 ps on a path between distant units. The floorplan allows them only with a trunk on M7 and a
+buffered bank path. With the trunk on M5 the least insertion is about 392 ps, and the same 75 ps then
+leaves about 36 ps of skew. The figures above are estimates from the tree stage's wire model. The
+routed, extracted figures of each trial are in its run record.
+
 Cells and threshold voltages
 ----------------------------
 

@@ -93,7 +93,9 @@ Detailed route
 --------------
 
 The detailed route started on 12 threads when the global route ended. Its first pass left 89,879
-violations, against trial 11's 61,533. The new grid doubles the via stacks, and their pads on M3 to M7
+violations, against trial 11's 61,533. These two figures do not match the counts at the end of
+pass 0 in the route logs, 105,576 and 75,336, which trial 14's record gives, and this record does not
+say where they were read. The new grid doubles the via stacks, and their pads on M3 to M7
 are in the router's way, and the netlist holds 1,037 more flops. The route held 41.6 GB at this
 record. Its first optimization pass took more than 27 minutes, and the route had not ended when this
 record was written.

@@ -1,0 +1,358 @@
+Closure attempts on the open misses
+===================================
+
+Trial 11 is the last database that was routed and signed off in full. Its run ended SIGNOFF OPEN
+with routing, lvs, drc, slack, electrical, clocks and ir failing, and these seven checks stand in the
+pending list beside the project's own register skew and insertion target. For each miss this record
+gives trial 11's figure and its recorded cause, and then each attempt at it that a run record
+describes with a result. Every figure is quoted from the record of the run named beside it, and no
+tool was run for this record.
+
+No trial after trial 11 has a routed database. Trial 13's detailed route was stopped in its fourth
+pass, trial 14's was lost with its machine in its fifth pass, and trial 15's was in its second pass
+when its record was written. Every result after trial 11 is therefore an estimate from an earlier
+stage, and none of them is signed off.
+
+Routing
+-------
+
+Trial 11's route ended with 36 markers, 3 shorts and no open, of which 8 are M4 spacing at the first
+read pin of each stacked upper bank where it abuts the lower bank, 12 are M6 spacing between signal
+wires and the pads of the supply via stacks, 14 lie around (91, 75) µm in lane 0's channel and 2 are
+shorts to VSS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Lower lane channels widened to 44 µm and lane 3's to 36 µm, with routability-driven placement
+     - 6201877
+     - trial 11
+     - Sign-off on the routed database
+     - 36 markers, 3 shorts and no open, against trial 8's 2,220 markers and 497 shorts (trial 11).
+       This is the figure that stands.
+   * - Stacked banks ten tracks apart and the detailed route run to convergence
+     - cdbe4d8
+     - trial 13, trial 14
+     - Violations after each detailed route pass
+     - Trial 13 left 40,534 violations after pass 2 against trial 11's 18,040 and was stopped in its
+       fourth pass, as trial 14 records. Trial 14 reached 12,000 after pass 3 against trial 11's 2,048
+       and was lost with its machine. No routed database, not signed off.
+   * - Supply via stacks below M8 redrawn as one-cut stacks on the signal tracks
+     - ea8cd93, cb0af65
+     - trial 14, trial 15
+     - M6 track count on trial 11's placement, then the detailed route's first passes
+     - 23.7% of the M6 tracks along a 5.4 µm wire unusable against 85.1% (trial 14). 85,215 violations
+       after pass 0 against trial 13's 105,576 and trial 11's 75,336, with M6 metal spacing at 70
+       against 10,384 in trial 13, and 59,541 with pass 1 at 40% of the block (trial 15). Judged at
+       the detailed route's first passes only, not yet signed off.
+
+Three attempts have a result, and only trial 11's comes from sign-off. Trials 13 and 14 also carried
+the supply grid of commit c1430be, which doubled the via stacks, so their routes say nothing about
+the stacked bank spacing alone. Trial 14 judged two other grids for the route and set both aside.
+Stacks on every second rail raised the VSS drop to 4.28%, and pdngen left a grid with M9 straps at
+10.8 µm unconnected.
+
+LVS
+---
+
+Trial 11's GDS trace found 2 shorts at the routing markers, which the pending list gives as "VSS to
+res_data[847] and a lane 1 bank net, and two nets in lane 0's channel".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Lower lane channels widened to 44 µm and lane 3's to 36 µm, with routability-driven placement
+     - 6201877
+     - trial 11
+     - Sign-off on the routed database
+     - 2 shorts against trial 8's 212 (trial 11). This is the figure that stands.
+
+One attempt has a result. No attempt has been aimed at the shorts alone, because they sit at routing
+markers, and the routing attempts of trials 13 to 15 have produced no GDS to trace.
+
+DRC
+---
+
+Trial 11's deck found two rules beyond a stock block's in 222 of 1,107 windows, M4.S.2 and M6.S.1 with
+2 markers each, all at routing markers, and trial 11 finds the route's M4 and M6 spacing markers at the
+stacked banks' first read pins and at the supply via stack pads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Lower lane channels widened to 44 µm and lane 3's to 36 µm, on trial 10's flow with its 0.1 µm
+       cut pitch on the supply via stacks
+     - 6201877
+     - trial 11
+     - Sign-off on the routed database
+     - 2 rules with 4 markers, against trial 8's 12 rules, 380 of them V6 spacing in the via stacks
+       (trial 11). This is the figure that stands.
+   * - Supply via stacks below M8 redrawn as one-cut stacks on the signal tracks
+     - ea8cd93, cb0af65
+     - trial 14, trial 15
+     - The kit's deck on a cell-row window and a bank window of the grid alone, then the detailed
+       route's first pass
+     - No new rule class, the 296 V4 AUX.2 markers of a row window gone and the V5 AUX.2 markers over a
+       bank doubled from 351 to 702 (trial 14). M6 metal spacing at 70 after pass 0 against 10,384 in
+       trial 13 (trial 15). Not yet signed off.
+
+Two attempts have a result. The stacked bank spacing aimed at the M4.S.2 markers has been in every
+flow since trial 12, but no route that carries it has ended, so it has no result.
+
+Slack
+-----
+
+Trial 11's sign-off measured setup at -171.7 ps at SS over 975 endpoints (TNS -31.55 ns) and hold at
+-27.7 ps at SS, -19.0 ps at FF and -15.1 ps at TT on a routed database that had no repair, and the
+records trace the setup to the one-cycle path from a lane's ``read_set`` to the repacker's
+``word_in`` and to an extraction with 1.16 times the platform's wire capacitance (trial 12), and the
+SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Repair on the routed database with extracted parasitics
+     - not given
+     - trial 11
+     - The repair's own estimate on trial 11's routed database
+     - Setup -37.0 ps (TNS -270.2 ps) and hold met with the 10 ps margin, as the repair estimates it.
+       The incremental detailed route was killed at 49 GB in its first pass, so no repaired database
+       exists (trial 11). Not signed off.
+   * - Timing-driven global placement
+     - cdbe4d8, off again in 0dd2865
+     - trial 12
+     - The first repair of the placement
+     - None of the first thousand nets repaired in 14 minutes, so the run was stopped and the option
+       turned off (trial 12).
+   * - Wire parasitics fitted to the extraction, 25% repair margins and repair of every failing
+       endpoint
+     - cdbe4d8
+     - trial 12
+     - Global route estimate
+     - -1.1 ps (TNS -1.9 ps) against trial 11's -24.5 ps, with placement at -102.0 ps on the
+       ``word_in`` path (trial 12). Not routed.
+   * - Lane result register ahead of the die crossing to the repacker
+     - c7a99a5
+     - trial 13
+     - Placement and global route estimates
+     - -3.9 ps (TNS -7.6 ps) after placement against trial 12's -102.0 ps, then -159.7 ps (TNS
+       -6.95 ns) at global routing from lane 2's bank gates, tapped 161.6 ps early (trial 13). Not
+       signed off.
+   * - Bank clock advance counted from each lane's own registers
+     - 90da1f6
+     - trial 14
+     - Global route estimate
+     - -34.3 ps (TNS -59.1 ps, 10 endpoints), hold 8.0 ps at SS and -5.7 ps at FF (trial 14). The
+       routed database was lost with its machine, not signed off.
+   * - Bank group drivers on copies of their tap buffers, with delay padding per subtree
+     - c76f1e3
+     - trial 15
+     - Tree stage on trial 14's reproduced placement
+     - Setup from -7.9 ps to -0.8 ps and FF hold from -3.6 ps to +9.4 ps, and -4.6 ps (TNS -20.3 ps)
+       on trial 15's own placement (trial 15). Judged at the tree stage only, not yet signed off.
+   * - Second timing repair after the global route stage's last legalization
+     - a7d22e2
+     - trial 15
+     - Global route estimate
+     - -34.3 ps to +0.2 ps on trial 14's reproduced placement, with FF hold left at -5.7 ps, and
+       -5.5 ps to 0.0 ps (TNS 0) with hold at 10.0 ps at SS and FF on trial 15's own (trial 15).
+       Judged at global routing only, not yet signed off.
+
+Seven attempts have a result, and none comes from sign-off. The best routed figure remains trial
+11's.
+
+Electrical
+----------
+
+Trial 11's sign-off found slew over 320 ps at 1,607 pins at SS (worst 492 ps) and capacitance over the
+limit at 20 to 23 pins, which trial 12 traced to repairs run with no margin, since a routed net's
+extracted slew is 1.31 times its placement estimate at the 90th percentile, and to ``INVxp67`` drivers
+of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Repair on the routed database with extracted parasitics
+     - not given
+     - trial 11
+     - The repair's own count on trial 11's routed database
+     - 491 slew and 2 capacitance violations found, 221 cells resized and 558 buffers added, and the
+       incremental detailed route killed at 49 GB (trial 11). The repair counts nets where sign-off
+       counts pins, 480 nets for the 1,607 pins (trial 12). No repaired database, not signed off.
+
+One attempt has a result, and it produced no database. The 25% slew and capacitance margins of
+commit cdbe4d8 have been in every flow since trial 12, but no record gives a slew or capacitance
+count for them.
+
+Clocks
+------
+
+Trial 11's sign-off found clock slew over 60 ps at 82 of 16,115 clock pins at TT (worst 152.1 ps) and
+port register skew of 56.6 ps against 55.6 ps at 3 of 1,598 registers, and trial 12 traced the slew to
+leaf clusters that reach a few far registers and to four-drive bank gates up to 51 µm from their
+bank's clock pin, while no record gives a cause for the port skew on trial 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Leaf clusters of at most 20 registers and 40 µm, with four- or eight-drive bank gates
+     - not given
+     - trial 11, trial 12
+     - Tree stage estimate on trial 11's placement
+     - 2 pins over 60 ps with setup at -52.3 ps (TNS -516.3 ps), stopped (trial 11). 5 and 0 pins
+       over 60 ps, with ``clk`` skew grown to 423.6 ps and 381.2 ps and hold repair unfinished
+       (trial 12). Not taken into the flow.
+   * - Eight-drive bank gates beside their banks' clock pins and a 45 µm cluster diameter
+     - cdbe4d8
+     - trial 12, trial 13, trial 15
+     - Tree stage estimate
+     - 23 pins over 60 ps on trial 11's placement and 17 (worst 70.8 ps) on trial 12's own (trial 12).
+       13 (worst 100.4 ps) in trial 13. 81 of 17,170 (worst 97.9 ps) in trial 15, from five leaf
+       clusters up to 119 µm across on its new placement. Judged at the tree stage only, not yet
+       signed off.
+
+Two attempts at the clock pin slew have a result, and neither comes from sign-off. No attempt at the
+port register skew is recorded. Trial 15 found a related case at global routing on trial 14's
+reproduced placement, where the repacker's ``out_data`` port registers capture 108.7 ps after the mean
+clock arrival because one subtree buffer drives 15 leaf buffers with 128.8 ps of slew at TT.
+
+IR drop
+-------
+
+Trial 11's sign-off measured a static drop of 16.00% on VDD (112 mV) and 10.77% on VSS against 3%,
+worst at lane 3's upper kept bank, because the grid's M8 straps were cut at most crossings and the
+current between M9 straps had no path but the cell rails. Trial 11's record puts the cuts at the other
+net's via stacks. Trial 13 traced them to the rails' own stacks of pdngen's first pass, which its
+second pass takes as obstructions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - M8 straps narrowed to 0.2 µm
+     - not given
+     - trial 11
+     - M8 strap length on a floorplan-only run
+     - 4,565 µm of M8 strap kept against 3,481 µm, judged not to mend the grid alone (trial 11). No
+       drop figure.
+   * - M9 straps every 2.7 µm and an M8 strap on every rail and bank supply pin, drawn after pdngen
+       and cut to each M9 strap of its net, with no halo on the banks' grid
+     - c1430be
+     - trial 13
+     - Drop analysis on trial 11's database with sign-off's method
+     - VDD 2.49% and VSS 2.83%, after candidates at 10.75% and 9.04%, 8.56% and 8.83%, and 4.03% and
+       3.20% (trial 13). Not yet signed off, since no route with this grid has ended.
+
+Two attempts have a result, both from the drop analysis and neither from sign-off. The stack redraw
+of trial 15 was judged on trial 11's placement in trial 14 and kept the drop at 2.47% and 2.83%.
+
+Register skew and insertion
+---------------------------
+
+On trial 11's routed database the ``clk`` register skew is 151.9 ps and the insertion 575.2 ps at SS
+against 40 ps and 350 ps, and trial 14 traced nearly all of the skew to the tree above the leaves,
+with the bank group drivers hung on trunk nets, and found an insertion floor of about 392 ps with the
+trunk on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 18 40
+
+   * - Attempt
+     - Commit
+     - Run
+     - Judged on
+     - Result
+   * - Eight-drive bank gates beside their banks' clock pins and a 45 µm cluster diameter
+     - cdbe4d8
+     - trial 12
+     - Tree stage estimate with the platform's clock wire
+     - 236.7 ps and 760.1 ps against trial 11's 295.9 ps and 806.4 ps at the same stage (trial 12).
+       Not routed.
+   * - Other tree builder settings (``-distance_between_buffers 80``, ``-sink_clustering_levels 2``,
+       ``-obstruction_aware``)
+     - not given
+     - trial 14
+     - Tree rebuilt in memory, M5 wire estimate
+     - A few ps from the first, and the same tree from the other two (trial 14).
+   * - Clock net repair with a 60 µm wire limit after the tree
+     - not given
+     - trial 14
+     - Tree rebuilt in memory, M5 wire estimate
+     - Skew worse, from 117.3 ps to 131.1 ps (trial 14).
+   * - Bank group drivers taken off the trunk nets, then hung on copies of their tap buffers
+     - c76f1e3
+     - trial 14, trial 15
+     - Tree rebuilt in memory, then the tree stage, M5 wire estimate
+     - 86.2 ps and 471.9 ps with the taps removed in memory (trial 14). 117.3 ps to 89.3 ps at
+       530.1 ps on trial 14's reproduced placement, and 100.0 ps and 522.0 ps on trial 15's own
+       (trial 15). Judged at the tree stage only, not yet signed off.
+   * - Delay padding per subtree
+     - c76f1e3
+     - trial 14, trial 15
+     - Tree rebuilt in memory, then the tree stage, M5 wire estimate
+     - 86.2 ps to 38.8 ps at 529.1 ps with 654 delay cells, in memory only (trial 14). One delay cell
+       added in the flow, and 62.7 ps with 34 cells without the tap copies outside the flow (trial
+       15). Judged at the tree stage only, not yet signed off.
+
+Five attempts have a result, all from the tree stage's wire model and none on a routed database. On
+trial 11's routed database the M5 estimate read 113.7 ps of skew against the extraction's 151.9 ps,
+so it reads skew about 38 ps low (trial 14). ``ring_clk`` meets both targets, at 33.8 ps and
+264.7 ps in trial 11.
+
+Not yet attempted
+-----------------
+
+The records name these fixes as next, and no trial has carried them:
+
+- A split of long leaf nets after the tree, or clustering that keeps each leaf cluster within its
+  diameter, for the five wide leaf clusters of trial 15 (trial 15).
+- A clock trunk on M7, the third of the tree changes that trial 14 names, which trial 14 gives as the
+  only way to the 350 ps insertion (about 334 ps against about 392 ps on M5).
+- A buffered bank trunk from the pin buffer, the faster bank path that the specification's clock tree
+  section gives as needed to keep lane 0's bank advance above 45 ps in a 350 ps tree.
+- A change in the tree for the repacker's ``out_data`` port registers, whose subtree buffer drives 15
+  leaf buffers (trial 15).
+- The incremental detailed route of the routed-database repair, which needs about 45 GB and has not
+  finished on this machine, so the repair's figures are still its own estimates (trial 11).
