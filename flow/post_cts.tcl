@@ -6,6 +6,10 @@ read_sdc $::env(IXIA_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# wide leaf clusters
+source $::env(FLOW_DIR)/scripts/leaf_split.tcl
+estimate_parasitics -placement
+
 # bank taps and delay padding
 source $::env(FLOW_DIR)/scripts/bank_taps.tcl
 

@@ -1,0 +1,116 @@
+# leaf nets split at their widest gap
+# The tree builder can gather two distant groups of registers into one leaf cluster (up to 119 µm
+# across in trial 15, against the 45 µm diameter it is given), and its buffer then drives both groups
+# through unbuffered wire. While a leaf net spans more than the diameter, it is cut at the widest gap
+# between its sinks along its longer side, and the far group gets a copy of the leaf buffer on the same
+# input net. Each buffer is placed among its own group and legalized with the rest of the stage.
+# Inner nets are left as built: splitting those with slow loads raised the ring_clk skew from 37.6 to
+# 54.6 ps on trial 15's tree and left the clk skew where it was.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span_limit [expr {round($::env(CTS_CLUSTER_DIAMETER) * $dbu)}]
+
+proc ::ixia_sink_point {iterm} {
+  set point [$iterm getAvgXY]
+  if {[lindex $point 0]} { return [lrange $point 1 2] }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::ixia_place_among {inst sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  set master [$inst getMaster]
+  set x [expr {$sum_x / [llength $sinks] - [$master getWidth] / 2}]
+  set y [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc ::ixia_net_ends {net} {
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[::ixia_sink_point $iterm]]
+    }
+  }
+  return [list $driver $sinks]
+}
+
+proc ::ixia_span {sinks} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc ::ixia_split_net {net driver sinks} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [::ixia_span $sinks] span_x span_y
+
+  # widest gap along the longer side
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 0
+  set widest -1
+  for {set index 1} {$index < [llength $sinks]} {incr index} {
+    set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set near [lrange $sinks 0 [expr {$cut - 1}]]
+  set far [lrange $sinks $cut end]
+
+  set buffer [$driver getInst]
+  set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$::ixia_splits"]
+  set far_net [odb::dbNet_create $block "[$net getName]_split_$::ixia_splits"]
+  $far_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $far_net
+  foreach sink $far {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  ::ixia_place_among $buffer $near
+  ::ixia_place_among $copy $far
+  puts [format "leaf_split: %s, %.1f x %.1f um, %d sinks cut at a %.1f um gap into %d and %d" \
+    [$net getName] [expr {double($span_x) / $dbu}] [expr {double($span_y) / $dbu}] [llength $sinks] \
+    [expr {double($widest) / $dbu}] [llength $near] [llength $far]]
+  incr ::ixia_splits
+  return $far_net
+}
+
+proc ::ixia_tree_buffer {driver} {
+  if {$driver eq "NULL"} { return 0 }
+  set inst [$driver getInst]
+  return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+set ::ixia_splits 0
+
+# leaf nets by span
+set queue {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} { lappend queue $net }
+}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  lassign [::ixia_net_ends $net] driver sinks
+  if {![::ixia_tree_buffer $driver] || [llength $sinks] < 2} continue
+  lassign [::ixia_span $sinks] span_x span_y
+  if {max($span_x, $span_y) <= $span_limit} continue
+  lappend queue $net [::ixia_split_net $net $driver $sinks]
+}
+puts "leaf_split: $::ixia_splits nets split"
