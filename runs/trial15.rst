@@ -160,6 +160,7 @@ M6, all kinds                        10,384 (a)    1,402
 Trial 15's pass 0 by layer and kind::
 
     Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Corner Spacing       0      0      2      0      0      0      0      0      0      0      0      0      0
     CutSpcTbl            0      0      0      0      0   1195      0    767      0    114      0     82      0
     EOL                  0      0   5172      0   1796      0   1188      0    254      0     85      0     14
     Metal Spacing      296      0   2445      0   1502      0    540      0    213      0     70      0     14
@@ -172,6 +173,8 @@ M6 metal spacing fell from 10,384 in trial 13 to 70, and M5, M6 and M7 together 
 shorts at the cell pins, which the redraw does not touch and which the later passes cleared in trial
 11. Pass 0 took 54 minutes against trial 11's 21.5.
 
-Pass 1 had reached 40% of the block, at 59,541 violations, at 23:30, when this record was written.
-Fill, the final report, the GDS, the views, the full sign-off and the routed checks have not run on
-trial 15.
+Pass 1 had reached 40% of the block, at 59,541 violations, when the session's machine time ended
+and the route with it. The route was started again from the same global route on the next day, on
+12 threads (log of the first start kept as ``5_2_route.killed.log``). Its pass 0 repeated the first
+start's exactly, at 85,215 violations in 52 minutes with the same classes, and its peak memory was
+40.9 GB.
