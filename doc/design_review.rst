@@ -2,7 +2,7 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 26 are faults that the layout trials found in the
+then in 5 further cases (rows 14 to 18). Rows 19 to 28 are faults that the layout trials found in the
 design, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
@@ -241,3 +241,26 @@ run in the first full layout pass, and the status column names the run record on
      - ``make clock-skew`` and the tree stage's setup report
      - on trial 14's placement 117.3 to 89.3 ps of ``clk`` skew by estimate and -7.9 to -0.8 ps of
        setup; open until signed off
+   * - 27
+     - Each write data bit drives the same pin on two stacked banks, 47 µm apart, from an INVxp67;
+       repair buffers those nets two or three times instead of sizing the driver, and the buffers
+       crowd the 10 µm beside the banks' pin edges to 85 to 88% cell density, where the detailed
+       route keeps most of its violations
+     - high
+     - Every driver of a bank input is sized up before the repair until its bank pins see at most
+       120 ps at SS
+     - Resize stage log, cell density beside the pin edges, the route's violations by region,
+       ``signoff`` routing
+     - trial 15: 3,016 of 4,288 violations after pass 5 in the strip beside lane 1's kept banks, route
+       stopped after pass 6; trial 16: 10,014 repair buffers against 16,196, the edge bins at 46 to
+       74%; open until routed
+   * - 28
+     - The tree builder can gather two distant groups of registers into one leaf cluster, up to
+       119 µm across against its 45 µm diameter, and the leaf buffer drives both through unbuffered
+       wire (81 clock pins over 60 ps at TT by estimate in trial 15)
+     - medium
+     - A leaf net wider than the diameter is split at its widest gap, the far group on a copy of the
+       leaf buffer
+     - ``make clock-slew`` on the tree stage's database, ``signoff`` clocks
+     - trial 15's tree in memory: 81 pins to none; trial 16: 13 nets split in the stage; open until
+       signed off

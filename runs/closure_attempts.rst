@@ -9,8 +9,9 @@ describes with a result. Every figure is quoted from the record of the run named
 tool was run for this record.
 
 No trial after trial 11 has a routed database. Trial 13's detailed route was stopped in its fourth
-pass, trial 14's was lost with its machine in its fifth pass, and trial 15's was in its second pass
-when its record was written. Every result after trial 11 is therefore an estimate from an earlier
+pass, trial 14's was lost with its machine in its fifth pass, and trial 15's was stopped after its
+pass 6, at 3,885 violations, since at about a tenth fewer a pass it would not have ended in its
+session. Every result after trial 11 is therefore an estimate from an earlier
 stage, and none of them is signed off.
 
 Routing
@@ -49,10 +50,19 @@ shorts to VSS.
      - M6 track count on trial 11's placement, then the detailed route's first passes
      - 23.7% of the M6 tracks along a 5.4 µm wire unusable against 85.1% (trial 14). 85,215 violations
        after pass 0 against trial 13's 105,576 and trial 11's 75,336, with M6 metal spacing at 70
-       against 10,384 in trial 13, and 59,541 with pass 1 at 40% of the block (trial 15). Judged at
-       the detailed route's first passes only, not yet signed off.
+       against 10,384 in trial 13, then 7,825 after pass 3 and 3,885 after pass 6, where the route
+       was stopped (trial 15). No routed database, not signed off.
+   * - Bank input drivers sized before the repair, so that the banks' write data nets need no
+       buffers beside the pin edges
+     - 29e917b
+     - trial 16
+     - Repair buffer count and cell density beside the pin edges after placement
+     - 10,014 repair buffers against 16,196, and the edge bins at 46 to 74% against 68 to 88%
+       (trial 16). Routing not yet run.
 
-Three attempts have a result, and only trial 11's comes from sign-off. Trials 13 and 14 also carried
+Four attempts have a result, and only trial 11's comes from sign-off. After trial 15's pass 5,
+3,016 of its 4,288 violations lay in the 10 µm strip beside lane 1's kept bank pins, where the
+repair's buffers on the banks' write data nets stood (trial 15), and trial 16 removes most of them. Trials 13 and 14 also carried
 the supply grid of commit c1430be, which doubled the via stacks, so their routes say nothing about
 the stacked bank spacing alone. Trial 14 judged two other grids for the route and set both aside.
 Stacks on every second rail raised the VSS drop to 4.28%, and pdngen left a grid with M9 straps at
@@ -246,8 +256,14 @@ bank's clock pin, while no record gives a cause for the port skew on trial 11.
        13 (worst 100.4 ps) in trial 13. 81 of 17,170 (worst 97.9 ps) in trial 15, from five leaf
        clusters up to 119 µm across on its new placement. Judged at the tree stage only, not yet
        signed off.
+   * - Leaf nets wider than the cluster diameter split at their widest gap
+     - d86d6bc
+     - trial 15, trial 16
+     - Tree stage estimate
+     - 81 pins over 60 ps to none (worst 97.9 to 46.4 ps) on trial 15's tree in memory (trial 16).
+       In trial 16's tree stage, not yet routed.
 
-Two attempts at the clock pin slew have a result, and neither comes from sign-off. No attempt at the
+Three attempts at the clock pin slew have a result, and none comes from sign-off. No attempt at the
 port register skew is recorded. Trial 15 found a related case at global routing on trial 14's
 reproduced placement, where the repacker's ``out_data`` port registers capture 108.7 ps after the mean
 clock arrival because one subtree buffer drives 15 leaf buffers with 128.8 ps of slew at TT.
@@ -346,8 +362,6 @@ Not yet attempted
 
 The records name these fixes as next, and no trial has carried them:
 
-- A split of long leaf nets after the tree, or clustering that keeps each leaf cluster within its
-  diameter, for the five wide leaf clusters of trial 15 (trial 15).
 - A clock trunk on M7, the third of the tree changes that trial 14 names, which trial 14 gives as the
   only way to the 350 ps insertion (about 334 ps against about 392 ps on M5).
 - A buffered bank trunk from the pin buffer, the faster bank path that the specification's clock tree

@@ -35,4 +35,6 @@ trial14,90da1f6,5_1_grt,-34.3,-59.1,-5.7,0,,,
 trial15,c76f1e3,3_5_place_dp,0.2,0.0,-8.7,,,,
 trial15,c76f1e3,4_cts,-4.6,-20.3,8.7,,,,
 trial15,c76f1e3,5_1_grt,0.0,0.0,10.0,0,,,
-trial15,c76f1e3,5_2_route pass 0 (running),,,,,85215,,
+trial15,c76f1e3,5_2_route pass 0,,,,,85215,,
+trial15,c76f1e3,5_2_route pass 6 (stopped),,,,,3885,,
+trial16,29e917b,3_5_place_dp,-2.9,-2.9,-9.7,,,,

@@ -176,5 +176,43 @@ shorts at the cell pins, which the redraw does not touch and which the later pas
 Pass 1 had reached 40% of the block, at 59,541 violations, when the session's machine time ended
 and the route with it. The route was started again from the same global route on the next day, on
 12 threads (log of the first start kept as ``5_2_route.killed.log``). Its pass 0 repeated the first
-start's exactly, at 85,215 violations in 52 minutes with the same classes, and its peak memory was
-40.9 GB.
+start's exactly, at 85,215 violations in 52 minutes with the same classes.
+
+=====  ===================  =======  ===================
+Pass   Trial 15 violations  Minutes  Trial 11 violations
+=====  ===================  =======  ===================
+0      85,215               52.5     75,336
+1      29,034               57.1     20,057
+2      28,331               45.1     18,040
+3      7,825                30.0     2,048
+4      4,965                13.0     746
+5      4,288                10.8     443
+6      3,885                11.8     366
+=====  ===================  =======  ===================
+
+The route held 42.4 GB at its peak. After pass 6 it lost about a tenth of its violations a pass, at
+about 12 minutes a pass, against the 64 passes that it may run, so it would not have ended before
+the session's machine time. It was stopped after pass 6, 3 hours 53 minutes after its start, and
+wrote no database. Trial 15 has no routed database, and no sign-off.
+
+Where the route's violations lie
+--------------------------------
+
+The router's report after pass 5 (``5_route_drc.rpt-5.rpt``) places 3,016 of its 4,288 violations in
+the 10 µm strip of lane 1's channel beside the pin edge of the lane's kept banks (x from 161 to
+171 µm), 455 in the same strip of lane 0's channel beside its received banks, 406 in the middle of
+lane 1's channel, 208 beside lane 1's received banks, 27 in lane 2's channel and 173 elsewhere.
+
+The strips are the densest part of the placement: in 10 µm bins, lane 0's and lane 1's channels run at
+50 to 65% of their area in cells, and the bins at the pin edges reach 85 to 88%. In the 10 by 30 µm
+strip beside lane 1's upper kept bank the global-route database holds 537 buffers named ``wire``
+and 261 named ``load_slew``, and the placement database already 510 and 257, from the repair after
+global placement. Traced back through the buffers,
+496 of them start at the lane's write data inverters, the ``kept_reg_data`` nets: each bit drives the
+same write data pin on both stacked kept banks, 47 µm apart, from the INVxp67 that synthesis puts
+after the register's inverted output. The banks allow 227 ps of slew at their inputs, 170 ps with the
+repair's 25% margin, and an INVxp67 gives 185 to 221 ps there at SS. The repair buffers such a net
+with two or three buffers rather than sizing its driver, and places the buffers next to the bank pins.
+In a what-if on the global placement, the same nets see 90 to 104 ps from an INVx3 and 79 to 92 ps from
+an INVx4 without any buffer. The received banks' ``recv_reg_data`` nets have the same form. Trial 16
+sizes every driver of a bank input before the repair (``runs/trial16.rst``).

@@ -1,0 +1,56 @@
+Trial 16: bank input drivers sized before repair, and wide leaf clusters split
+===============================================================================
+
+Trial 16 takes trial 15's synthesis, floorplan and global placement, which its flow leaves unchanged,
+and adds two fixes that trial 15's databases called for:
+
+- Every driver of a bank input is sized up within its own family and threshold voltage before the
+  repair after global placement, until each bank pin on its net sees at most 120 ps at SS
+  (``flow/resize.tcl``, commit 29e917b). In trial 15 the repair buffered the write data nets of the
+  stacked banks instead, and its buffers crowded the strips where the detailed route kept its
+  violations (``runs/trial15.rst``, where the route's violations lie).
+- The tree stage splits each leaf net that spans more than the 45 µm cluster diameter at the widest
+  gap between its sinks, and hangs the far group on a copy of the leaf buffer
+  (``flow/scripts/leaf_split.tcl``, commit d86d6bc). On trial 15's tree this took the clock pins over
+  60 ps at TT, by the M5 estimate, from 81 to none (worst 97.9 to 46.4 ps), and left the ``clk``
+  skew and insertion at 100.0 ps and 522.0 ps.
+
+The trial runs at commit 29e917b in ``build/flow-t16``, from trial 15's ``3_3_place_gp`` database, on
+8 threads to global routing and 12 in detailed routing. ``make flow-final FLOW_VARIANT_NAME=t16`` at
+that commit repeats it from synthesis.
+
+Placement
+---------
+
+The sizing pass sized 2,422 bank input drivers, and 368 of them are still over 120 ps at their
+largest size. Those were not traced.
+
+========================================  ======================  ======================
+Figure                                    Trial 15                Trial 16
+========================================  ======================  ======================
+Slew violations found by the repair       5,942                   3,783
+Buffers inserted by the repair            16,196 in 5,194 nets    10,014 in 3,097 nets
+Setup after placement, SS                 +0.2 ps                 -2.9 ps, TNS -2.9 ps
+Hold after placement, FF                  -8.7 ps                 -9.7 ps
+========================================  ======================  ======================
+
+Share of each 10 µm bin in cells after detailed placement, at the pin edges where trial 15's route
+kept most of its violations:
+
+========================================  ======================  ======================
+Bin (lower left corner, µm)               Trial 15                Trial 16
+========================================  ======================  ======================
+Lane 0, received banks' edge (80, 70)     86%                     65%
+Lane 0, received banks' edge (80, 80)     76%                     62%
+Lane 1, kept banks' edge (160, 70)        68% (a)                 46% (a)
+Lane 1, received banks' edge (190, 70)    85%                     64%
+Lane 1, received banks' edge (190, 80)    88%                     74%
+========================================  ======================  ======================
+
+(a) The bin holds 1 µm of the bank, so its share of free area is about a tenth higher.
+
+Tree stage
+----------
+
+The stage split 13 leaf nets, five of them in lane 2's tree, where trial 15's tree on its own
+placement would have split 15. The stage was running when this record was written.

@@ -41,18 +41,22 @@ and RTL of commit c1430be:
 - Global routing repairs timing once more after its last legalization.
 
 Trial 12 (`runs/trial12.rst`) carried the new flow to global routing on the frozen RTL. Trial 13
-(`runs/trial13.rst`) added the result register and the new grid. Its global-route stage read
+(`runs/trial13.rst`) added the result register and the new grid; its global-route stage read
 -159.7 ps, because the tap search counted lane 2's bank clock advance from the block's mean register
-arrival and took a tap 161.6 ps early, past the 130 ps ceiling (design review row 24). Its detailed
-route left 40,534 violations after three passes, against trial 11's 18,040, and was stopped before it
-ended. Trial 14 (`runs/trial14.rst`) counted each group's advance from its own lane's registers and
-read -34.3 ps at global routing; its machine was replaced during its detailed route, and it has no
-routed database. Trial 15 (`runs/trial15.rst`, flow of commit c76f1e3) adds the redrawn stacks, the
-tap copies and the second repair at global routing. It is the first trial to reach the detailed route
-with global-route setup met (0.0 ps, TNS 0), hold met at both corners (10.0 ps) and no overflow.
-Its detailed route left 85,215 violations after pass 0, against trial 14's 103,828 and trial 11's
-75,336, with M6 spacing down from 10,384 (trial 13) to 70; it was still running when these figures
-were written.
+arrival (design review row 24), and its detailed route was stopped in its fourth pass, with 40,534
+violations after pass 2.
+Trial 14 (`runs/trial14.rst`) read -34.3 ps at global routing and lost its route with its machine.
+Trial 15 (`runs/trial15.rst`, flow of commit c76f1e3) added the redrawn stacks, the tap copies and
+the second repair at global routing, and was the first trial to reach the detailed route with
+global-route setup met (0.0 ps, TNS 0), hold met at both corners (10.0 ps) and no overflow. Its
+route took 3 h 53 min to pass 6 and stood at 3,885 violations, losing about a tenth a pass, and was
+stopped with no database. 3,016 of the violations after pass 5 lay in the 10 µm strip beside lane
+1's kept bank pins, where the repair had placed two or three buffers on each of the banks' write
+data nets, at 85 to 88% cell density. Trial 16 (`runs/trial16.rst`, commit 29e917b) sizes every
+bank input driver before that repair instead (10,014 repair buffers against 16,196, the edge strips
+at 46 to 74%) and splits the leaf nets that the tree builder made wider than its cluster diameter;
+it was in its tree stage when these figures were written, and no trial since trial 11 has been
+signed off. Every open miss and the attempts at it are in `runs/closure_attempts.rst`.
 The routed-database repair runs in two processes, but its incremental detailed route needs about
 45 GB on this block and has not finished on this machine, so no repaired database exists.
 
