@@ -96,6 +96,7 @@ reset4-slang:
 	python3 tests/reset4/reset4.py --slang --work $(DFT_WORK)/reset4_slang
 
 reset4-bad-rtl:
+	mkdir -p $(DFT_WORK)
 	rm -rf $(DFT_WORK)/rtl_no_reset && cp -r rtl $(DFT_WORK)/rtl_no_reset
 	sed -i '/ring_out_frame <= 1.b0;/d' $(DFT_WORK)/rtl_no_reset/rse_ring.sv
 	@if python3 tests/reset4/reset4.py --slang --rtl-dir $(DFT_WORK)/rtl_no_reset \

@@ -334,6 +334,11 @@ buffers at FF run at about 0.6 of their SS delay, so the advance is about 80 ps 
 rounded up). The register-to-SRAM paths keep several hundred ps of setup slack after losing the 80 ps,
 and the SRAM-to-register paths gain it.
 
+Each write data bit drives the same pin on both banks of a stacked pair, 47 µm apart. The banks
+allow 227 ps of slew at their inputs. The driver of every bank input is sized so that its bank pins
+see at most 120 ps at SS, which an INVx3 gives on these nets, so that no repeater stands beside the
+banks' pin edges, where the bank pins must be reached.
+
 Hold buffers are kept off the bank inputs because of their number. One HB1xp67 (0.058 µm²) on each of
 the 4,752 bank inputs of 18 banks would take about 280 µm², more than a fifth of the hold buffer budget
 given below.
