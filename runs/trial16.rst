@@ -53,4 +53,33 @@ Tree stage
 ----------
 
 The stage split 13 leaf nets, five of them in lane 2's tree, where trial 15's tree on its own
-placement would have split 15. The stage was running when this record was written.
+placement would have split 15. It took 34 minutes on 8 threads.
+
+==========================================  ============================  ============================
+Figure                                      Trial 15                      Trial 16
+==========================================  ============================  ============================
+Tree stage, setup at SS                     -4.6 ps, TNS -20.3 ps         -8.2 ps, TNS -17.5 ps
+Tree stage, hold at SS and FF               met, 8.7 ps at FF             11.2 ps and 7.5 ps
+Hold buffers inserted by the stage          1,305                         2,167
+Clock pins over 60 ps at TT (estimate)      81 of 17,170, worst 97.9 ps   none, worst 49.6 ps
+``clk`` skew and insertion (estimate)       100.0 ps, 522.0 ps            74.8 ps, 505.8 ps
+``ring_clk`` skew and insertion             37.6 ps, 279.9 ps             38.1 ps, 280.2 ps
+``make bank-hold``                          pass, advance 65.5 ps or      pass, advance 64.9 ps or
+                                            more, worst input hold        more, worst input hold
+                                            35.6 ps                       35.8 ps, no hold buffer
+==========================================  ============================  ============================
+
+The figures come from ``scripts/clock_slew.tcl``, ``scripts/clock_skew.tcl`` and
+``scripts/bank_hold.tcl`` on the stage's database, with placement parasitics and the M5 clock wire.
+The taps and advances at FF::
+
+    post_cts: banks of u_lane\[0\].u_lane tap clk_pin_buffer (copy bank_clock_tap_0), 0 delay stages, advance 101.3 ps
+    post_cts: banks of u_lane\[1\].u_lane tap clkbuf_0_clk_root (copy bank_clock_tap_1), 0 delay stages, advance 79.3 ps
+    post_cts: banks of u_lane\[2\].u_lane tap wire11123 (copy bank_clock_tap_2), 1 delay stages, advance 96.2 ps
+    post_cts: banks of u_lane\[3\].u_lane tap wire11123 (copy bank_clock_tap_3), 0 delay stages, advance 78.3 ps
+    post_cts: banks of u_repack tap clkbuf_regs_0_clk (copy bank_clock_tap_4), 0 delay stages, advance 64.8 ps
+
+The repacker's group is 0.2 ps short of the 65 ps that the tap search aims at, and inside the 45 ps
+that the banks need. The stage's repair read -35.7 ps on lane 3's ``recv_b`` address input from its pass 300 to its pass
+320, and the stage ended at -8.2 ps. Global routing started at 04:59 and was running when this record
+was written.
