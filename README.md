@@ -64,14 +64,14 @@ The routed-database repair runs in two processes, but its incremental detailed r
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -171.7 ps, 975 endpoints, TNS -31.55 ns | `signoff` slack, trial11 routed |
 | Hold, every mode and corner | 0 ps | -27.7 ps at SS (77 endpoints), -19.0 ps at FF (31), -15.1 ps at TT (5) | `signoff` slack, trial11 routed |
-| Slow-corner setup after the clock tree and after global routing | | -2.2 ps and -24.5 ps; trial 15: -4.6 ps and 0.0 ps | trial11 and trial15, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | -2.2 ps and -24.5 ps; trial 15: -4.6 ps and 0.0 ps; trial 16: -8.2 ps after the tree | trial11, trial15 and trial16, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.7 ps, 790 endpoints | `make ready-timing`, trial11 routed |
 | Detailed route markers | 0 | 36 (3 shorts, no open) | `signoff` routing, trial11 |
 | LVS (GDS trace) | clean | 2 shorts | `signoff` lvs, trial11 |
 | DRC beyond a stock block | none | 2 rules, 4 markers (M4 and M6 spacing at routing markers) | `signoff` drc, trial11, 222 of 1,107 windows |
 | Static IR drop per rail | 3% | 16.00% VDD (112 mV), 10.77% VSS; new grid 2.49% and 2.83% (estimate, not signed off) | `signoff` ir, 32 feed points per rail, trial11; grid analysis in `runs/trial13.rst` |
 | Slew and capacitance | kit limits | 1,607 slew and 20 capacitance pins over at SS | `signoff` electrical, trial11 |
-| Clock pin slew at TT | 60 ps | 82 of 16,115 pins over, worst 152.1 ps | `signoff` clocks, trial11 |
+| Clock pin slew at TT | 60 ps | 82 of 16,115 pins over, worst 152.1 ps; trial 16's tree by estimate: none over, worst 49.6 ps | `signoff` clocks, trial11; `make clock-slew`, trial16 tree stage |
 | Port register skew | 5% of the period | 56.6 ps against 55.6 ps, 3 of 1,598 registers | `signoff` clocks, trial11 |
 | Power, workload at TT | | 126.5 mW, 79.4 mW of it in the banks | `signoff` power, trial11 |
 | Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial11 run |
@@ -84,7 +84,7 @@ The routed-database repair runs in two processes, but its incremental detailed r
 | Off-list instances | 0 | 0 | `make cell-audit`, trial11 routed |
 | SLVT share of instances | at most 32% | 26.93% | `make cell-audit`, trial11 routed |
 | Hold buffers | under 10% of cell area | 2.94% (4,812 instances) | `make cell-audit`, trial11 routed |
-| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 151.9 ps and 575.2 ps, `ring_clk` 33.8 ps and 264.7 ps | `make clock-skew`, trial11 routed |
+| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 151.9 ps and 575.2 ps, `ring_clk` 33.8 ps and 264.7 ps; trial 16's tree by estimate: `clk` 74.8 ps and 505.8 ps | `make clock-skew`, trial11 routed; trial16 tree stage |
 | Bank clock advance at FF | at least 45 ps | 73.8 ps or more; all 4,752 bank inputs meet hold (worst 53.7 ps) with no hold buffer | `make bank-hold`, trial11 routed |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
 | Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (16,103 flops) | `make scan-shift-final`, trial11 |
@@ -129,9 +129,12 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make scan-shift`, `make reset4-netlist`, `make cell-audit`, `make clock-skew` | The project's own checks (see the DFT document) |
 | `make layout-image` | The picture above, from the routed database (needs ImageMagick's `convert`) |
 
-`.ci/run`, which installs what it needs and runs `make ci`, took 24 minutes on 15 cores from a clean
-clone with an empty HOME (commit a0db84d), while a trial's flow shared the machine, and 19 minutes
-(1,152 s) on a fresh CI machine at commit e24b608. `build/` holds every result and can be a
+`.ci/run`, which installs what it needs and runs `make ci`, passed from a clean clone with an empty
+HOME at commit 03bd894 in 25 minutes (1,524 s) on 15 cores, while trial 16's global route ran on 8
+threads beside it. CI runs the flow through global placement, the constraint, floorplan and early
+sign-off checks on that database, the RTL four-state run and the function checks; the netlist
+simulations run in `make routed-checks`. The CI run of commit 665bf33, which still ran the netlist
+simulations, took 2,269 s. `build/` holds every result and can be a
 link to a cache folder; `make` rebuilds it from the committed files.
 
 ## Documents
