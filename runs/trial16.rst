@@ -23,7 +23,16 @@ Placement
 ---------
 
 The sizing pass sized 2,422 bank input drivers, and 368 of them are still over 120 ps at their
-largest size. Those were not traced.
+largest size. ``flow/scripts/bank_input_trace.tcl`` runs the sizing again in memory on the same global placement
+and reports each unmet net; it repeats the stage's counts, 2,422 and 368:
+
+- 313 are write data nets of the kept and received banks (173 and 140), already at the largest
+  inverter, INVx13, spanning 111 to 141 µm (half perimeter) to their two stacked banks, at 120 to
+  173 ps: the driver stands in the channel, away from the bank pin edge.
+- 55 are bank address nets driven by OAI21x1 or AOI21x1, the largest size of their families, each to
+  one bank pin 44 to 65 µm away, at 152 to 199 ps (48 in the lanes, 7 in the repacker).
+- 37 of the 368 are over 170 ps, the banks' 227 ps less the repair's 25% margin, and only those are
+  left for repair to buffer.
 
 ========================================  ======================  ======================
 Figure                                    Trial 15                Trial 16
