@@ -90,5 +90,29 @@ The taps and advances at FF::
 
 The repacker's group is 0.2 ps short of the 65 ps that the tap search aims at, and inside the 45 ps
 that the banks need. The stage's repair read -35.7 ps on lane 3's ``recv_b`` address input from its pass 300 to its pass
-320, and the stage ended at -8.2 ps. Global routing started at 04:59 and was running when this record
-was written.
+320, and the stage ended at -8.2 ps.
+
+Global routing
+--------------
+
+The first start of the stage, at 04:59, ended with its machine's session. The stage ran again from
+the tree stage's database and took 1 h 12 min on 8 threads, at 4.9 GB at its peak.
+
+==========================================  ============================  ============================
+Figure                                      Trial 15                      Trial 16
+==========================================  ============================  ============================
+Routed nets                                 142,545                       135,633
+Wire length                                 1,897,764 µm                  1,859,907 µm
+Overflow                                    none                          none
+Usage M2 / M3 / M4                          36.1% / 38.2% / 34.6%         35.0% / 36.9% / 34.3%
+Repair of slew and capacitance              1,262 buffers in 627 nets     1,202 buffers in 608 nets
+Setup before the stage's timing repair      -124.5 ps, 513 endpoints      -123.5 ps, 1,265 endpoints
+Setup and hold at the stage's end, SS       0.0 ps, TNS 0; hold 10.0 ps   +0.1 ps, TNS 0; hold 10.0 ps
+Hold at the stage's end, FF                 10.0 ps                       9.7 ps
+==========================================  ============================  ============================
+
+The worst setup endpoints before the repair were bank clock gate enables and the lanes'
+``kept_reg_data`` registers, as in trial 15. Four hold endpoints were left under the 10 ps repair margin
+at the second repair, the worst at 9.7 ps at FF, all above zero.
+
+The detailed route started at 06:58 on 12 threads.
