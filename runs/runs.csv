@@ -40,3 +40,5 @@ trial15,c76f1e3,5_2_route pass 6 (stopped),,,,,3885,,
 trial16,29e917b,3_5_place_dp,-2.9,-2.9,-9.7,,,,
 trial16,29e917b,4_cts,-8.2,-17.5,7.5,,,,
 trial16,29e917b,5_1_grt,0.1,0.0,9.7,0,,,
+trial16,29e917b,5_2_route pass 0,,,,,74129,,
+trial16,29e917b,5_2_route pass 12 (end),,,,,0,,

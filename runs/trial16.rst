@@ -115,4 +115,40 @@ The worst setup endpoints before the repair were bank clock gate enables and the
 ``kept_reg_data`` registers, as in trial 15. Four hold endpoints were left under the 10 ps repair margin
 at the second repair, the worst at 9.7 ps at FF, all above zero.
 
-The detailed route started at 06:58 on 12 threads.
+Detailed route
+--------------
+
+The detailed route ran from the saved global route on 12 threads at 06:58
+(``make flow-step STEP=do-5_2_route FLOW_VARIANT_NAME=t16 FLOW_THREADS=12``), alone on the machine,
+and ended with **no violation** after its pass 12, in 3 h 14 min at 42.2 GB at its peak. The antenna
+check of the stage found no net or pin violation. Fill, the final report and the GDS merge followed in
+5 minutes. Minutes are those of each pass from the router's log.
+
+=====  =====================  =======  =====================  =====================
+Pass   Trial 16 violations    Minutes  Trial 15 violations    Trial 11 violations
+=====  =====================  =======  =====================  =====================
+0      74,129                 48.9     85,215                 75,336
+1      18,965                 56.9     29,034                 20,057
+2      16,240                 35.7     28,331                 18,040
+3      1,259                  19.1     7,825                  2,048
+4      310                    4.5      4,965                  746
+5      140                    2.7      4,288                  443
+6      90                     2.1      3,885 (stopped)        366
+7      36                     4.3                             242
+8      24                     1.6                             207
+9      24                     1.8                             169
+10     11                     0.9                             85
+11     11                     0.4                             75
+12     0                      1.3                             50
+13                                                            36
+14                                                            36 (end)
+=====  =====================  =======  =====================  =====================
+
+From pass 3 on, trial 16 stands below trial 11 at every pass, where trial 15 stood four to eleven
+times above it. Trial 16's first three passes took 1.8 to 2.4 times as long as trial 11's, as trial
+15's did; both carry the grid of trial 13 (M8 straps on every rail, M9 straps every 2.7 µm) and trial
+11 does not, but the cause of the longer passes was not measured.
+
+The routed database is ``build/flow-t16/results/asap7/ixia_rse/base/6_final.odb`` (the run's folder,
+not committed). Its instances: 132,750 standard cells (without fill and taps), 17,152 of them
+registers, 16,796 timing repair buffers and 18 banks (the final report's counts).
