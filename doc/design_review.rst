@@ -253,7 +253,8 @@ run in the first full layout pass, and the status column names the run record on
        ``signoff`` routing
      - trial 15: 3,016 of 4,288 violations after pass 5 in the strip beside lane 1's kept banks, route
        stopped after pass 6; trial 16: 10,014 repair buffers against 16,196, the edge bins at 46 to
-       74%; open until routed
+       74%, and its detailed route ended with no violation after pass 12 (1,259 after pass 3
+       against trial 15's 7,825); open until ``signoff`` routing passes
    * - 28
      - The tree builder can gather two distant groups of registers into one leaf cluster, up to
        119 µm across against its 45 µm diameter, and the leaf buffer drives both through unbuffered

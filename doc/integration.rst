@@ -7,8 +7,11 @@ abuts the notch's two inner edges, and its DMA sits across the port on the left 
 registers and behaviour are defined in the Ixia-RSE interface specification, and the floorplan, budgets
 and estimates in the Ixia-RSE specification.
 
-Measured figures in these notes come from run trial11, the last routed trial, and from its full
-sign-off run. The block is not signed off, and its open items are given under Open items.
+The committed views (abstract, timing models and pin order) come from run trial16, the best routed
+trial, whose routed database has had the layout and timing checks of sign-off but no whole sign-off
+run. The other measured figures in these notes still come from run trial11 and its full sign-off
+run, unless they name trial 16. The block is not signed off, and its open items are given under Open
+items.
 
 Outline
 -------
@@ -48,7 +51,7 @@ Pins
      - Pins
      - Count
      - Layer
-     - Position in trial 11
+     - Position in trial 16
    * - Left
      - DMA input
      - 263
@@ -63,7 +66,7 @@ Pins
      - RX
      - 269
      - M5
-     - x from 207.9 to 405.5
+     - x from 209.4 to 408.4
    * - Notch, left edge
      - TX
      - 269
@@ -336,8 +339,8 @@ derate and no clock uncertainty. The kit's extraction rules hold one RC corner, 
 the corners hold the same parasitics. The banks are empty cells in the GDS, because the kit ships no
 layout for ``fakeram7_64x256``.
 
-The views of trial 11 were built from its routed database, which has had no repair after routing, so
-their timing is not final.
+The views of trial 16 were built from its routed database, which has had no repair after routing
+(slow-corner setup -88.0 ps inside the block), so their timing is not final.
 
 Host programming
 ----------------

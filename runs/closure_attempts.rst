@@ -11,8 +11,32 @@ tool was run for this record.
 No trial after trial 11 has a routed database. Trial 13's detailed route was stopped in its fourth
 pass, trial 14's was lost with its machine in its fifth pass, and trial 15's was stopped after its
 pass 6, at 3,885 violations, since at about a tenth fewer a pass it would not have ended in its
-session. Every result after trial 11 is therefore an estimate from an earlier
+session. Every result from trials 12 to 15 is therefore an estimate from an earlier
 stage, and none of them is signed off.
+
+Trial 16 (``runs/trial16.rst``) carries every fix below that the records name up to trial 15, and
+its detailed route ended with no violation after pass 12. The layout and timing checks of sign-off
+ran on it as a partial run; the attempts below that trial 16 carries now have these sign-off results:
+
+=============  ===========================================  ======================================
+Miss           Trial 11 (whole run)                         Trial 16 (partial run)
+=============  ===========================================  ======================================
+routing        36 markers, 3 shorts                         router: 0 after pass 12; sign-off's
+                                                            check had not ended when written
+lvs            2 shorts                                     passes
+drc            M4.S.2 and M6.S.1, 2 markers each            had not ended when written
+slack          setup -171.7 ps, TNS -31.55 ns; hold         setup -88.0 ps, TNS -10.37 ns; hold
+               -27.7 ps at SS                               -3.1 ps at FF (func), -18.5 ps at SS
+                                                            on ``rst_n`` (shift)
+electrical     1,607 slew pins at SS, worst 492 ps          70 slew pins at SS, worst 682.8 ps
+clocks         82 clock pins over 60 ps; port skew          had not ended when written
+               56.6 ps against 55.6 ps
+ir             VDD 16.00%, VSS 10.77%                       VDD 2.62%, VSS 3.61%
+clock skew     ``clk`` 151.9 ps, 575.2 ps                   ``clk`` 127.2 ps, 539.4 ps
+(own target)
+=============  ===========================================  ======================================
+
+The sections below keep the attempts as the run records give them, up to trial 15.
 
 Routing
 -------

@@ -42,3 +42,4 @@ trial16,29e917b,4_cts,-8.2,-17.5,7.5,,,,
 trial16,29e917b,5_1_grt,0.1,0.0,9.7,0,,,
 trial16,29e917b,5_2_route pass 0,,,,,74129,,
 trial16,29e917b,5_2_route pass 12 (end),,,,,0,,
+trial16,29e917b,6_final (signoff layout and timing checks only),-88.0,-10370,-18.5,,,16587,132750

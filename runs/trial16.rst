@@ -152,3 +152,57 @@ times above it. Trial 16's first three passes took 1.8 to 2.4 times as long as t
 The routed database is ``build/flow-t16/results/asap7/ixia_rse/base/6_final.odb`` (the run's folder,
 not committed). Its instances: 132,750 standard cells (without fill and taps), 17,152 of them
 registers, 16,796 timing repair buffers and 18 banks (the final report's counts).
+
+Sign-off of the routed database
+-------------------------------
+
+The layout and timing checks of sign-off ran on the routed database at 10:25, as a partial run:
+``signoff run signoff/ixia_rse.toml --only
+placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,ir,power -j 10
+-D results=build/flow-t16/results/asap7/ixia_rse/base --out build/signoff-t16-layout``. Its verdict
+is SIGNOFF PARTIAL by its nature; the function, logic, timing-constraint and project checks were not
+run on this database, and no whole run of trial 16 exists yet. The checks that had ended when this
+record was written:
+
+===========  =========================================  ===========================================
+Check        Trial 16                                   Trial 11 (whole run)
+===========  =========================================  ===========================================
+lvs          pass: every item passes, and the only      2 shorts
+             failure is the stale pending row
+placement    pass                                       pass
+grid         pass                                       pass
+macros       pass                                       pass
+parasitics   pass                                       pass
+power        pass                                       pass
+slack        setup -88.0 ps at SS, 360 of 39,068        setup -171.7 ps, 975 of 36,994 endpoints,
+             endpoints, TNS -10.37 ns; hold -3.1 ps at  TNS -31.55 ns; hold -27.7 ps at SS,
+             FF (12 endpoints) in func; in shift,       -19.0 ps at FF, -15.1 ps at TT
+             ``rst_n`` into the core reset's first
+             register -18.5 ps at SS, -14.4 ps at TT,
+             -12.9 ps at FF (13 endpoints)
+electrical   slew over 320 ps at 70 pins at SS (worst   slew over 320 ps at 1,607 pins at SS
+             682.8 ps), 8 at TT, 5 at FF; no            (worst 492 ps), capacitance over at 20 to
+             capacitance item fails                     23 pins
+ir           VDD 2.62% (pass), VSS 3.61% (25.3 mV,      VDD 16.00%, VSS 10.77%
+             at lane 2's clock buffers) against 3%
+===========  =========================================  ===========================================
+
+The worst setup path runs from lane 2's ``holds_result[0]`` through the steering unit to lane 0's
+``kept_reg_data[118]``: 1.02 ns from lane 2's clock pin to the data pin, across the die, with eight wire
+buffers on it. Its cause was not traced further in this session. The worst hold path at FF is a scan
+path inside lane 2 (``recv_reg_data[128]`` to the scan input of ``recv_reg_data[196]``). The shift-mode
+hold miss is the reset input's path with its port budget.
+
+The project's own checks on the routed database (``make cell-audit``, and ``make clock-skew`` and
+``make bank-hold`` with the final SPEF):
+
+- Cell audit: passes; no off-list instance, SLVT share 25.34%, 4,371 hold buffers at 2.69% of cell
+  area, 132,750 standard cells and 18 banks, every signal net routed.
+- Register skew and insertion at SS: ``clk`` 127.2 ps and 539.4 ps (trial 11: 151.9 ps and 575.2 ps),
+  against 40 ps and 350 ps; ``ring_clk`` 35.5 ps and 275.6 ps, which meet both.
+- Bank input hold at FF (``make bank-hold``): passes; clock advance at least 78.3 ps against the
+  45 ps needed, all 4,752 bank inputs meet hold, worst 25.4 ps (lane 2's ``kept_b`` write data), with
+  no hold buffer on a bank input.
+
+The views and the pin order were built from this database (``make views FLOW_VARIANT_NAME=t16``; the
+views check passes and rejects each of its bad cases) and committed.

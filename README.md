@@ -16,61 +16,55 @@ and the repacker's two banks at the left.
 
 ## Status
 
-The block is not signed off. The last full `signoff` run is that of trial 11 (`runs/trial11.rst`,
-`build/signoff-r11`, recorded in `runs/signoff.csv`): SIGNOFF OPEN, 21 checks pass, and the seven that
-fail (routing, lvs, drc, slack, electrical, clocks and ir) are in `signoff/pending` with their figures
-and the fix tried for each since. The table below gives trial 11's figures unless it names another run.
+The block is not signed off. Trial 16 (`runs/trial16.rst`, flow of commit 29e917b) is the best routed
+database: its detailed route ended with no violation after pass 12, and the layout and timing checks
+of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). LVS passes there, and
+setup, hold, slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
+of trial 16 exists yet: the last whole run is trial 11's (`runs/trial11.rst`, `build/signoff-r11`,
+recorded in `runs/signoff.csv`, SIGNOFF OPEN with 21 checks passed). `signoff/pending` gives trial
+16's figure for each item that its partial run judged, and trial 11's for routing, drc and clocks,
+which that run had not finished judging when these figures were written. The table below names the
+run of each figure.
 
 Since trial 11 each miss was traced to its cause on trial 11's databases, and the fixes are in the flow
-and RTL of commit c1430be:
+and RTL that trial 16 ran:
 
 - Setup. The extraction holds 1.16 times the platform's wire capacitance, so `flow/set_rc.tcl` fits
-  the layer values to it, and the global-route stage of trial 12 read -1.1 ps where trial 11's read
-  -24.5 ps. The lane-to-repacker unload path could not close in one cycle (1,157 ps of data against
-  1,055 ps in trial 12's placement), so each lane now registers its result word (commit c7a99a5,
-  freeze declared again in `runs/rtl_freeze.rst`), and trial 13's placement ends at -3.9 ps.
-- Slew. The repair counted nets and sign-off pins. Every repair now keeps a 25% margin.
-- IR. The grid's M8 straps were cut at the rails' own stacks. The new grid reads 2.49% (VDD) and 2.83%
-  (VSS) with sign-off's drop method on trial 11's database, against 16.00% and 10.77%.
-- Routing. Stacked banks stand ten tracks apart, and the detailed route runs to convergence. The new
-  grid's stack pads (54 nm on M6, off the track grid) doubled the route's violations in trials 13
-  and 14. The supply grid stage now redraws the stacks below M8 as one-cut stacks on the signal
-  tracks (`flow/restack.tcl`, `runs/trial15.rst`).
-- Clock tree. Bank gates are eight-drive cells beside their banks, and clusters span 45 µm. Each
-  bank group's driver hangs on a copy of its tap buffer, off the trunk nets.
+  the layer values to it. The lane-to-repacker unload path could not close in one cycle, so each lane
+  now registers its result word (commit c7a99a5, freeze declared again in `runs/rtl_freeze.rst`).
+  Trial 16 reads -88.0 ps routed (TNS -10.37 ns), against trial 11's -171.7 ps (TNS -31.55 ns).
+- Slew. The repair counted nets and sign-off pins. Every repair now keeps a 25% margin. Trial 16 has
+  70 pins over at SS, against 1,607.
+- IR. The grid's M8 straps were cut at the rails' own stacks. The new grid reads 2.62% (VDD) and
+  3.61% (VSS) on trial 16, against 16.00% and 10.77% on trial 11.
+- Routing. Stacked banks stand ten tracks apart, the supply stacks below M8 are one-cut stacks on the
+  signal tracks (`flow/restack.tcl`), and the detailed route runs to convergence. Trial 15's route
+  kept thousands of violations beside the banks' pin edges, where repair had buffered the banks'
+  write data nets to 85–88% cell density; trial 16 sizes every bank input driver before that repair
+  (`flow/resize.tcl`, design review row 27), and its route ends at zero.
+- Clock tree. Bank gates are eight-drive cells beside their banks, clusters span 45 µm, each bank
+  group's driver hangs on a copy of its tap buffer, and leaf nets wider than a cluster are split
+  (`flow/scripts/leaf_split.tcl`, design review row 28). `clk` skew is 127.2 ps routed, against the
+  40 ps target.
 - Global routing repairs timing once more after its last legalization.
 
-Trial 12 (`runs/trial12.rst`) carried the new flow to global routing on the frozen RTL. Trial 13
-(`runs/trial13.rst`) added the result register and the new grid; its global-route stage read
--159.7 ps, because the tap search counted lane 2's bank clock advance from the block's mean register
-arrival (design review row 24), and its detailed route was stopped in its fourth pass, with 40,534
-violations after pass 2.
-Trial 14 (`runs/trial14.rst`) read -34.3 ps at global routing and lost its route with its machine.
-Trial 15 (`runs/trial15.rst`, flow of commit c76f1e3) added the redrawn stacks, the tap copies and
-the second repair at global routing, and was the first trial to reach the detailed route with
-global-route setup met (0.0 ps, TNS 0), hold met at both corners (10.0 ps) and no overflow. Its
-route took 3 h 53 min to pass 6 and stood at 3,885 violations, losing about a tenth a pass, and was
-stopped with no database. 3,016 of the violations after pass 5 lay in the 10 µm strip beside lane
-1's kept bank pins, where the repair had placed two or three buffers on each of the banks' write
-data nets, at 85 to 88% cell density. Trial 16 (`runs/trial16.rst`, commit 29e917b) sizes every
-bank input driver before that repair instead (10,014 repair buffers against 16,196, the edge strips
-at 46 to 74%) and splits the leaf nets that the tree builder made wider than its cluster diameter;
-it was in its tree stage when these figures were written, and no trial since trial 11 has been
-signed off. Every open miss and the attempts at it are in `runs/closure_attempts.rst`.
-The routed-database repair runs in two processes, but its incremental detailed route needs about
-45 GB on this block and has not finished on this machine, so no repaired database exists.
+Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
+them reached a routed database. Every open miss and the attempts at it are in
+`runs/closure_attempts.rst`. The routed-database repair (`make flow-eco`) runs in two processes, but
+its incremental detailed route needs about 45 GB on this block and has not finished on this machine,
+so no repaired database exists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slow-corner setup at 1,111 ps | 0 ps | -171.7 ps, 975 endpoints, TNS -31.55 ns | `signoff` slack, trial11 routed |
-| Hold, every mode and corner | 0 ps | -27.7 ps at SS (77 endpoints), -19.0 ps at FF (31), -15.1 ps at TT (5) | `signoff` slack, trial11 routed |
-| Slow-corner setup after the clock tree and after global routing | | -2.2 ps and -24.5 ps; trial 15: -4.6 ps and 0.0 ps; trial 16: -8.2 ps after the tree | trial11, trial15 and trial16, flow reports |
+| Slow-corner setup at 1,111 ps | 0 ps | -88.0 ps, 360 endpoints, TNS -10.37 ns (trial 11: -171.7 ps, 975, -31.55 ns) | `signoff` slack, trial16 routed (partial run) |
+| Hold, every mode and corner | 0 ps | func: -3.1 ps at FF (12 endpoints); shift: -18.5 ps at SS on `rst_n` into the core reset (1), -14.4 ps at TT, -12.9 ps at FF (13) | `signoff` slack, trial16 routed (partial run) |
+| Slow-corner setup after the clock tree and after global routing | | trial 16: -8.2 ps and +0.1 ps (trial 11: -2.2 ps and -24.5 ps) | trial16 and trial11, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.7 ps, 790 endpoints | `make ready-timing`, trial11 routed |
-| Detailed route markers | 0 | 36 (3 shorts, no open) | `signoff` routing, trial11 |
-| LVS (GDS trace) | clean | 2 shorts | `signoff` lvs, trial11 |
+| Detailed route markers | 0 | router: 0 after pass 12; `signoff` routing not yet judged on trial 16 (trial 11: 36 markers, 3 shorts) | trial16 route log; `signoff` routing, trial11 |
+| LVS (GDS trace) | clean | clean (trial 11: 2 shorts) | `signoff` lvs, trial16 routed (partial run) |
 | DRC beyond a stock block | none | 2 rules, 4 markers (M4 and M6 spacing at routing markers) | `signoff` drc, trial11, 222 of 1,107 windows |
-| Static IR drop per rail | 3% | 16.00% VDD (112 mV), 10.77% VSS; new grid 2.49% and 2.83% (estimate, not signed off) | `signoff` ir, 32 feed points per rail, trial11; grid analysis in `runs/trial13.rst` |
-| Slew and capacitance | kit limits | 1,607 slew and 20 capacitance pins over at SS | `signoff` electrical, trial11 |
+| Static IR drop per rail | 3% | 2.62% VDD, 3.61% VSS (25.3 mV) | `signoff` ir, 32 feed points per rail, trial16 routed (partial run) |
+| Slew and capacitance | kit limits | 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF; no capacitance pin over | `signoff` electrical, trial16 routed (partial run) |
 | Clock pin slew at TT | 60 ps | 82 of 16,115 pins over, worst 152.1 ps; trial 16's tree by estimate: none over, worst 49.6 ps | `signoff` clocks, trial11; `make clock-slew`, trial16 tree stage |
 | Port register skew | 5% of the period | 56.6 ps against 55.6 ps, 3 of 1,598 registers | `signoff` clocks, trial11 |
 | Power, workload at TT | | 126.5 mW, 79.4 mW of it in the banks | `signoff` power, trial11 |
@@ -78,14 +72,14 @@ The routed-database repair runs in two processes, but its incremental detailed r
 | Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial11 |
 | Coverage | 90% of lines and branches | 98.28% and 98.07% | `signoff` coverage, trial11 run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, run of commit c7a99a5's checks (`runs/rtl_freeze.rst`) |
-| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register | `signoff` size and placement, trial11; trial13 synthesis |
+| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`) | `signoff` size and placement, trial11; trial13 synthesis |
 | SRAM macros | 4L + 2 = 18 | 18 | trial11 |
 | Starting utilization on the L | 53% | 52.7% | trial11 floorplan |
-| Off-list instances | 0 | 0 | `make cell-audit`, trial11 routed |
-| SLVT share of instances | at most 32% | 26.93% | `make cell-audit`, trial11 routed |
-| Hold buffers | under 10% of cell area | 2.94% (4,812 instances) | `make cell-audit`, trial11 routed |
-| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 151.9 ps and 575.2 ps, `ring_clk` 33.8 ps and 264.7 ps; trial 16's tree by estimate: `clk` 74.8 ps and 505.8 ps | `make clock-skew`, trial11 routed; trial16 tree stage |
-| Bank clock advance at FF | at least 45 ps | 73.8 ps or more; all 4,752 bank inputs meet hold (worst 53.7 ps) with no hold buffer | `make bank-hold`, trial11 routed |
+| Off-list instances | 0 | 0 | `make cell-audit`, trial16 routed |
+| SLVT share of instances | at most 32% | 25.34% | `make cell-audit`, trial16 routed |
+| Hold buffers | under 10% of cell area | 2.69% (4,371 instances) | `make cell-audit`, trial16 routed |
+| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 127.2 ps and 539.4 ps, `ring_clk` 35.5 ps and 275.6 ps | `make clock-skew`, trial16 routed |
+| Bank clock advance at FF | at least 45 ps | 78.3 ps or more; all 4,752 bank inputs meet hold (worst 25.4 ps) with no hold buffer | `make bank-hold`, trial16 routed |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
 | Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (16,103 flops) | `make scan-shift-final`, trial11 |
 | Four-state reset | no control output unknown | passes on the synthesized and the routed netlist | `make reset4-netlist`, `make reset4-final`, trial11 |
