@@ -203,6 +203,12 @@ The project's own checks on the routed database (``make cell-audit``, and ``make
 - Bank input hold at FF (``make bank-hold``): passes; clock advance at least 78.3 ps against the
   45 ps needed, all 4,752 bank inputs meet hold, worst 25.4 ps (lane 2's ``kept_b`` write data), with
   no hold buffer on a bank input.
+- Paths from ``dma_out_ready`` at SS (``make ready-timing``): pass, +10.4 ps over 790 endpoints
+  (trial 11: +7.7 ps).
+
+The other routed checks (``make routed-checks``: the scan shift and four-state reset simulations of
+the routed netlist, the placed-database checks and each check's bad case) were not run on trial 16 in
+this session. The README's picture was drawn from this database (``make layout-image``).
 
 The views and the pin order were built from this database (``make views FLOW_VARIANT_NAME=t16``; the
 views check passes and rejects each of its bad cases) and committed.

@@ -9,8 +9,8 @@ banks, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed and filled database of run trial11 (RTL of commit 0ebcb78, flow of commit
-6201877): the L-shaped core with the packet engine's notch at the upper right, lanes 0 to 2 along the
+The picture is the routed and filled database of run trial16 (flow of commit 29e917b, `make layout-image`):
+the L-shaped core with the packet engine's notch at the upper right, lanes 0 to 2 along the
 bottom and lane 3 at the top, each a tile of four banks with its logic in the channel between them,
 and the repacker's two banks at the left.
 
@@ -59,7 +59,7 @@ so no repaired database exists.
 | Slow-corner setup at 1,111 ps | 0 ps | -88.0 ps, 360 endpoints, TNS -10.37 ns (trial 11: -171.7 ps, 975, -31.55 ns) | `signoff` slack, trial16 routed (partial run) |
 | Hold, every mode and corner | 0 ps | func: -3.1 ps at FF (12 endpoints); shift: -18.5 ps at SS on `rst_n` into the core reset (1), -14.4 ps at TT, -12.9 ps at FF (13) | `signoff` slack, trial16 routed (partial run) |
 | Slow-corner setup after the clock tree and after global routing | | trial 16: -8.2 ps and +0.1 ps (trial 11: -2.2 ps and -24.5 ps) | trial16 and trial11, flow reports |
-| Paths from `dma_out_ready` at SS | 0 ps | +7.7 ps, 790 endpoints | `make ready-timing`, trial11 routed |
+| Paths from `dma_out_ready` at SS | 0 ps | +10.4 ps, 790 endpoints | `make ready-timing`, trial16 routed |
 | Detailed route markers | 0 | router: 0 after pass 12; `signoff` routing not yet judged on trial 16 (trial 11: 36 markers, 3 shorts) | trial16 route log; `signoff` routing, trial11 |
 | LVS (GDS trace) | clean | clean (trial 11: 2 shorts) | `signoff` lvs, trial16 routed (partial run) |
 | DRC beyond a stock block | none | 2 rules, 4 markers (M4 and M6 spacing at routing markers) | `signoff` drc, trial11, 222 of 1,107 windows |
