@@ -183,6 +183,9 @@ slack        setup -88.0 ps at SS, 360 of 39,068        setup -171.7 ps, 975 of 
 electrical   slew over 320 ps at 70 pins at SS (worst   slew over 320 ps at 1,607 pins at SS
              682.8 ps), 8 at TT, 5 at FF; no            (worst 492 ps), capacitance over at 20 to
              capacitance item fails                     23 pins
+drc          pass: no rule beyond a stock block's in    M4.S.2 and M6.S.1, 2 markers each, in 222
+             219 of 1,092 windows; the only failure is  of 1,107 windows
+             the stale pending row
 ir           VDD 2.62% (pass), VSS 3.61% (25.3 mV,      VDD 16.00%, VSS 10.77%
              at lane 2's clock buffers) against 3%
 ===========  =========================================  ===========================================

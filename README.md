@@ -18,11 +18,11 @@ and the repacker's two banks at the left.
 
 The block is not signed off. Trial 16 (`runs/trial16.rst`, flow of commit 29e917b) is the best routed
 database: its detailed route ended with no violation after pass 12, and the layout and timing checks
-of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). LVS passes there, and
+of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). LVS and DRC pass there, and
 setup, hold, slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
 of trial 16 exists yet: the last whole run is trial 11's (`runs/trial11.rst`, `build/signoff-r11`,
 recorded in `runs/signoff.csv`, SIGNOFF OPEN with 21 checks passed). `signoff/pending` gives trial
-16's figure for each item that its partial run judged, and trial 11's for routing, drc and clocks,
+16's figure for each item that its partial run judged, and trial 11's for routing and clocks,
 which that run had not finished judging when these figures were written. The table below names the
 run of each figure.
 
@@ -62,7 +62,7 @@ so no repaired database exists.
 | Paths from `dma_out_ready` at SS | 0 ps | +10.4 ps, 790 endpoints | `make ready-timing`, trial16 routed |
 | Detailed route markers | 0 | router: 0 after pass 12; `signoff` routing not yet judged on trial 16 (trial 11: 36 markers, 3 shorts) | trial16 route log; `signoff` routing, trial11 |
 | LVS (GDS trace) | clean | clean (trial 11: 2 shorts) | `signoff` lvs, trial16 routed (partial run) |
-| DRC beyond a stock block | none | 2 rules, 4 markers (M4 and M6 spacing at routing markers) | `signoff` drc, trial11, 222 of 1,107 windows |
+| DRC beyond a stock block | none | none (trial 11: 2 rules, 4 markers) | `signoff` drc, trial16 routed (partial run), 219 of 1,092 windows |
 | Static IR drop per rail | 3% | 2.62% VDD, 3.61% VSS (25.3 mV) | `signoff` ir, 32 feed points per rail, trial16 routed (partial run) |
 | Slew and capacitance | kit limits | 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF; no capacitance pin over | `signoff` electrical, trial16 routed (partial run) |
 | Clock pin slew at TT | 60 ps | 82 of 16,115 pins over, worst 152.1 ps; trial 16's tree by estimate: none over, worst 49.6 ps | `signoff` clocks, trial11; `make clock-slew`, trial16 tree stage |
