@@ -209,9 +209,13 @@ The project's own checks on the routed database (``make cell-audit``, and ``make
 - Paths from ``dma_out_ready`` at SS (``make ready-timing``): pass, +10.4 ps over 790 endpoints
   (trial 11: +7.7 ps).
 
-The other routed checks (``make routed-checks``: the scan shift and four-state reset simulations of
-the routed netlist, the placed-database checks and each check's bad case) were not run on trial 16 in
-this session. The README's picture was drawn from this database (``make layout-image``).
+- Scan shift through every chain of the routed netlist (``make scan-shift-final``): pass, 16 chains,
+  17,140 flops.
+- Four-state reset of the routed netlist (``make reset4-final``): pass, no control output unknown in
+  the 200 ``clk`` cycles after reset.
+
+The other routed checks (``make routed-checks``: the simulations of the synthesized netlist, the
+placed-database checks and each check's bad case) were not run on trial 16 in this session. The README's picture was drawn from this database (``make layout-image``).
 
 The views and the pin order were built from this database (``make views FLOW_VARIANT_NAME=t16``; the
 views check passes and rejects each of its bad cases) and committed.

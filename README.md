@@ -81,8 +81,8 @@ so no repaired database exists.
 | Register skew and insertion at SS | 40 ps, 350 ps | `clk` 127.2 ps and 539.4 ps, `ring_clk` 35.5 ps and 275.6 ps | `make clock-skew`, trial16 routed |
 | Bank clock advance at FF | at least 45 ps | 78.3 ps or more; all 4,752 bank inputs meet hold (worst 25.4 ps) with no hold buffer | `make bank-hold`, trial16 routed |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
-| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (16,103 flops) | `make scan-shift-final`, trial11 |
-| Four-state reset | no control output unknown | passes on the synthesized and the routed netlist | `make reset4-netlist`, `make reset4-final`, trial11 |
+| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (17,140 flops) | `make scan-shift-final`, trial16 |
+| Four-state reset | no control output unknown | passes on the synthesized netlist (trial 11) and the routed netlist (trial 16) | `make reset4-netlist`, trial11; `make reset4-final`, trial16 |
 
 The requirements' figure of about 50,000 standard cells was an estimate. The frozen RTL at four lanes
 synthesizes to 115,184 cells in trial 11, and the specification now plans that size. Every unit is
