@@ -29,8 +29,8 @@ slack          setup -171.7 ps, TNS -31.55 ns; hold         setup -88.0 ps, TNS 
                -27.7 ps at SS                               -3.1 ps at FF (func), -18.5 ps at SS
                                                             on ``rst_n`` (shift)
 electrical     1,607 slew pins at SS, worst 492 ps          70 slew pins at SS, worst 682.8 ps
-clocks         82 clock pins over 60 ps; port skew          had not ended when written
-               56.6 ps against 55.6 ps
+clocks         82 clock pins over 60 ps; port skew          32 clock pins over 60 ps, worst
+               56.6 ps against 55.6 ps                      77.0 ps; port skew passes
 ir             VDD 16.00%, VSS 10.77%                       VDD 2.62%, VSS 3.61%
 clock skew     ``clk`` 151.9 ps, 575.2 ps                   ``clk`` 127.2 ps, 539.4 ps
 (own target)

@@ -183,6 +183,10 @@ slack        setup -88.0 ps at SS, 360 of 39,068        setup -171.7 ps, 975 of 
 electrical   slew over 320 ps at 70 pins at SS (worst   slew over 320 ps at 1,607 pins at SS
              682.8 ps), 8 at TT, 5 at FF; no            (worst 492 ps), capacitance over at 20 to
              capacitance item fails                     23 pins
+clocks       clock slew over 60 ps at 32 of 17,152      82 of 16,115 pins over, worst 152.1 ps;
+             pins at TT, worst 77.0 ps (the             port register skew 56.6 ps against
+             partitioner's ``dfar_data``); port         55.6 ps
+             register skew passes
 drc          pass: no rule beyond a stock block's in    M4.S.2 and M6.S.1, 2 markers each, in 222
              219 of 1,092 windows; the only failure is  of 1,107 windows
              the stale pending row

@@ -22,8 +22,8 @@ of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). 
 setup, hold, slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
 of trial 16 exists yet: the last whole run is trial 11's (`runs/trial11.rst`, `build/signoff-r11`,
 recorded in `runs/signoff.csv`, SIGNOFF OPEN with 21 checks passed). `signoff/pending` gives trial
-16's figure for each item that its partial run judged, and trial 11's for routing and clocks,
-which that run had not finished judging when these figures were written. The table below names the
+16's figure for each item that its partial run judged, and trial 11's for routing, which that run
+had not finished judging when these figures were written. The table below names the
 run of each figure.
 
 Since trial 11 each miss was traced to its cause on trial 11's databases, and the fixes are in the flow
@@ -65,8 +65,8 @@ so no repaired database exists.
 | DRC beyond a stock block | none | none (trial 11: 2 rules, 4 markers) | `signoff` drc, trial16 routed (partial run), 219 of 1,092 windows |
 | Static IR drop per rail | 3% | 2.62% VDD, 3.61% VSS (25.3 mV) | `signoff` ir, 32 feed points per rail, trial16 routed (partial run) |
 | Slew and capacitance | kit limits | 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF; no capacitance pin over | `signoff` electrical, trial16 routed (partial run) |
-| Clock pin slew at TT | 60 ps | 82 of 16,115 pins over, worst 152.1 ps; trial 16's tree by estimate: none over, worst 49.6 ps | `signoff` clocks, trial11; `make clock-slew`, trial16 tree stage |
-| Port register skew | 5% of the period | 56.6 ps against 55.6 ps, 3 of 1,598 registers | `signoff` clocks, trial11 |
+| Clock pin slew at TT | 60 ps | 32 of 17,152 pins over, worst 77.0 ps (trial 11: 82 of 16,115, worst 152.1 ps) | `signoff` clocks, trial16 routed (partial run) |
+| Port register skew | 5% of the period | passes (trial 11: 56.6 ps against 55.6 ps, 3 of 1,598 registers) | `signoff` clocks, trial16 routed (partial run) |
 | Power, workload at TT | | 126.5 mW, 79.4 mW of it in the banks | `signoff` power, trial11 |
 | Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial11 run |
 | Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial11 |
