@@ -19,7 +19,7 @@ and the repacker's two banks at the left.
 The block is not signed off. Trial 16 (`runs/trial16.rst`, flow of commit 29e917b) is the best routed
 database: its detailed route ended with no violation after pass 12, and the layout and timing checks
 of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). LVS and DRC pass there, and
-setup, hold, slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
+setup, hold, slew, clock pin slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
 of trial 16 exists yet: the last whole run is trial 11's (`runs/trial11.rst`, `build/signoff-r11`,
 recorded in `runs/signoff.csv`, SIGNOFF OPEN with 21 checks passed). `signoff/pending` gives trial
 16's figure for each item that its partial run judged, and trial 11's for routing, which that run
