@@ -161,8 +161,8 @@ The layout and timing checks of sign-off ran on the routed database at 10:25, as
 placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,ir,power -j 10
 -D results=build/flow-t16/results/asap7/ixia_rse/base --out build/signoff-t16-layout``. Its verdict
 is SIGNOFF PARTIAL by its nature; the function, logic, timing-constraint and project checks were not
-run on this database, and no whole run of trial 16 exists yet. The checks that had ended when this
-record was written:
+run on this database, and no whole run of trial 16 exists yet. The routing check had not ended when
+this record was written, 73 minutes into the run. The checks that had ended:
 
 ===========  =========================================  ===========================================
 Check        Trial 16                                   Trial 11 (whole run)
