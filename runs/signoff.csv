@@ -1,16 +1,16 @@
 name,figure,value
 ixia_rse,bench_pairs_per_cycle,3.67
 ixia_rse,bench_pairs_per_cycle_overall,3.4
-ixia_rse,cell_area_um2,16716.6
-ixia_rse,core_area_um2,102772
-ixia_rse,die_area_um2,105634
+ixia_rse,cell_area_um2,16587.1
+ixia_rse,core_area_um2,103515
+ixia_rse,die_area_um2,106390
 ixia_rse,excepted_endpoints,482
 ixia_rse,exceptions,20
-ixia_rse,hold_slack_ns,-0.027675
+ixia_rse,hold_slack_ns,-0.018482
 ixia_rse,max_delays_ns,6.222
 ixia_rse,period_ns,1.111
-ixia_rse,power_mw,126.533
-ixia_rse,setup_slack_ns,-0.171713
-ixia_rse,synth_cells,115184
-ixia_rse,timed_endpoints,75102
-ixia_rse,wire_length_um,1.69138e+06
+ixia_rse,power_mw,126.589
+ixia_rse,setup_slack_ns,-0.087976
+ixia_rse,synth_cells,117309
+ixia_rse,timed_endpoints,79250
+ixia_rse,wire_length_um,1.62208e+06

@@ -218,8 +218,40 @@ The project's own checks on the routed database (``make cell-audit``, and ``make
 - Four-state reset of the routed netlist (``make reset4-final``): pass, no control output unknown in
   the 200 ``clk`` cycles after reset.
 
-The other routed checks (``make routed-checks``: the simulations of the synthesized netlist, the
-placed-database checks and each check's bad case) were not run on trial 16 in this session. The README's picture was drawn from this database (``make layout-image``).
+The other routed checks ran in a later session (``make -k routed-checks FLOW_VARIANT_NAME=t16
+DFT_WORK=build/dft-t16``, then ``make flow-checks FLOW_VARIANT_NAME=t16`` again after the first
+run's early sign-off was stopped by hand). Every one passes and rejects its bad case, except
+``clock-skew``, the miss above: the constraint and floorplan checks of the detailed placement with
+the early sign-off, scan shift on the placed and the routed netlist, the scan checks' bad cases (a
+broken chain, a flop without a scan version), four-state reset of the synthesized and the routed
+netlist with its bad case, the cell audit's three bad cases, the skew check's bad case, bank hold
+and ready timing with their bad cases. The README's picture was drawn from this database (``make
+layout-image``).
 
 The views and the pin order were built from this database (``make views FLOW_VARIANT_NAME=t16``; the
 views check passes and rejects each of its bad cases) and committed.
+
+Whole sign-off run
+------------------
+
+The whole sign-off ran on the routed database in a later session:
+``signoff run signoff/ixia_rse.toml -j 8 -D results=build/flow-t16/results/asap7/ixia_rse/base --out
+build/signoff-t16 --record``, at commit 7e5873d. It took 1 h 38 min and wrote its figures to
+``runs/signoff.csv``. A first start of the same run was stopped after 12 minutes, because the RTL in
+the working tree had been edited while it read it; the run above began after the edit was undone.
+
+Its verdict was SIGNOFF FAIL: 23 checks passed, ``routing`` and ``goals`` failed, and ``ir``,
+``slack``, ``clocks`` and ``electrical`` were open (their rows in ``signoff/pending``).
+
+- ``routing`` passes every item: no marker, open, short or wire outside the die. It failed only
+  because its pending row no longer covered a failure, and the row is removed.
+- ``goals`` fails on ``die_area_um2``: 106,390 µm² (410.454 x 259.2 µm) against the 106,000 µm²
+  ceiling. Trial 11's die was 105,634 µm². The outline takes the core's area from the netlist at 53%,
+  but it took the width from the box's area while the notch's height is rounded to the 4.32 µm grid,
+  which left the L at 52.7%, and the result register (commit c7a99a5) added 297 µm² of cells. The
+  miss is in ``signoff/pending``, and trial 17's outline takes the width from the L's own area.
+- ``slack``, ``electrical``, ``clocks`` and ``ir`` repeat the partial run's figures exactly.
+- ``bench`` 3.67 pairs per cycle (3.40 over the run), ``coverage`` 98.29% of lines and 98.08% of
+  branches, ``mutants`` 29 of 30 (96.7%) and every control mutant, ``gatesim``, ``equiv``, ``lvs``,
+  ``drc``, ``power`` (126.6 mW, 79.4 mW of it in the banks), ``corners`` and the constraint checks
+  pass.

@@ -17,14 +17,12 @@ and the repacker's two banks at the left.
 ## Status
 
 The block is not signed off. Trial 16 (`runs/trial16.rst`, flow of commit 29e917b) is the best routed
-database: its detailed route ended with no violation after pass 12, and the layout and timing checks
-of `signoff` ran on it as a partial run (`--only`, `build/signoff-t16-layout`). LVS and DRC pass there, and
-setup, hold, slew, clock pin slew and the VSS drop still miss, with no repair after routing. No whole `signoff` run
-of trial 16 exists yet: the last whole run is trial 11's (`runs/trial11.rst`, `build/signoff-r11`,
-recorded in `runs/signoff.csv`, SIGNOFF OPEN with 21 checks passed). `signoff/pending` gives trial
-16's figure for each item that its partial run judged, and trial 11's for routing, which that run
-had not finished judging when these figures were written. The table below names the
-run of each figure.
+database. Its detailed route ended with no violation after pass 12. The whole `signoff` run on it
+(`build/signoff-t16`, at commit 7e5873d, recorded in `runs/signoff.csv`) passed 23 checks, among them
+routing, LVS and DRC. Setup, hold, slew, clock pin slew and the VSS drop still miss, with no repair
+after routing, and the die is 0.4% over its area ceiling. Each miss has a row in `signoff/pending`
+with its figure and cause, so the run reads SIGNOFF OPEN with that list. The project's routed checks
+all pass on trial 16 except the `clk` skew target. The table below names the run of each figure.
 
 Since trial 11 each miss was traced to its cause on trial 11's databases, and the fixes are in the flow
 and RTL that trial 16 ran:
@@ -56,25 +54,26 @@ so no repaired database exists.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slow-corner setup at 1,111 ps | 0 ps | -88.0 ps, 360 endpoints, TNS -10.37 ns (trial 11: -171.7 ps, 975, -31.55 ns) | `signoff` slack, trial16 routed (partial run) |
-| Hold, every mode and corner | 0 ps | func: -3.1 ps at FF (12 endpoints); shift: -18.5 ps at SS on `rst_n` into the core reset (1), -14.4 ps at TT, -12.9 ps at FF (13) | `signoff` slack, trial16 routed (partial run) |
+| Slow-corner setup at 1,111 ps | 0 ps | -88.0 ps, 360 endpoints, TNS -10.37 ns (trial 11: -171.7 ps, 975, -31.55 ns) | `signoff` slack, trial16 whole run |
+| Hold, every mode and corner | 0 ps | func: -3.1 ps at FF (12 endpoints); shift: -18.5 ps at SS on `rst_n` into the core reset (1), -14.4 ps at TT, -12.9 ps at FF (13) | `signoff` slack, trial16 whole run |
 | Slow-corner setup after the clock tree and after global routing | | trial 16: -8.2 ps and +0.1 ps (trial 11: -2.2 ps and -24.5 ps) | trial16 and trial11, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +10.4 ps, 790 endpoints | `make ready-timing`, trial16 routed |
-| Detailed route markers | 0 | router: 0 after pass 12; `signoff` routing not yet judged on trial 16 (trial 11: 36 markers, 3 shorts) | trial16 route log; `signoff` routing, trial11 |
-| LVS (GDS trace) | clean | clean (trial 11: 2 shorts) | `signoff` lvs, trial16 routed (partial run) |
-| DRC beyond a stock block | none | none (trial 11: 2 rules, 4 markers) | `signoff` drc, trial16 routed (partial run), 219 of 1,092 windows |
-| Static IR drop per rail | 3% | 2.62% VDD, 3.61% VSS (25.3 mV) | `signoff` ir, 32 feed points per rail, trial16 routed (partial run) |
-| Slew and capacitance | kit limits | 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF; no capacitance pin over | `signoff` electrical, trial16 routed (partial run) |
-| Clock pin slew at TT | 60 ps | 32 of 17,152 pins over, worst 77.0 ps (trial 11: 82 of 16,115, worst 152.1 ps) | `signoff` clocks, trial16 routed (partial run) |
-| Port register skew | 5% of the period | passes (trial 11: 56.6 ps against 55.6 ps, 3 of 1,598 registers) | `signoff` clocks, trial16 routed (partial run) |
-| Power, workload at TT | | 126.5 mW, 79.4 mW of it in the banks | `signoff` power, trial11 |
-| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial11 run |
-| Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial11 |
-| Coverage | 90% of lines and branches | 98.28% and 98.07% | `signoff` coverage, trial11 run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, run of commit c7a99a5's checks (`runs/rtl_freeze.rst`) |
+| Detailed route markers | 0 | 0, no open or short (trial 11: 36 markers, 3 shorts) | `signoff` routing, trial16 whole run |
+| LVS (GDS trace) | clean | clean (trial 11: 2 shorts) | `signoff` lvs, trial16 whole run |
+| DRC beyond a stock block | none | none (trial 11: 2 rules, 4 markers) | `signoff` drc, trial16 whole run |
+| Static IR drop per rail | 3% | 2.62% VDD, 3.61% VSS (25.3 mV) | `signoff` ir, 32 feed points per rail, trial16 whole run |
+| Slew and capacitance | kit limits | 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF; no capacitance pin over | `signoff` electrical, trial16 whole run |
+| Clock pin slew at TT | 60 ps | 32 of 17,152 pins over, worst 77.0 ps (trial 11: 82 of 16,115, worst 152.1 ps) | `signoff` clocks, trial16 whole run |
+| Port register skew | 5% of the period | passes (trial 11: 56.6 ps against 55.6 ps, 3 of 1,598 registers) | `signoff` clocks, trial16 whole run |
+| Power, workload at TT | | 126.6 mW, 79.4 mW of it in the banks | `signoff` power, trial16 whole run |
+| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial16 whole run |
+| Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial16 whole run |
+| Coverage | 90% of lines and branches | 98.29% and 98.08% | `signoff` coverage, trial16 whole run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, trial16 whole run |
 | Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`) | `signoff` size and placement, trial11; trial13 synthesis |
-| SRAM macros | 4L + 2 = 18 | 18 | trial11 |
-| Starting utilization on the L | 53% | 52.7% | trial11 floorplan |
+| SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial16 whole run |
+| Starting utilization on the L | 53% | 52.7% (trial 17's outline: 53.0%) | trial16 floorplan |
+| Die area (bounding box) | at most 106,000 µm² | 106,390 µm² (open; trial 17's floorplan: 105,662 µm²) | `signoff` goals, trial16 whole run |
 | Off-list instances | 0 | 0 | `make cell-audit`, trial16 routed |
 | SLVT share of instances | at most 32% | 25.34% | `make cell-audit`, trial16 routed |
 | Hold buffers | under 10% of cell area | 2.69% (4,371 instances) | `make cell-audit`, trial16 routed |
@@ -82,7 +81,7 @@ so no repaired database exists.
 | Bank clock advance at FF | at least 45 ps | 78.3 ps or more; all 4,752 bank inputs meet hold (worst 25.4 ps) with no hold buffer | `make bank-hold`, trial16 routed |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
 | Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (17,140 flops) | `make scan-shift-final`, trial16 |
-| Four-state reset | no control output unknown | passes on the synthesized netlist (trial 11) and the routed netlist (trial 16) | `make reset4-netlist`, trial11; `make reset4-final`, trial16 |
+| Four-state reset | no control output unknown | passes on the synthesized and the routed netlist of trial 16 | `make reset4-netlist` and `make reset4-final`, trial16 |
 
 The requirements' figure of about 50,000 standard cells was an estimate. The frozen RTL at four lanes
 synthesizes to 115,184 cells in trial 11, and the specification now plans that size. Every unit is
