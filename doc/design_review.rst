@@ -2,7 +2,7 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 28 are faults that the layout trials found in the
+then in 5 further cases (rows 14 to 18). Rows 19 to 30 are faults that the layout trials found in the
 design, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
@@ -265,3 +265,23 @@ run in the first full layout pass, and the status column names the run record on
      - ``make clock-slew`` on the tree stage's database, ``signoff`` clocks
      - trial 15's tree in memory: 81 pins to none; trial 16: 13 nets split in the stage; open until
        signed off
+   * - 29
+     - The 256-bit select of each lane's kept word took the steering's write, whose readiness is an
+       AND over every lane's free flag, so a lane's ``holds_result`` or ``kept_set`` reached another
+       lane's ``kept_reg_data`` across the die in one cycle (224 of trial 16's 360 failing setup
+       endpoints, worst -88.0 ps from lane 2 to lane 0 through 8 wire buffers)
+     - high
+     - The select takes the parents' moves, which come from registers, and the DMA word otherwise;
+       the DMA writes only at step 0 and a parent moves only at step 1 or later
+     - ``kept_source`` assertion in every bench run, with its break in
+       ``tests/rtla_assertions/run.sh``; ``signoff`` slack
+     - assertion holds in the 12 bench runs at four lanes and fires on the break; open until a
+       trial with the change signs off
+   * - 30
+     - Synthesis merged the five equal reset pipe flops (``rst`` and one ``lane_rst`` a lane) into one,
+       which drove every synchronous reset of the block through a buffer tree (68 of trial 16's 360
+       failing setup endpoints, worst -73.1 ps at lane 0's ``kept_reg_data``)
+     - medium
+     - Each stage is an ``always_ff`` of its own with a keep attribute
+     - The synthesized netlist's reset pipe flops, ``signoff`` slack
+     - open until a trial with the change signs off

@@ -184,7 +184,11 @@ of the next segment waits at the FIFO head until that segment starts. During an 
 dropped in the same way.
 
 Kept beats of step 0 are written to the kept banks of the lanes that the partitioner marked, once every
-lane's kept set is free for step 0.
+lane's kept set is free for step 0. That readiness is an AND over every lane's free flag, so it reaches
+only the lanes' write bits and not the 256-bit select of their kept word. The select takes a parent's
+word when that parent moves a word to the lane's pair, which is decided from registers, and the DMA
+word otherwise. The DMA writes only at step 0 and a parent moves words only at step 1 or later, so the
+two never meet at one lane, which the ``kept_source`` assertion checks in every cycle.
 
 The lane write registers take their data and address in every cycle in which the lane clock runs, and
 only the write bits depend on the steering decision, so the decision does not drive a 256-bit enable.

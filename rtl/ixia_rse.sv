@@ -72,9 +72,12 @@ module ixia_rse #(
   );
 
   // one reset pipe stage for the central units and one for each lane, all at the same depth
-  always_ff @(posedge clk) begin
-    rst <= core_reset;
-    lane_rst <= {LANES{core_reset}};
+  // Each stage is a flop of its own and kept so in synthesis, which would otherwise merge the equal
+  // flops into one that drives every synchronous reset of the block.
+  (* keep *) always_ff @(posedge clk) rst <= core_reset;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_lane_rst
+    (* keep *) always_ff @(posedge clk) lane_rst[j] <= core_reset;
   end
 
   // register ring and its crossing
@@ -517,7 +520,10 @@ module ixia_rse #(
     logic end_lower;
     logic end_upper;
     logic pending_upper;
+    logic move_lower;
+    logic move_upper;
 
+    assign move_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT];
     assign end_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT] & pack_end[LOWER_PARENT];
     assign from_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT] & ((c % 2 == 1) ? pack_high[LOWER_PARENT] : pack_low[LOWER_PARENT]);
 
@@ -525,7 +531,9 @@ module ixia_rse #(
       assign end_upper = pack_move[UPPER_PARENT] & pack_upper[UPPER_PARENT] & pack_end[UPPER_PARENT];
       assign from_upper = pack_move[UPPER_PARENT] & pack_upper[UPPER_PARENT] & (((c + LANES) % 2 == 1) ? pack_high[UPPER_PARENT] : pack_low[UPPER_PARENT]);
       assign pending_upper = pack_pending[UPPER_PARENT];
+      assign move_upper = pack_move[UPPER_PARENT] & pack_upper[UPPER_PARENT];
     end else begin : g_no_upper
+      assign move_upper = 1'b0;
       assign end_upper = 1'b0;
       assign from_upper = 1'b0;
       assign pending_upper = 1'b0;
@@ -533,7 +541,15 @@ module ixia_rse #(
 
     assign lane_kept_write[c] = steer_kept_write[c] | from_lower | from_upper;
     assign lane_kept_end[c] = steer_kept_end | end_lower | end_upper;
-    assign lane_kept_data[c] = (steer_kept_write[c] | steer_kept_end) ? steer_kept_word : (pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT]) ? pack_data[LOWER_PARENT] : pack_data[UPPER_PARENT % LANES];
+
+    // The word select takes the parents' moves, which come from registers, and not the steering's
+    // write, whose readiness is an AND of every lane's free flag. The steering writes a lane only at
+    // step 0 and a parent moves words only at step 1 or later, so no parent moves to this lane's pair
+    // while the steering writes it or ends its step, and the lane takes the word only on a write.
+    assign lane_kept_data[c] = move_lower ? pack_data[LOWER_PARENT] : move_upper ? pack_data[UPPER_PARENT % LANES] : steer_kept_word;
+
+    kept_source: assert property (@(posedge clk) disable iff (rst)
+      (steer_kept_write[c] | steer_kept_end) |-> !(move_lower | move_upper));
 
     // a kept beat in or entering the split register, or a word in or entering a parent's word register
     assign lane_kept_pending[c] = split_kept_valid | load_valid | pack_pending[LOWER_PARENT] | pending_upper;

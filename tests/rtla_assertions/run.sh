@@ -1,7 +1,8 @@
 #!/bin/sh
 # each RTL assertion must fire on a design that breaks its rule (a DMA ready held open in reset, a
 # receive bank write one edge late, a receive bank that skips a word at every write, a lane clock
-# enable that leaves out RX beats), and not on the design itself
+# enable that leaves out RX beats, a lane kept word select that takes a parent's word while the
+# steering writes), and not on the design itself
 set -e
 out=build/rtla/assertions
 rm -rf "$out"
@@ -22,6 +23,11 @@ elif kind == "wake":
     path = folder + "/rse_lane.sv"
     text = open(path).read()
     text = text.replace("| kept_pending | recv_pending", "| kept_pending")
+elif kind == "source":
+    path = folder + "/ixia_rse.sv"
+    text = open(path).read()
+    text = text.replace("assign move_lower = pack_move[LOWER_PARENT] & ~pack_upper[LOWER_PARENT];",
+                        "assign move_lower = ~pack_upper[LOWER_PARENT];")
 elif kind == "reset":
     path = folder + "/ixia_rse.sv"
     text = open(path).read()
@@ -34,7 +40,7 @@ else:
     text = text.replace("  logic         recv_reg_write;", "  logic         recv_reg_write;\n  logic         recv_write_late;")
 open(path, "w").write(text)
 PY
-  grep -q "recv_write_late\|dma_ready_unit | rst;\|7'd2;\|aborting) | kept_pending$" "$out/$1/rtl/$2"
+  grep -q "recv_write_late\|dma_ready_unit | rst;\|7'd2;\|aborting) | kept_pending$\|move_lower = ~pack_upper" "$out/$1/rtl/$2"
 }
 
 run_broken() {
@@ -68,7 +74,9 @@ break_design reset ixia_rse.sv
 break_design latency rse_lane.sv
 break_design words rse_lane.sv
 break_design wake rse_lane.sv
+break_design source ixia_rse.sv
 run_broken reset reset_tb "reset_tb.dut:" tests/rtla_assertions/reset_tb.sv ""
 run_broken latency ixia_rse_tb "g_rx_latency" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken words ixia_rse_tb "g_word_bound" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken wake ixia_rse_tb "gate_open" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
+run_broken source ixia_rse_tb "kept_source" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
