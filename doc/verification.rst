@@ -319,7 +319,10 @@ The following are not checked:
 - a commit and a segment's first DMA beat in the same cycle, and an abort in the cycle that the last
   merge ends,
 - the scan ports and test modes, which the scan shift simulation covers,
-- lane-dependent rules at 5 lanes, because the testbench's lane bounds assume 4.
+- lane-dependent rules at 5 lanes, because the testbench's lane bounds assume 4,
+- a DMA kept beat offered while a lane's kept set is not free for step 0: with the steering's
+  readiness taken out of its kept write, every run still passes (a probe, ``runs/rtl_freeze.rst``),
+  and whether the design can reach that case was not analysed.
 
 An engine that sends a step's final lane beat without ``tx_last`` and then one more beat with keep
 ``0000`` and ``tx_last`` meets every TX rule of the interface specification, because a step's last beat

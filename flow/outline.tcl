@@ -28,10 +28,13 @@ set box_area [expr {$l_area / 0.75}]
 # stand flush with the core's top and bottom edges and with the notch's level.
 set site 0.054
 set height_step 4.32
+# The notch's height is rounded to the height grid and its width is half the core's, so the width is
+# taken from the L's own area: L = width x (height - (height - notch_y) / 2). A width from the box's
+# area would leave the L up to one grid step too large, and the die over its ceiling.
 set height [expr {round(sqrt($box_area / $aspect) / $height_step) * $height_step}]
-set width [expr {round($box_area / $height / $site) * $site}]
-set notch_x [expr {round($width / 2 / $site) * $site}]
 set notch_y [expr {round($height / 2 / $height_step) * $height_step}]
+set width [expr {round($l_area / ($height - ($height - $notch_y) / 2.0) / $site) * $site}]
+set notch_x [expr {round($width / 2 / $site) * $site}]
 set margin 2.16
 
 set core_x0 $margin

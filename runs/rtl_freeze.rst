@@ -99,3 +99,72 @@ the unaltered design. With assertions on, the testbench's runs pass at four lane
 lanes (``tests/rtla_lanes5/run.sh``, 9 runs, 4.49 pairs per cycle) without a failed assertion,
 ``gate_open`` included. The changed RTL has not been placed or routed, and the scan shift simulation has
 not been run on it.
+
+Change after the freeze: the lanes' kept word select and the reset pipe
+------------------------------------------------------------------------
+
+The RTL changed again in commit 1ed21c7, for the two largest groups of trial 16's routed setup
+misses. Trial 16's partial sign-off run (``runs/trial16.rst``, ``build/signoff-t16-layout``) measured
+-88.0 ps at SS over 360 endpoints (TNS -10.37 ns). Grouped by start and end register in its slack
+table:
+
+=====================================================  =========  ============
+Start to end                                           Endpoints  Worst
+=====================================================  =========  ============
+a lane's ``holds_result`` or ``kept_set`` to another   224        -88.0 ps
+lane's ``kept_reg_data``
+``lane_rst[0]`` to ``kept_reg_data``, ``recv_reg_data``  68         -73.1 ps
+and ``merge_step``
+the steering register to the lanes' ``recv_count``     29         -75.3 ps
+and ``err_overflow``
+others (bank gate enables and selects, TX data)        39         -65.4 ps
+=====================================================  =========  ============
+
+The first group ran from one lane's set flags through its ``kept_free``, the steering's
+``kept_ready``, which is an AND over every lane's free flag, and ``steer_kept_write`` into the
+256-bit select of another lane's kept word, across the die in one cycle (lane 2 to lane 0 through 8
+wire buffers at the worst). The select now takes the parents' moves first, which are decided from
+registers (``pack_valid`` in the parent lane and ``pack_ready`` in the top), and the DMA word
+otherwise. The DMA writes a lane only at step 0 and a parent moves words only at step 1 or later, and
+a lane takes its kept word only on a write, so every written word is the same as before. The
+``kept_source`` assertion checks in every cycle that no parent moves a word to a lane's pair while the
+steering writes that lane or ends its step.
+
+The second group started at ``lane_rst[0]``, the only reset pipe flop in trial 16's netlist. The RTL
+has five (``rst`` and one ``lane_rst`` for each lane), but synthesis merged the equal flops, so one
+flop drove every synchronous reset of the block. Each stage is now an ``always_ff`` of its own with a
+keep attribute, and trial 17's synthesized netlist has all five.
+
+The other two groups are unchanged by this commit.
+
+===========================  ===============================  ===================================
+Check                        Commit c7a99a5                   Commit 1ed21c7
+===========================  ===============================  ===================================
+design                       14 of 14 items                   14 of 14 items
+bench                        12 of 12 runs, 3.67 pairs per    12 of 12 runs, 3.67 pairs per cycle
+                             cycle (3.40 over the run)        (3.40 over the run)
+coverage                     98.29% of lines, 98.08% of       98.29% of lines, 98.08% of branches
+                             branches
+mutants                      29 of 30 caught, 20 of 20 in     29 of 30 caught, 20 of 20 in control
+                             control logic                    logic
+assertions, four lanes       12 runs, none fails              12 runs, none fails
+assertions, five lanes       9 runs, 4.49 pairs per cycle     9 runs, 4.49 pairs per cycle
+synthesis                    117,309 cells, 17,414 flops,     117,779 cells, 17,418 flops,
+                             13,138.9 µm²                     13,081.9 µm²
+===========================  ===============================  ===================================
+
+The figures of commit c7a99a5 are those of trial 16's whole sign-off run (``runs/trial16.rst``) and
+of the previous section, and its synthesis is trial 16's. Those of commit 1ed21c7 come from
+``signoff run signoff/ixia_rse.toml --only design,bench,coverage,mutants`` at that commit, from
+``tests/rtla_assertions/run.sh`` and ``tests/rtla_lanes5/run.sh``, and from trial 17's synthesis
+(``runs/trial17.rst``). The surviving mutant is the same TX one. In the assertion test each of the
+five assertions fires on its break, ``kept_source`` on a select that takes the lower parent's word
+whenever that parent is in its lower mode, and none fires on the design itself; the runs at four
+lanes are the bench's 12 with assertions on (a Verilator build with ``--assert`` outside the
+repository's scripts), and none of them fails an assertion. The four-state reset simulation passes on the RTL elaborated by
+slang (``make reset4-slang``) and rejects its bad case (``make reset4-bad-rtl``).
+
+A probe of the steering's readiness found a weakness of the bench. With ``kept_ready`` taken out of
+the steering's kept write (the DMA writing a lane that is not free), all 12 bench runs still pass,
+so no run presents a DMA kept beat while a lane's kept set is not free for step 0. Whether that case
+can arise at all was not analysed, and no run was added for it.
