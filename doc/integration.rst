@@ -7,11 +7,9 @@ abuts the notch's two inner edges, and its DMA sits across the port on the left 
 registers and behaviour are defined in the Ixia-RSE interface specification, and the floorplan, budgets
 and estimates in the Ixia-RSE specification.
 
-The committed views (abstract, timing models and pin order) come from run trial16, the best routed
-trial, whose routed database has had the layout and timing checks of sign-off but no whole sign-off
-run. The other measured figures in these notes still come from run trial11 and its full sign-off
-run, unless they name trial 16. The block is not signed off, and its open items are given under Open
-items.
+The committed views (abstract, timing models and pin order) and the measured figures in these notes
+come from run trial16, the best routed trial, and its whole sign-off run, unless they name another
+run. The block is not signed off, and its open items are given under Open items.
 
 Outline
 -------
@@ -140,7 +138,7 @@ A port delay is the share of the cycle used outside the block, so the ``func`` i
 is the latest arrival at the pin and the output delay of 560 ps the time the receiver needs after it.
 Every input is driven by a BUFx2_ASAP7_75t_R in both modes, and every output carries 5 fF in
 ``shift``. ``dma_out_ready`` is the one DMA input without a register at its pin, since it steers the
-output skid directly. In trial 11 its paths meet the budget at SS with 7.7 ps to spare.
+output skid directly. In trial 16 its paths meet the budget at SS with 10.4 ps to spare.
 
 The scan ports have no functional budget, so in ``func`` each path through them is bounded by one core
 period. ``rst_n`` and ``ring_rst_n`` are bounded by one core period from the pin in ``func``, with no
@@ -169,8 +167,8 @@ Clocks and resets
      - The register ring, asynchronous to ``clk``
 
 Both clocks must run while either reset is asserted. The Liberty models hold the latency of the block's
-trees, which the NIC's tree must allow for. In trial 11 the insertion delay at SS is 575.2 ps on
-``clk`` and 264.7 ps on ``ring_clk``.
+trees, which the NIC's tree must allow for. In trial 16 the insertion delay at SS is 539.4 ps on
+``clk`` and 275.6 ps on ``ring_clk`` (``make clock-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -264,22 +262,25 @@ Supply
 ------
 
 The block's static drop analysis feeds each rail at points on its M9 straps, at the nodes of a 50 µm
-lattice over the L, each moved along x onto the nearest strap of that rail. Trial 11 has 32 points per
+lattice over the L, each moved along x onto the nearest strap of that rail. Trial 16 has 32 points per
 rail. ``make feed-points`` writes the points from the floorplan's grid into the sign-off
-configuration (``signoff/ixia_rse.feeds.toml``). In trial 11 each rail has an M9 strap 1.6 µm wide
-every 10.8 µm, and the abstract carries the straps as the supply pins.
+configuration (``signoff/ixia_rse.feeds.toml``). In trial 16 each rail has an M9 strap 1.6 µm wide
+every 5.4 µm, the two rails alternating every 2.7 µm, and M8 straps on every row rail, and the
+abstract carries the M9 straps as the supply pins.
 
 The analysis takes each feed point as an ideal source at the supply, and the block's drop limit of 3%
 (Ixia-RSE specification, IR drop) counts from those points. The NIC's grid must therefore connect to
 each rail's M9 straps at every one of these points, or more densely, and deliver the supply there while
 the block draws its current. A drop in the NIC's grid up to the feed points adds to the block's and
 belongs to the NIC's own budget. The specification's estimate of about 150 mW gives about 214 mA per
-rail, and trial 11's workload power about 181 mA, or about 5.7 mA per feed point on average.
+rail, and trial 16's workload power about 181 mA, or about 5.7 mA per feed point on average. With
+these points trial 16's static drop is 2.62% on VDD and 3.61% on VSS, so the VSS rail still misses
+the 3% limit (see Open items).
 
 Power
 -----
 
-The table gives the power of the full sign-off run of trial 11 on the routed database, with the
+The table gives the power of the whole sign-off run of trial 16 on the routed database, with the
 activity of the testbench's workload run (``test=workload``) in the ``func`` mode at TT.
 
 .. list-table::
@@ -291,13 +292,13 @@ activity of the testbench's workload run (``test=workload``) in the ``func`` mod
    * - Banks (18 fakeram7_64x256), estimate
      - 79.4 mW
    * - Registers
-     - 20.0 mW
+     - 21.1 mW
    * - Combinational cells
-     - 15.3 mW
+     - 13.8 mW
    * - Clock tree
-     - 11.8 mW
+     - 12.3 mW
    * - Total, estimate
-     - 126.5 mW
+     - 126.6 mW
 
 The bank figure rests on the typical-only view of the SRAM macro, so it and the total are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out. The drop
@@ -377,31 +378,29 @@ Open items
 ----------
 
 The following items of the sign-off's list of open items bear on integration. Their figures are those
-of trial 11.
+of trial 16's whole sign-off run and its routed checks.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - State in trial 11
+     - State in trial 16
    * - Setup and hold
-     - Slow-corner setup -171.7 ps at 975 endpoints, and hold -27.7 ps at SS, -19.0 ps at FF and
-       -15.1 ps at TT, on a routed database without repair after routing
-   * - Port registers
-     - Skew 56.6 ps against the sign-off's 55.6 ps (5% of the period) at 3 of 1,598 port registers
+     - Slow-corner setup -88.0 ps at 360 endpoints (TNS -10.37 ns); hold -3.1 ps at FF on 12 scan
+       paths in ``func``, and -18.5 ps at SS on ``rst_n`` into the core's reset synchronizer in
+       ``shift``, on a routed database without repair after routing
    * - Clock tree
-     - ``clk`` register skew 151.9 ps and insertion 575.2 ps at SS against 40 ps and 350 ps, and clock
-       pin slew over 60 ps at 82 of 16,115 pins at TT
-   * - Slew and capacitance
-     - 1,607 pins over the slew limit and 20 to 23 over the capacitance limit at SS
-   * - Routing, LVS and DRC
-     - 36 routing markers with 3 shorts, 2 shorts in the GDS trace, and 4 DRC markers beyond a stock
-       block's in 222 of 1,107 windows
+     - ``clk`` register skew 127.2 ps and insertion 539.4 ps at SS against 40 ps and 350 ps, and clock
+       pin slew over 60 ps at 32 of 17,152 pins at TT (worst 77.0 ps); port register skew passes
+   * - Slew
+     - 70 pins over the slew limit at SS (worst 682.8 ps), 8 at TT and 5 at FF; no capacitance pin over
    * - Static drop
-     - 16.00% on VDD (112 mV) and 10.77% on VSS against 3%, in the block's own grid, whose M8 straps
-       are cut at most crossings
+     - 2.62% on VDD and 3.61% (25.3 mV) on VSS against 3%, worst at lane 2's clock buffers
+   * - Die area
+     - 106,390 µm² against the 106,000 µm² ceiling; the next trial's outline is 105,662 µm², so its
+       views will have a narrower outline and moved pins
 
-The rule for a core reset in mid-segment has not been simulated with two engines, since the testbench
-emulates the partner. The partner's side of it, ``rx_error`` on a step's last beat, is covered by the
-testbench's errors run.
+Routing, LVS and DRC pass on trial 16. The rule for a core reset in mid-segment has not been simulated
+with two engines, since the testbench emulates the partner. The partner's side of it, ``rx_error`` on a
+step's last beat, is covered by the testbench's errors run.

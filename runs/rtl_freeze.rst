@@ -108,17 +108,25 @@ misses. Trial 16's partial sign-off run (``runs/trial16.rst``, ``build/signoff-t
 -88.0 ps at SS over 360 endpoints (TNS -10.37 ns). Grouped by start and end register in its slack
 table:
 
-=====================================================  =========  ============
-Start to end                                           Endpoints  Worst
-=====================================================  =========  ============
-a lane's ``holds_result`` or ``kept_set`` to another   224        -88.0 ps
-lane's ``kept_reg_data``
-``lane_rst[0]`` to ``kept_reg_data``, ``recv_reg_data``  68         -73.1 ps
-and ``merge_step``
-the steering register to the lanes' ``recv_count``     29         -75.3 ps
-and ``err_overflow``
-others (bank gate enables and selects, TX data)        39         -65.4 ps
-=====================================================  =========  ============
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 15
+
+   * - Start to end
+     - Endpoints
+     - Worst
+   * - a lane's ``holds_result`` or ``kept_set`` to another lane's ``kept_reg_data``
+     - 224
+     - -88.0 ps
+   * - ``lane_rst[0]`` to ``kept_reg_data``, ``recv_reg_data`` and ``merge_step``
+     - 68
+     - -73.1 ps
+   * - the steering register to the lanes' ``recv_count`` and ``err_overflow``
+     - 29
+     - -75.3 ps
+   * - others (bank gate enables and selects, TX data)
+     - 39
+     - -65.4 ps
 
 The first group ran from one lane's set flags through its ``kept_free``, the steering's
 ``kept_ready``, which is an AND over every lane's free flag, and ``steer_kept_write`` into the

@@ -46,6 +46,13 @@ and RTL that trial 16 ran:
   40 ps target.
 - Global routing repairs timing once more after its last legalization.
 
+Trial 16's whole run traced 292 of its 360 setup endpoints to two causes in the RTL, both changed in
+commit 1ed21c7 (freeze declared again in `runs/rtl_freeze.rst`; bench, coverage, mutants and
+assertions pass): each lane's 256-bit kept word select took the steering's all-lane readiness across
+the die, and synthesis had merged the five reset pipe flops into one. The outline now takes its width
+from the L's own area, which puts the die at 105,662 µm² (commit 7b81636). Trial 17
+(`runs/trial17.rst`) runs that flow; it has not been routed.
+
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
 `runs/closure_attempts.rst`. The routed-database repair (`make flow-eco`) runs in two processes, but
