@@ -62,7 +62,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # routed detours leave slew and capacitance misses on long nets, which the timing repair does not fix
 repair_design_helper
 repair_timing_helper -setup
+# the reset ports' hold of shift mode, as in the clock tree stage
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 repair_timing_helper -hold
+set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 
 # placement of new and resized cells
 # Every other cell is locked, so that detailed placement moves only what the repair touched.

@@ -20,7 +20,14 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # setup and hold repair
+# In shift the reset ports are timed on their clocks with a hold check, with a minimum input delay of
+# 0 from the same mean register arrival as their functional input delay, so the functional hold
+# repair takes them in too. Functional mode has no hold check on them, and its false paths are put
+# back after the repair.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 repair_timing_helper
+set_false_path -hold -from [get_ports rst_n]
+set_false_path -hold -from [get_ports ring_rst_n]
 detailed_placement
 global_connect
 
