@@ -15,16 +15,17 @@ session. Every result from trials 12 to 15 is therefore an estimate from an earl
 stage, and none of them is signed off.
 
 Trial 16 (``runs/trial16.rst``) carries every fix below that the records name up to trial 15, and
-its detailed route ended with no violation after pass 12. The layout and timing checks of sign-off
-ran on it as a partial run; the attempts below that trial 16 carries now have these sign-off results:
+its detailed route ended with no violation after pass 12. A partial run of sign-off's layout and
+timing checks came first, and a whole run followed in the next session (``build/signoff-t16``,
+recorded in ``runs/signoff.csv``); their figures agree wherever both ran. The attempts below that
+trial 16 carries now have these sign-off results:
 
 =============  ===========================================  ======================================
-Miss           Trial 11 (whole run)                         Trial 16 (partial run)
+Miss           Trial 11 (whole run)                         Trial 16 (whole run)
 =============  ===========================================  ======================================
-routing        36 markers, 3 shorts                         router: 0 after pass 12; sign-off's
-                                                            check had not ended when written
+routing        36 markers, 3 shorts                         passes
 lvs            2 shorts                                     passes
-drc            M4.S.2 and M6.S.1, 2 markers each            passes (219 of 1,092 windows)
+drc            M4.S.2 and M6.S.1, 2 markers each            passes
 slack          setup -171.7 ps, TNS -31.55 ns; hold         setup -88.0 ps, TNS -10.37 ns; hold
                -27.7 ps at SS                               -3.1 ps at FF (func), -18.5 ps at SS
                                                             on ``rst_n`` (shift)
@@ -32,9 +33,16 @@ electrical     1,607 slew pins at SS, worst 492 ps          70 slew pins at SS, 
 clocks         82 clock pins over 60 ps; port skew          32 clock pins over 60 ps, worst
                56.6 ps against 55.6 ps                      77.0 ps; port skew passes
 ir             VDD 16.00%, VSS 10.77%                       VDD 2.62%, VSS 3.61%
+goals          die 105,634 µm², passes                      die 106,390 µm² against 106,000 µm²
 clock skew     ``clk`` 151.9 ps, 575.2 ps                   ``clk`` 127.2 ps, 539.4 ps
 (own target)
 =============  ===========================================  ======================================
+
+From trial 16's whole run, trial 17 carries three more fixes, each at a cause that the run's
+reports show (``runs/rtl_freeze.rst``, ``runs/trial17.rst``): the lanes' kept word select without
+the steering's all-lane readiness and a kept flop for each reset pipe stage (setup, 292 of the 360
+endpoints), the outline's width from the L's own area (die area), and the reset ports' shift-mode
+hold in the hold repairs (hold in shift). Trial 17 has not been routed.
 
 The sections below keep the attempts as the run records give them, up to trial 15.
 
