@@ -223,9 +223,24 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
      - -34.3 ps to +0.2 ps on trial 14's reproduced placement, with FF hold left at -5.7 ps, and
        -5.5 ps to 0.0 ps (TNS 0) with hold at 10.0 ps at SS and FF on trial 15's own (trial 15).
        Judged at global routing only, not yet signed off.
+   * - Every fix above that the flow carries, routed
+     - 29e917b
+     - trial 16
+     - ``signoff`` whole run
+     - Setup -88.0 ps (TNS -10.37 ns, 360 endpoints), hold -3.1 ps at FF and -18.5 ps at SS in
+       shift on ``rst_n`` (trial 16). 292 of the 360 endpoints trace to two RTL causes, changed for
+       trial 17.
+   * - Repair on the routed database in two processes
+     - 7e5873d
+     - trial 16 (copy ``build/flow-t16e``)
+     - The repair's own estimate on trial 16's routed database
+     - The repair read the same slack as sign-off (-88.0 ps, TNS -10.37 ns; hold -3.1 ps at FF) and
+       estimated setup +0.2 ps after 537 resizes (371 of them threshold swaps) and hold +10.0 ps
+       after 360 hold buffers, in 21 min at 5.3 GB. The route process was killed by the kernel in its
+       detailed route's first pass at 45.8 GB, so no repaired database exists (trial 16). Not signed
+       off.
 
-Seven attempts have a result, and none comes from sign-off. The best routed figure remains trial
-11's.
+Nine attempts have a result. The best routed figure is trial 16's, from sign-off.
 
 Electrical
 ----------
@@ -251,10 +266,21 @@ of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
      - 491 slew and 2 capacitance violations found, 221 cells resized and 558 buffers added, and the
        incremental detailed route killed at 49 GB (trial 11). The repair counts nets where sign-off
        counts pins, 480 nets for the 1,607 pins (trial 12). No repaired database, not signed off.
+   * - 25% slew and capacitance margins in every repair, routed
+     - cdbe4d8
+     - trial 16
+     - ``signoff`` whole run
+     - 70 slew pins over at SS (worst 682.8 ps), 8 at TT, 5 at FF, no capacitance pin over (trial 16)
+   * - Repair on the routed database in two processes
+     - 7e5873d
+     - trial 16 (copy ``build/flow-t16e``)
+     - The repair's own count on trial 16's routed database
+     - 971 slew and 23 capacitance violations found with the 25% margins, 329 cells resized and 945
+       buffers added in 693 nets; the route process was killed at 45.8 GB (trial 16). No repaired
+       database, not signed off.
 
-One attempt has a result, and it produced no database. The 25% slew and capacitance margins of
-commit cdbe4d8 have been in every flow since trial 12, but no record gives a slew or capacitance
-count for them.
+Three attempts have a result, and the repair stage produced no database. With the 25% margins of
+commit cdbe4d8, trial 16's routed database has 70 pins over at SS, against trial 11's 1,607.
 
 Clocks
 ------

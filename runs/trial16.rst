@@ -255,3 +255,30 @@ Its verdict was SIGNOFF FAIL: 23 checks passed, ``routing`` and ``goals`` failed
   branches, ``mutants`` 29 of 30 (96.7%) and every control mutant, ``gatesim``, ``equiv``, ``lvs``,
   ``drc``, ``power`` (126.6 mW, 79.4 mW of it in the banks), ``corners`` and the constraint checks
   pass.
+
+Repair on the routed database
+-----------------------------
+
+The routed-database stage ran on a copy of the run's folder, ``build/flow-t16e``, at commit 7e5873d,
+with the two processes of ``make flow-eco`` started by hand so that the route process waited for the
+whole sign-off run to end. The repair process read the routed database with its extraction in each
+corner and took 21 min 39 s at 5.3 GB at its peak::
+
+    eco:   corner slow: setup wns -88.0 ps, tns -10372.0 ps, hold wns 5.9 ps
+    eco:   corner fast: setup wns 252.4 ps, tns 0.0 ps, hold wns -3.1 ps
+    repair_design     971 slew and 23 capacitance violations found, 329 cells resized,
+                      945 buffers in 693 nets
+    repair_timing     setup: 338 endpoints, 537 cells resized (166 up, 371 threshold swaps),
+                      3 buffers, 64 pin swaps, 1 clone; +0.2 ps as the repair estimates it
+    repair_timing     hold: 370 endpoints, 360 hold buffers, +10.0 ps
+    eco: 2075 cells new, resized or moved, 4461 nets to route again
+
+Its slack before the repair equals sign-off's in both corners. The route process then routed the
+4,461 nets globally with all other wires as blockages (final overflow 4, on M4 and M6), and its
+detailed route was killed by the kernel's memory guard in the first pass, 10% through it, after
+33 min 56 s at 45.8 GB at its peak. Trial 17's detailed placement (1.2 GB) had been running beside
+it and was stopped at 40 GB, a few minutes before the kill; the route process alone needed more than
+the 47 GB of this machine less the system's share. The route stage of the same database peaked at
+42.2 GB on 12 threads, so the incremental route needs more memory than the full route, and the
+cause was not found. No repaired database exists, and the repair's figures above are its own
+estimates, not sign-off's.

@@ -55,9 +55,11 @@ from the L's own area, which puts the die at 105,662 µm² (commit 7b81636). Tri
 
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
-`runs/closure_attempts.rst`. The routed-database repair (`make flow-eco`) runs in two processes, but
-its incremental detailed route needs about 45 GB on this block and has not finished on this machine,
-so no repaired database exists.
+`runs/closure_attempts.rst`. The routed-database repair (`make flow-eco`) runs in two processes. On
+trial 16 its repair process read sign-off's slack exactly and estimated setup met (+0.2 ps) and hold
+met after 537 resizes and 360 hold buffers, but the detailed route of its 4,461 changed nets was
+killed by the kernel at 45.8 GB in its first pass, more than the full route's 42.2 GB, so no repaired
+database exists (`runs/trial16.rst`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
