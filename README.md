@@ -121,7 +121,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | The flow to the GDS (routing on 12 threads) |
 | `make flow-final FLOW_VARIANT_NAME=NAME` | The same in `build/flow-NAME`, for a trial beside the main build (`signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base` signs it off) |
-| `make flow-eco` | Timing repair on the routed database with routed parasitics in one process, the route of the changed nets in another, then fill, report and GDS again (its detailed route needs about 45 GB) |
+| `make flow-eco` | Timing repair on the routed database with routed parasitics, the global route of the changed nets and their detailed route, each in a process of its own, then fill, report and GDS again (the detailed route needs about as much memory as the route stage's, 42 GB or more on this block) |
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it |
 | `make signoff` | The flow to the GDS, the hand-off views, the full `signoff` run and the routed checks |
