@@ -282,3 +282,39 @@ the 47 GB of this machine less the system's share. The route stage of the same d
 42.2 GB on 12 threads, so the incremental route needs more memory than the full route, and the
 cause was not found. No repaired database exists, and the repair's figures above are its own
 estimates, not sign-off's.
+
+Clock pins over the slew limit
+------------------------------
+
+The 32 clock pins over 60 ps at TT lie on four nets. A probe read the routed database with the
+sign-off run's TT extraction (``build/signoff-t16/parasitics/TT.spef``) in OpenSTA and listed each
+net over the limit, its driver and the spread of its loads (the probe's scripts were not
+committed):
+
+==================================  ======  =========  ======================================
+Net                                 Loads   Over, TT   Driver and loads
+==================================  ======  =========  ======================================
+``clknet_leaf_72_clk_root_regs``    30      19, worst  BUFx16f at (93, 132); its loads, the
+                                            77.0 ps    partitioner's ``dfar_data`` and
+                                                       ``u_seq`` registers, span (84, 146) to
+                                                       (98, 158), 14 to 26 µm above it
+``clknet_leaf_71_clk_root_regs``    30      13, worst  BUFx16f at (116, 159); its loads span
+                                            61.3 ps    (87, 157) to (98, 161), 18 to 29 µm to
+                                                       its left
+``bank_clock_0`` (lane 0's banks)   4       4, worst   BUFx12f at (72, 72), driving the four
+                                            65.4 ps    bank gates 37 x 47 µm apart; its input
+                                                       has 252.8 ps of slew
+``bank_clock_1`` (lane 1's banks)   4       4, worst   BUFx12f at (182, 72), the same spread
+                                            63.4 ps
+==================================  ======  =========  ======================================
+
+- The two leaf buffers stand 14 to 29 µm away from compact clusters of 30 registers, so each net
+  carries a long stem, whose wire the router laid mostly on M2 and M3 (the layers of the net's path
+  segments), while the tree stage estimated clock wires at M5's resistance. The driver's own slew is
+  15 ps.
+- Lane 0's bank clock driver hangs on the copy of its tap, the clock pin buffer, which the tree
+  stage places beside the tap at (251, 2), 250 µm away by Manhattan distance. That wire has no
+  buffer, carries 32.6 fF, and gives the driver's input 252.8 ps of slew at TT. The tap was chosen
+  for its advance (101.3 ps), and the stage does not bound the distance.
+
+Neither cause is fixed in trial 17's flow.
