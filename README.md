@@ -50,8 +50,11 @@ Trial 16's whole run traced 292 of its 360 setup endpoints to two causes in the 
 commit 1ed21c7 (freeze declared again in `runs/rtl_freeze.rst`; bench, coverage, mutants and
 assertions pass): each lane's 256-bit kept word select took the steering's all-lane readiness across
 the die, and synthesis had merged the five reset pipe flops into one. The outline now takes its width
-from the L's own area, which puts the die at 105,662 µm² (commit 7b81636). Trial 17
-(`runs/trial17.rst`) runs that flow; it has not been routed.
+from the L's own area, which puts the die at 105,662 µm² (commit 7b81636), and the hold repairs now
+take in the reset ports' shift-mode hold (commit 6f5e38e). Trial 17 (`runs/trial17.rst`) runs that
+flow. Its placement has no miss at the kept word registers, but its tree makes the DMA input
+registers the latest of `clk`, which leaves -24.7 ps of hold at FF on the DMA input ports, so it goes
+back to the tree stage before any detailed route.
 
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
