@@ -73,8 +73,11 @@ export CTS_CLUSTER_SIZE ?= 30
 export CTS_CLUSTER_DIAMETER ?= 45
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
 	-sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
-	-balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L \
+	-balance_levels -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 80 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# Tree wires are buffered at least every 80 um. Trial 17's tree left the DMA pin registers' branch
+# buffer 150 um from its ten leaf buffers, a stage of 132.7 ps, which made those port registers the
+# latest of clk and left 24.7 ps of hold at FF on the DMA input ports.
 # the port budgets follow the built tree, so the constraints are read again before repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
