@@ -319,10 +319,19 @@ bank's clock pin, while no record gives a cause for the port skew on trial 11.
      - trial 15, trial 16
      - Tree stage estimate
      - 81 pins over 60 ps to none (worst 97.9 to 46.4 ps) on trial 15's tree in memory (trial 16).
-       In trial 16's tree stage, not yet routed.
+       Routed in trial 16: 32 of 17,152 pins over at TT (worst 77.0 ps) by sign-off, on two
+       partitioner leaves whose buffers stand 14 to 29 µm from their registers and on two lanes'
+       bank clock nets; port register skew passes (trial 16).
+   * - Tree wires buffered at least every 80 µm
+     - 083611f
+     - trial 17b
+     - Tree stage estimate on trial 17's placement
+     - ``clk`` skew 113.6 to 81.6 ps and insertion 568.6 to 539.0 ps; the DMA pin registers, the
+       latest of ``clk`` behind a 150 µm stage in trial 17, no longer are, and FF hold goes from
+       -24.7 ps to -0.3 ps (trial 17). Leaf buffer distances unchanged. Not yet routed.
 
-Three attempts at the clock pin slew have a result, and none comes from sign-off. No attempt at the
-port register skew is recorded. Trial 15 found a related case at global routing on trial 14's
+Four attempts at the clock pin slew and skew have a result, and one comes from sign-off (trial
+16). No attempt at the port register skew alone is recorded. Trial 15 found a related case at global routing on trial 14's
 reproduced placement, where the repacker's ``out_data`` port registers capture 108.7 ps after the mean
 clock arrival because one subtree buffer drives 15 leaf buffers with 128.8 ps of slew at TT.
 

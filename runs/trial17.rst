@@ -90,3 +90,31 @@ register arrays, pushed to the same lines (x = 114.9 µm, x = 47.2 µm, y = 131.
 partitioner leaves among them are those whose pins missed the clock slew limit after routing. The tree is not fit for the detailed route, and
 the next start of this trial goes back to the tree stage with it and with the two clock slew causes
 of ``runs/trial16.rst``.
+
+Trial 17b: tree wires buffered every 80 µm
+-------------------------------------------
+
+The tree stage ran again from trial 17's placement, in ``build/flow-t17b`` at commit 083611f, with
+the tree builder told to buffer its wires at least every 80 µm (``-distance_between_buffers 80``),
+for the 150 µm stage that made the DMA pin registers the latest of ``clk``. It took 48 min 54 s on 8
+threads at 3.0 GB, beside trial 17's global route.
+
+==========================================  ============================  ============================
+Figure                                      Trial 17                      Trial 17b
+==========================================  ============================  ============================
+Tree stage, setup at SS                     -1.7 ps, TNS -3.2 ps          -4.8 ps, TNS -28.4 ps
+Tree stage, hold at SS and FF               16.8 ps and -24.7 ps          4.0 ps and -0.3 ps
+Registers of ``clk`` after padding, SS      455.1 to 568.6 ps             457.8 to 538.3 ps
+Clock pins over 60 ps at TT (estimate)      none, worst 54.0 ps           none, worst 54.8 ps
+``clk`` skew and insertion (estimate)       113.6 ps, 568.6 ps            81.6 ps, 539.0 ps
+``ring_clk`` skew and insertion             20.4 ps, 269.5 ps             16.3 ps, 268.8 ps
+``make bank-hold``                          pass, advance 72.5 ps, worst  pass, advance 77.8 ps, worst
+                                            input hold 28.2 ps            input hold 37.9 ps
+==========================================  ============================  ============================
+
+The latest ``clk`` register is now a TX data register (``u_tx/tx_data[153]``), and the DMA input
+ports' hold misses are gone; the hold repair still ends short of its 10 ps margin, at -0.3 ps at FF.
+The leaf buffers far from their registers are the same as in trial 17, since the option does not
+move leaves. Trial 17's global route was stopped in its repair, after its global route had ended
+with no overflow and the repair had found 2,404 failing endpoints under the global route's
+parasitics (-34.4 ps when stopped), and trial 17b's global route was started in its place.

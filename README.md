@@ -52,9 +52,10 @@ assertions pass): each lane's 256-bit kept word select took the steering's all-l
 the die, and synthesis had merged the five reset pipe flops into one. The outline now takes its width
 from the L's own area, which puts the die at 105,662 µm² (commit 7b81636), and the hold repairs now
 take in the reset ports' shift-mode hold (commit 6f5e38e). Trial 17 (`runs/trial17.rst`) runs that
-flow. Its placement has no miss at the kept word registers, but its tree makes the DMA input
-registers the latest of `clk`, which leaves -24.7 ps of hold at FF on the DMA input ports, so it goes
-back to the tree stage before any detailed route.
+flow. Its placement has no miss at the kept word registers, but its tree made the DMA input
+registers the latest of `clk`, which left -24.7 ps of hold at FF on the DMA input ports. With tree
+wires buffered every 80 µm (commit 083611f, trial 17b) the tree stage reads setup -4.8 ps, hold
+-0.3 ps at FF and `clk` skew 81.6 ps by estimate; trial 17b has not been routed.
 
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
