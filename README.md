@@ -83,7 +83,7 @@ database exists (`runs/trial16.rst`).
 | Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial16 whole run |
 | Coverage | 90% of lines and branches | 98.29% and 98.08% | `signoff` coverage, trial16 whole run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, trial16 whole run |
-| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`) | `signoff` size and placement, trial11; trial13 synthesis |
+| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`); 117,779 after synthesis at commit 1ed21c7 | `signoff` size and placement, trial11; trial13 and trial17 synthesis |
 | SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial16 whole run |
 | Starting utilization on the L | 53% | 52.7% (trial 17's outline: 53.0%) | trial16 floorplan |
 | Die area (bounding box) | at most 106,000 µm² | 106,390 µm² (open; trial 17's floorplan: 105,662 µm²) | `signoff` goals, trial16 whole run |
