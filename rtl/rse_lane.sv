@@ -183,17 +183,20 @@ module rse_lane #(
     end
   end
 
-  // word counts; the increments come from registers, so a late write decision only selects them
+  // word counts; each count's successor is held in a register of its own, so a write decision that
+  // arrives late from the steering unit only selects between two registers
   logic [1:0][6:0] kept_count_next;
   logic [1:0][6:0] recv_count_next;
   logic [1:0]      kept_count_step;
   logic [1:0]      recv_count_step;
 
   for (genvar x = 0; x < 2; x++) begin : g_count
-    assign kept_count_next[x] = kept_count[x] + 7'd1;
-    assign recv_count_next[x] = recv_count[x] + 7'd1;
     assign kept_count_step[x] = kept_write & (kept_set == x) & ~kept_count[x][6];
     assign recv_count_step[x] = recv_write & (recv_set == x) & ~recv_count[x][6];
+
+    // the successor registers hold each count plus one
+    assert property (@(posedge lane_clk) disable iff (rst)
+      (kept_count_next[x] == kept_count[x] + 7'd1) && (recv_count_next[x] == recv_count[x] + 7'd1));
   end
 
   // set pointers, counts and flags
@@ -204,6 +207,8 @@ module rse_lane #(
       kept_step <= '0;
       kept_count <= '0;
       recv_count <= '0;
+      kept_count_next <= {2{7'd1}};
+      recv_count_next <= {2{7'd1}};
       kept_full <= '0;
       recv_full <= '0;
       holds_result <= '0;
@@ -217,9 +222,11 @@ module rse_lane #(
       for (int x = 0; x < 2; x++) begin
         if (kept_count_step[x]) begin
           kept_count[x] <= kept_count_next[x];
+          kept_count_next[x] <= kept_count_next[x] + 7'd1;
         end
         if (recv_count_step[x]) begin
           recv_count[x] <= recv_count_next[x];
+          recv_count_next[x] <= recv_count_next[x] + 7'd1;
         end
       end
 
@@ -246,6 +253,8 @@ module rse_lane #(
         holds_result[read_set] <= 1'b0;
         kept_count[read_set] <= '0;
         recv_count[read_set] <= '0;
+        kept_count_next[read_set] <= 7'd1;
+        recv_count_next[read_set] <= 7'd1;
       end
     end
   end

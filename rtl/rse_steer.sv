@@ -129,6 +129,13 @@ module rse_steer #(
   );
 
   // rx checks
+  // Every check that compares indices is made on the FIFO head beat, beside the steering register, and
+  // registered with the beat when it is popped. The write decision in the steering register then needs
+  // only those registered results, so what crosses the die to the lanes starts a few gates after a
+  // register. The step range does not move between a pop and the next cycle, since no beat is popped
+  // while a last beat is in the steering register. The last stored index of a lane may: it becomes the
+  // steering beat's top index for that lane when that beat is written, so the head is compared against
+  // both, and the steering register selects by the write that was made.
   logic                        keep_ok;
   logic                        step_ok;
   logic [3:0]                  present;
@@ -140,9 +147,20 @@ module rse_steer #(
   logic [3:0]                  pair_ok;
   logic                        data_ok;
   logic [LANES-1:0][31:0]      last_index;
+  logic [LANES-1:0][31:0]      top_index;
   logic [LANES-1:0]            seen;
   logic [LANES-1:0]            lane_hit;
+  logic [LANES-1:0]            last_write;
   logic [31:0]                 sentinel;
+
+  logic [3:0][31:0]            head_index;
+  logic [3:0]                  head_in_kept;
+  logic [3:0][LANES-1:0]       head_in_lane;
+  logic [3:0]                  head_ordered;
+  logic [3:0][LANES-1:0]       head_last_less;
+  logic [3:0][LANES-1:0]       head_top_less;
+  logic [3:0][LANES-1:0]       last_less;
+  logic [3:0][LANES-1:0]       top_less;
 
   assign keep_ok = (steer_keep == 4'b0000) | (steer_keep == 4'b0001) | (steer_keep == 4'b0011) | (steer_keep == 4'b0111) | (steer_keep == 4'b1111);
   assign step_ok = steer_step == steer_expect;
@@ -155,19 +173,20 @@ module rse_steer #(
   assign lane_mask = ~(~rx_high_mask >> LOG_LANES);
 
   for (genvar p = 0; p < 4; p++) begin : g_pair
+    assign head_index[p] = head_data[64*p+32 +: 32];
     assign index[p] = steer_data[64*p+32 +: 32];
-    assign in_kept[p] = (index[p] & rx_high_mask) == rx_base;
+    assign head_in_kept[p] = (head_index[p] & rx_high_mask) == rx_base;
 
     for (genvar j = 0; j < LANES; j++) begin : g_lane
       logic above_low;
       logic below_high;
 
-      logic last_less;
       logic last_equal;
+      logic top_equal;
 
       if (ALIGNED) begin : g_aligned
         assign above_low = 1'b1;
-        assign below_high = (index[p] & lane_mask) == ((j == 0) ? rx_base : rx_bound[j]);
+        assign below_high = (head_index[p] & lane_mask) == ((j == 0) ? rx_base : rx_bound[j]);
       end else begin : g_bounded
         if (j == 0) begin : g_first
           assign above_low = 1'b1;
@@ -178,7 +197,7 @@ module rse_steer #(
           rse_compare #(
             .WIDTH(32)
           ) u_low (
-            .a(index[p]),
+            .a(head_index[p]),
             .b(rx_bound[j]),
             .less(low_less),
             .equal(low_equal)
@@ -195,7 +214,7 @@ module rse_steer #(
           rse_compare #(
             .WIDTH(32)
           ) u_high (
-            .a(index[p]),
+            .a(head_index[p]),
             .b(rx_bound[j+1]),
             .less(below_high),
             .equal(high_equal)
@@ -207,26 +226,35 @@ module rse_steer #(
         .WIDTH(32)
       ) u_last (
         .a(last_index[j]),
-        .b(index[p]),
-        .less(last_less),
+        .b(head_index[p]),
+        .less(head_last_less[p][j]),
         .equal(last_equal)
       );
 
-      assign in_lane[p][j] = in_kept[p] & above_low & below_high;
-      assign above_last[p][j] = ~seen[j] | last_less;
+      rse_compare #(
+        .WIDTH(32)
+      ) u_top (
+        .a(top_index[j]),
+        .b(head_index[p]),
+        .less(head_top_less[p][j]),
+        .equal(top_equal)
+      );
+
+      assign head_in_lane[p][j] = head_in_kept[p] & above_low & below_high;
+      assign above_last[p][j] = ~seen[j] | (last_write[j] ? top_less[p][j] : last_less[p][j]);
     end
 
     if (p == 0) begin : g_first_pair
-      assign ordered[p] = 1'b1;
+      assign head_ordered[p] = 1'b1;
     end else begin : g_later_pair
       logic order_equal;
 
       rse_compare #(
         .WIDTH(32)
       ) u_order (
-        .a(index[p-1]),
-        .b(index[p]),
-        .less(ordered[p]),
+        .a(head_index[p-1]),
+        .b(head_index[p]),
+        .less(head_ordered[p]),
         .equal(order_equal)
       );
     end
@@ -236,11 +264,31 @@ module rse_steer #(
     assign recv_data[64*p+32 +: 32] = present[p] ? index[p] : sentinel;
   end
 
+  // check results of the beat in the steering register, and the writes of the beat before it
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_kept <= '0;
+      in_lane <= '0;
+      ordered <= '0;
+      last_less <= '0;
+      top_less <= '0;
+      last_write <= '0;
+    end else begin
+      if (head_pop) begin
+        in_kept <= head_in_kept;
+        in_lane <= head_in_lane;
+        ordered <= head_ordered;
+        last_less <= head_last_less;
+        top_less <= head_top_less;
+      end
+      last_write <= recv_write;
+    end
+  end
+
   assign data_ok = keep_ok & (&pair_ok);
 
   for (genvar j = 0; j < LANES; j++) begin : g_write
-    logic [3:0]  hit;
-    logic [31:0] top_index;
+    logic [3:0] hit;
 
     for (genvar p = 0; p < 4; p++) begin : g_hit
       assign hit[p] = present[p] & in_lane[p][j];
@@ -249,10 +297,10 @@ module rse_steer #(
     assign lane_hit[j] = |hit;
 
     always_comb begin
-      top_index = index[0];
+      top_index[j] = index[0];
       for (int p = 1; p < 4; p++) begin
         if (hit[p]) begin
-          top_index = index[p];
+          top_index[j] = index[p];
         end
       end
     end
@@ -267,7 +315,7 @@ module rse_steer #(
         seen[j] <= 1'b0;
       end else if (recv_write[j]) begin
         seen[j] <= 1'b1;
-        last_index[j] <= top_index;
+        last_index[j] <= top_index[j];
       end
     end
   end

@@ -1,8 +1,8 @@
 #!/bin/sh
 # each RTL assertion must fire on a design that breaks its rule (a DMA ready held open in reset, a
-# receive bank write one edge late, a receive bank that skips a word at every write, a lane clock
-# enable that leaves out RX beats, a lane kept word select that takes a parent's word while the
-# steering writes), and not on the design itself
+# receive bank write one edge late, a receive bank that skips a word at every write, a count
+# successor register that steps by two, a lane clock enable that leaves out RX beats, a lane kept
+# word select that takes a parent's word while the steering writes), and not on the design itself
 set -e
 out=build/rtla/assertions
 rm -rf "$out"
@@ -15,10 +15,10 @@ break_design() {
   python3 - "$out/$1/rtl" "$1" <<'PY'
 import sys
 folder, kind = sys.argv[1], sys.argv[2]
-if kind == "words":
+if kind in ("words", "successor"):
     path = folder + "/rse_lane.sv"
     text = open(path).read()
-    text = text.replace("assign recv_count_next[x] = recv_count[x] + 7'd1;", "assign recv_count_next[x] = recv_count[x] + 7'd2;")
+    text = text.replace("recv_count_next[x] <= recv_count_next[x] + 7'd1;", "recv_count_next[x] <= recv_count_next[x] + 7'd2;")
 elif kind == "wake":
     path = folder + "/rse_lane.sv"
     text = open(path).read()
@@ -73,10 +73,12 @@ echo "PASS no assertion fires on the design itself in the reset test"
 break_design reset ixia_rse.sv
 break_design latency rse_lane.sv
 break_design words rse_lane.sv
+break_design successor rse_lane.sv
 break_design wake rse_lane.sv
 break_design source ixia_rse.sv
 run_broken reset reset_tb "reset_tb.dut:" tests/rtla_assertions/reset_tb.sv ""
 run_broken latency ixia_rse_tb "g_rx_latency" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken words ixia_rse_tb "g_word_bound" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
+run_broken successor ixia_rse_tb "g_count" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken wake ixia_rse_tb "gate_open" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
 run_broken source ixia_rse_tb "kept_source" tb/ixia_rse_tb.sv "+test=directed +period_ns=1.111"
