@@ -100,15 +100,57 @@ proc ::ixia_bank_arrival {gate_name} {
   error "post_cts: $gate_name drives no bank"
 }
 
-proc ::ixia_copy_tap {copy output} {
+# The copy drives its group's driver through repeaters spaced at most ixia_repeat_spacing apart, so
+# that a tap far from its banks does not feed the driver through one long wire. Trial 16's lane 0 copy
+# reached its driver over 250 um of unbuffered wire, and the driver's input slew was 252.8 ps. The
+# repeaters are laid again each time the copy moves, so the tap search times them too.
+set ::ixia_repeat_spacing 80.0
+set ::ixia_repeaters [dict create]
+
+proc ::ixia_copy_tap {copy output driver} {
+  set block [ord::get_db_block]
   set tap [$output getInst]
   if {[[$copy getMaster] getName] ne [[$tap getMaster] getName]} { $copy swapMaster [$tap getMaster] }
   set input [$copy findITerm A]
   if {[$input getNet] ne "NULL"} { $input disconnect }
   $input connect [[$tap findITerm A] getNet]
   lassign [$tap getLocation] x y
-  $copy setLocation [expr {$x + [[$tap getMaster] getWidth]}] $y
+  set x [expr {$x + [[$tap getMaster] getWidth]}]
+  $copy setLocation $x $y
   $copy setPlacementStatus PLACED
+
+  # repeaters from the copy to the driver
+  set copy_name [$copy getName]
+  set tapped [[$copy findITerm Y] getNet]
+  set driver_input [$driver findITerm A]
+  $driver_input disconnect
+  if {[dict exists $::ixia_repeaters $copy_name]} {
+    foreach repeater [dict get $::ixia_repeaters $copy_name] {
+      set net [[$repeater findITerm Y] getNet]
+      odb::dbInst_destroy $repeater
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu}]
+  set count [expr {int($distance / $::ixia_repeat_spacing)}]
+  set repeaters {}
+  set upstream $tapped
+  for {set k 1} {$k <= $count} {incr k} {
+    set fraction [expr {double($k) / ($count + 1)}]
+    set repeater [odb::dbInst_create $block [$driver getMaster] ${copy_name}_repeat_$k]
+    $repeater setLocation [expr {int($x + ($driver_x - $x) * $fraction)}] [expr {int($y + ($driver_y - $y) * $fraction)}]
+    $repeater setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${copy_name}_repeated_$k]
+    $net setSigType CLOCK
+    [$repeater findITerm A] connect $upstream
+    [$repeater findITerm Y] connect $net
+    set upstream $net
+    lappend repeaters $repeater
+  }
+  $driver_input connect $upstream
+  dict set ::ixia_repeaters $copy_name $repeaters
 }
 
 set index 0
@@ -191,7 +233,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
   dict for {owner gate_names} $groups {
     set output [lindex [dict get $candidates $owner] $trial]
     if {$output eq ""} continue
-    ::ixia_copy_tap [dict get $copies $owner] $output
+    ::ixia_copy_tap [dict get $copies $owner] $output [dict get $drivers $owner]
     dict set trying $owner $output
   }
   if {[dict size $trying] == 0} break
@@ -209,7 +251,9 @@ for {set trial 0} {$trial < $trials} {incr trial} {
 
 dict for {owner gate_names} $groups {
   puts "post_cts: banks of $owner tried [join [dict get $tried $owner] {, }]"
-  ::ixia_copy_tap [dict get $copies $owner] [dict get $chosen $owner]
+  ::ixia_copy_tap [dict get $copies $owner] [dict get $chosen $owner] [dict get $drivers $owner]
+  puts [format "post_cts: banks of %s fed through %d repeaters" $owner \
+    [llength [dict get $::ixia_repeaters [[dict get $copies $owner] getName]]]]
 }
 
 # delay padding per subtree
