@@ -114,3 +114,34 @@ while {[llength $queue] > 0} {
   lappend queue $net [::ixia_split_net $net $driver $sinks]
 }
 puts "leaf_split: $::ixia_splits nets split"
+
+# leaf buffers among their sinks
+# The tree builder moves a buffer whose place falls in a bank's halo out to the bank's edge, even when
+# its cluster is compact and lies outside the halo. Trial 16's and 17's trees had leaf buffers 14 to
+# 29 um from the centroid of their registers, on the edges of lane 3's kept bank and of the repacker's
+# banks (x = 114.9 um, x = 47.2 um, y = 131.5 um), and two of trial 16's missed the clock slew limit
+# after routing. A leaf buffer farther than the move limit from its sinks' centroid is placed there
+# and legalized with the rest of the stage.
+set move_limit [expr {8.0 * $dbu}]
+set ::ixia_leaf_moves 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} continue
+  lassign [::ixia_net_ends $net] driver sinks
+  if {![::ixia_tree_buffer $driver] || [llength $sinks] == 0} continue
+  set buffer [$driver getInst]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set sum_x [expr {$sum_x + [lindex $sink 1]}]
+    set sum_y [expr {$sum_y + [lindex $sink 2]}]
+  }
+  set box [$buffer getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - double($sum_x) / [llength $sinks])
+                      + abs(([$box yMin] + [$box yMax]) / 2.0 - double($sum_y) / [llength $sinks])}]
+  if {$distance <= $move_limit} continue
+  ::ixia_place_among $buffer $sinks
+  puts [format "leaf_split: %s moved %.1f um to its %d sinks" [$buffer getName] [expr {$distance / $dbu}] \
+    [llength $sinks]]
+  incr ::ixia_leaf_moves
+}
+puts "leaf_split: $::ixia_leaf_moves leaf buffers moved to their sinks"
