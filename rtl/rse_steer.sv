@@ -133,9 +133,9 @@ module rse_steer #(
   // registered with the beat when it is popped. The write decision in the steering register then needs
   // only those registered results, so what crosses the die to the lanes starts a few gates after a
   // register. The step range does not move between a pop and the next cycle, since no beat is popped
-  // while a last beat is in the steering register. The last stored index of a lane may: it becomes the
-  // steering beat's top index for that lane when that beat is written, so the head is compared against
-  // both, and the steering register selects by the write that was made.
+  // while a last beat is in the steering register. A lane's last stored index may move: the head is
+  // compared against the index that the lane's last stored index takes at this edge, which is the
+  // steering beat's top index for that lane when the beat writes it.
   logic                        keep_ok;
   logic                        step_ok;
   logic [3:0]                  present;
@@ -148,9 +148,9 @@ module rse_steer #(
   logic                        data_ok;
   logic [LANES-1:0][31:0]      last_index;
   logic [LANES-1:0][31:0]      top_index;
+  logic [LANES-1:0][31:0]      next_last_index;
   logic [LANES-1:0]            seen;
   logic [LANES-1:0]            lane_hit;
-  logic [LANES-1:0]            last_write;
   logic [31:0]                 sentinel;
 
   logic [3:0][31:0]            head_index;
@@ -158,9 +158,7 @@ module rse_steer #(
   logic [3:0][LANES-1:0]       head_in_lane;
   logic [3:0]                  head_ordered;
   logic [3:0][LANES-1:0]       head_last_less;
-  logic [3:0][LANES-1:0]       head_top_less;
   logic [3:0][LANES-1:0]       last_less;
-  logic [3:0][LANES-1:0]       top_less;
 
   assign keep_ok = (steer_keep == 4'b0000) | (steer_keep == 4'b0001) | (steer_keep == 4'b0011) | (steer_keep == 4'b0111) | (steer_keep == 4'b1111);
   assign step_ok = steer_step == steer_expect;
@@ -182,7 +180,6 @@ module rse_steer #(
       logic below_high;
 
       logic last_equal;
-      logic top_equal;
 
       if (ALIGNED) begin : g_aligned
         assign above_low = 1'b1;
@@ -225,23 +222,14 @@ module rse_steer #(
       rse_compare #(
         .WIDTH(32)
       ) u_last (
-        .a(last_index[j]),
+        .a(next_last_index[j]),
         .b(head_index[p]),
         .less(head_last_less[p][j]),
         .equal(last_equal)
       );
 
-      rse_compare #(
-        .WIDTH(32)
-      ) u_top (
-        .a(top_index[j]),
-        .b(head_index[p]),
-        .less(head_top_less[p][j]),
-        .equal(top_equal)
-      );
-
       assign head_in_lane[p][j] = head_in_kept[p] & above_low & below_high;
-      assign above_last[p][j] = ~seen[j] | (last_write[j] ? top_less[p][j] : last_less[p][j]);
+      assign above_last[p][j] = ~seen[j] | last_less[p][j];
     end
 
     if (p == 0) begin : g_first_pair
@@ -264,24 +252,18 @@ module rse_steer #(
     assign recv_data[64*p+32 +: 32] = present[p] ? index[p] : sentinel;
   end
 
-  // check results of the beat in the steering register, and the writes of the beat before it
+  // check results of the beat in the steering register
   always_ff @(posedge clk) begin
     if (rst) begin
       in_kept <= '0;
       in_lane <= '0;
       ordered <= '0;
       last_less <= '0;
-      top_less <= '0;
-      last_write <= '0;
-    end else begin
-      if (head_pop) begin
-        in_kept <= head_in_kept;
-        in_lane <= head_in_lane;
-        ordered <= head_ordered;
-        last_less <= head_last_less;
-        top_less <= head_top_less;
-      end
-      last_write <= recv_write;
+    end else if (head_pop) begin
+      in_kept <= head_in_kept;
+      in_lane <= head_in_lane;
+      ordered <= head_ordered;
+      last_less <= head_last_less;
     end
   end
 
@@ -306,6 +288,7 @@ module rse_steer #(
     end
 
     assign recv_write[j] = steer_valid & step_ok & data_ok & lane_hit[j] & ~aborting;
+    assign next_last_index[j] = recv_write[j] ? top_index[j] : last_index[j];
 
     always_ff @(posedge clk) begin
       if (rst) begin
