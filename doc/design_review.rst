@@ -2,7 +2,7 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 30 are faults that the layout trials found in the
+then in 5 further cases (rows 14 to 18). Rows 19 to 32 are faults that the layout trials found in the
 design, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
@@ -284,4 +284,26 @@ run in the first full layout pass, and the status column names the run record on
      - medium
      - Each stage is an ``always_ff`` of its own with a keep attribute
      - The synthesized netlist's reset pipe flops, ``signoff`` slack
+     - open until a trial with the change signs off
+   * - 31
+     - The steering register's write decision took the beat's 32-bit index compares (each lane's last
+       stored index, the pair order and the lane bounds), the pair and data checks, then crossed the die
+       to every lane and entered the lane's word count in the same cycle (trial 17b's global route
+       repair started at -140.6 ps over 1,369 endpoints, worst at the lanes' ``recv_count`` and
+       ``err_overflow``)
+     - high
+     - The compares run on the FIFO head and are registered with the popped beat; the last stored index
+       that the head is compared with is the one the current edge leaves. The RX latency stays four
+       edges
+     - Every bench run (RX checks, order and error runs), mutants, the RX latency assertion;
+       ``signoff`` slack
+     - open until a trial with the change signs off
+   * - 32
+     - Synthesis folded each lane's word count increment behind the late write decision, so that
+       decision passed seven gates in the lane (trial 17b's tree-stage placement estimate: 265 ps from
+       the lane's input to ``kept_count``)
+     - medium
+     - Each count keeps its successor in a register, and the write decision only selects between the two
+     - ``g_count`` assertion in every bench run, with its break in ``tests/rtla_assertions/run.sh``;
+       ``signoff`` slack
      - open until a trial with the change signs off

@@ -58,7 +58,9 @@ would use. Three pointers walk this order independently.
    * - ``holds_result[x]``
      - The set holds a complete result.
    * - ``kept_count[x]``, ``recv_count[x]``
-     - Words written in the phase (0 to 64). Cleared with the flags when the set is released.
+     - Words written in the phase (0 to 64). Cleared with the flags when the set is released. Each count
+       keeps its successor in a register of its own (``kept_count_next``, ``recv_count_next``), so that a
+       write decision from the steering unit only selects between two registers.
    * - ``kept_step``
      - Step of the phase that ``kept_set`` is collecting, reset at each segment start.
 
@@ -159,9 +161,15 @@ Steering
 The steering unit pops the RX FIFO head when a segment is open, every lane's receive set is free, and
 the previous cycle did not steer a last beat. The pause after a last beat lets the lanes toggle their
 ``recv_set`` before a beat of the next step is popped. The steering register holds the beat, its step
-tag and the step it was expected for. In the next cycle it checks the beat against that step's range
-and each lane's last stored index, and writes it into the lane write registers of every lane that it
-overlaps.
+tag and the step it was expected for, and the results of the beat's index checks. The checks that
+compare indices (the step's range, each lane's bounds, the order of the beat's pairs, and each lane's
+last stored index) run on the FIFO head, beside the steering register, and are registered with the
+beat when it is popped. The last stored index that the head is compared with is the one that the
+current edge leaves: the steering beat's highest index in the lane when that beat writes the lane.
+The step range cannot move between a pop and the next cycle, since nothing is popped while a last beat
+is in the steering register. In the next cycle the steering register combines the registered results,
+so that its write decision, which crosses the die to every lane, starts a few gates after a register,
+and writes the beat into the lane write registers of every lane that it overlaps.
 
 .. list-table::
    :header-rows: 1
@@ -369,16 +377,19 @@ The RTL holds concurrent assertions, read by simulation and ignored by synthesis
        plus 1 (not applied to the step-0 kept bank, which may hold partial DMA beats)
    * - ``rse_lane``
      - The lane clock gate's registered enable is 1 in every cycle with lane activity (``gate_open``)
+   * - ``rse_lane``
+     - Each word count's successor register holds the count plus one (``g_count``)
 
 Unit tests
 ----------
 
 Two tests cover the core datapath below the top-level testbench. ``tests/rse_step_range/run.sh`` checks
 every step's base, mask, rank bit and lane boundaries of 400 random configurations against the interface
-specification's formulas at 4 and 5 lanes. ``tests/rtla_assertions/run.sh`` builds four altered copies of
+specification's formulas at 4 and 5 lanes. ``tests/rtla_assertions/run.sh`` builds six altered copies of
 the RTL (a DMA ready held open in reset, a receive bank write one edge late, a receive bank that skips a
-word at every write, a lane clock enable that leaves out RX beats) and requires each assertion above to
-fire, and the unaltered design to pass the same reset sequence without one. ``tests/rtla_lanes5/run.sh`` runs the testbench's runs on a five-lane build.
+word at every write, a count successor register that steps by two, a lane clock enable that leaves out
+RX beats, a lane kept word select that takes a parent's word while the steering writes) and requires
+each assertion above to fire, and the unaltered design to pass the same reset sequence without one. ``tests/rtla_lanes5/run.sh`` runs the testbench's runs on a five-lane build.
 
 Limitations
 -----------

@@ -15,7 +15,13 @@ break_design() {
   python3 - "$out/$1/rtl" "$1" <<'PY'
 import sys
 folder, kind = sys.argv[1], sys.argv[2]
-if kind in ("words", "successor"):
+if kind == "words":
+    # the count and its successor both step by two, so the successor still holds the count plus one
+    path = folder + "/rse_lane.sv"
+    text = open(path).read()
+    text = text.replace("recv_count[x] <= recv_count_next[x];\n          recv_count_next[x] <= recv_count_next[x] + 7'd1;",
+                        "recv_count[x] <= recv_count_next[x] + 7'd1;\n          recv_count_next[x] <= recv_count_next[x] + 7'd2;")
+elif kind == "successor":
     path = folder + "/rse_lane.sv"
     text = open(path).read()
     text = text.replace("recv_count_next[x] <= recv_count_next[x] + 7'd1;", "recv_count_next[x] <= recv_count_next[x] + 7'd2;")
