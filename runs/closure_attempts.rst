@@ -44,6 +44,13 @@ the steering's all-lane readiness and a kept flop for each reset pipe stage (set
 endpoints), the outline's width from the L's own area (die area), and the reset ports' shift-mode
 hold in the hold repairs (hold in shift). Trial 17 has not been routed.
 
+Trial 18 (``runs/trial18.rst``) carries the RTL change for the last group of trial 16's setup
+endpoints, the steering register to the lanes' word counts, which trial 17b's global route repair
+started at -140.6 ps: the steering's index compares run on the RX FIFO head and are registered, and
+the word counts keep their successors in registers. It also carries two tree fixes for trial 16's
+clock slew misses: repeaters between each bank clock tap and its driver, and leaf buffers placed back
+among their registers. Trial 18c drops the enable of the new check registers.
+
 The sections below keep the attempts as the run records give them, up to trial 15.
 
 Routing
@@ -239,8 +246,17 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        after 360 hold buffers, in 21 min at 5.3 GB. The route process was killed by the kernel in its
        detailed route's first pass at 45.8 GB, so no repaired database exists (trial 16). Not signed
        off.
+   * - The steering's index compares on the RX FIFO head, registered with the beat, and the word
+       counts' successors in registers
+     - c8ade89
+     - trial 18
+     - Placement and tree stage
+     - No ``recv_count``, ``kept_count`` or ``err_overflow`` endpoint misses after placement, against
+       trial 17's five at -49.7 ps; -27.6 ps (TNS -51.4 ps, 7 endpoints) at the new check registers,
+       whose pop enable synthesis merged into the compares, and -5.7 ps (TNS -59.2 ps) after the tree
+       stage, with FF hold at -2.2 ps (trial 18). Global route running, not routed.
 
-Nine attempts have a result. The best routed figure is trial 16's, from sign-off.
+Ten attempts have a result. The best routed figure is trial 16's, from sign-off.
 
 Electrical
 ----------
@@ -329,8 +345,21 @@ bank's clock pin, while no record gives a cause for the port skew on trial 11.
      - ``clk`` skew 113.6 to 81.6 ps and insertion 568.6 to 539.0 ps; the DMA pin registers, the
        latest of ``clk`` behind a 150 µm stage in trial 17, no longer are, and FF hold goes from
        -24.7 ps to -0.3 ps (trial 17). Leaf buffer distances unchanged. Not yet routed.
+   * - Repeaters every 80 µm between each bank clock tap's copy and its driver
+     - 20caf0b
+     - trial 18
+     - Driver input slew at SS and clock pins over 60 ps at TT, placement estimate, tree stage
+     - Bank clock driver input slew 31.6 to 69.0 ps, against 248 to 361 ps at four of five drivers in
+       trial 17b; bank hold passes with an advance of 62.6 ps or more (trial 18). Not yet routed.
+   * - Leaf buffers more than 8 µm from their registers placed among them before legalization
+     - 8db2295
+     - trial 18
+     - Tree stage estimate
+     - 13 leaf buffers moved 8.4 to 29.0 µm. One clock pin over 60 ps at TT (75.1 ps), a lane 0
+       register that the tree builder hung on a level-3 net 75 µm from its driver, which neither fix
+       touches; ``clk`` skew 68.8 ps and insertion 524.4 ps (trial 18). Not yet routed.
 
-Four attempts at the clock pin slew and skew have a result, and one comes from sign-off (trial
+Six attempts at the clock pin slew and skew have a result, and one comes from sign-off (trial
 16). No attempt at the port register skew alone is recorded. Trial 15 found a related case at global routing on trial 14's
 reproduced placement, where the repacker's ``out_data`` port registers capture 108.7 ps after the mean
 clock arrival because one subtree buffer drives 15 leaf buffers with 128.8 ps of slew at TT.

@@ -1,0 +1,101 @@
+Trial 18: RX checks on the FIFO head, count successors, and the bank clock feed
+===============================================================================
+
+Trial 18 runs from synthesis the changes that trial 17b's global route and tree stage called for
+(``runs/trial17.rst``):
+
+- The steering unit's index compares run on the RX FIFO head and are registered with the popped beat
+  (commits 6349f76 and c8ade89, design review row 31). Trial 17b's global route repair started at
+  -140.6 ps over 1,369 endpoints, worst at the lanes' ``recv_count`` and ``err_overflow``. On trial
+  17b's tree-stage database (OpenSTA at SS with placement parasitics, a probe whose script was not
+  committed) the path ran from ``u_steer/steer_data[224]`` through a 32-bit compare, the pair and data
+  checks and the write decision (580 ps), then across the die to lane 3 and through its word count
+  (350 ps more). The RX latency stays four edges.
+- Each lane's word counts keep their successors in registers (commit 6349f76, design review row 32),
+  so the steering's write decision only selects between two registers. The same probe measured 265 ps
+  from lane 3's input to ``kept_count[5]``, through seven gates into which synthesis had folded the
+  increment.
+- The bank clock drivers are fed from their tap copies through repeaters every 80 µm (commit
+  20caf0b). Four of trial 17b's five drivers took input slews of 248 to 361 ps (SS, placement
+  estimate) over up to 168 µm of unbuffered wire; trial 16's lane 0 driver at 252.8 ps was one of the
+  two causes of its routed clock slew misses.
+- Leaf buffers more than 8 µm from the centroid of their registers are placed among them before
+  legalization (commit 8db2295). The tree builder had moved them out of the banks' halos to the banks'
+  edges, up to 26.7 µm from compact clusters (15 of them in trial 17b's tree); two such leaves carried
+  trial 16's routed clock slew misses.
+
+The first synthesis of commit 6349f76 compared the head against both each lane's last index and the
+steering beat's top index, 32 compares in all. It gave 119,109 cells (13,267.7 µm²), and the outline
+at 53% came to 409.428 x 259.2 µm (106,124 µm²), past the die area ceiling. That start was stopped at
+its floorplan. Commit c8ade89 compares the head once for each pair and lane, against the index that
+the lane's last stored index takes at the current edge. The trial runs at commit c8ade89 in
+``build/flow-t18``, on 8 threads.
+
+RTL checks at commit c8ade89
+----------------------------
+
+``signoff run signoff/ixia_rse.toml --only lock,design,bench,coverage,mutants`` passes: design 14 of
+14, bench 16 of 16 items at 3.67 pairs per cycle (3.40 over the run), lines 98.32% (1,284 of 1,306)
+and branches 98.10% (618 of 630), mutants 29 of 30 (2 others proved equivalent) and 20 of 20 in control
+logic, with the same TX survivor as before. The assertion test (``tests/rtla_assertions/run.sh``)
+fires all six of its assertions on their breaks and none on the design. The bench's 12 runs with
+assertions on (a Verilator build with ``--assert`` outside the repository's scripts) fail none, and
+the five-lane runs (``tests/rtla_lanes5/run.sh``) pass 9 of 9 at 4.49 pairs per cycle. The four-state
+reset simulation of the RTL (``make reset4-slang``) passes and rejects its bad case.
+
+Synthesis, floorplan and placement
+----------------------------------
+
+==========================================  ======================  ======================
+Figure                                      Trial 17                Trial 18
+==========================================  ======================  ======================
+Cells after synthesis                       117,779 (13,081.9 µm²)  117,898 (13,152.2 µm²)
+Flops                                       17,418                  17,570
+Die (L at 53.0%)                            407.646 x 259.2 µm,     408.294 x 259.2 µm,
+                                            105,662 µm²             105,830 µm²
+Slew and capacitance violations found by    4,724 and 553           4,923 and 596
+the repair
+Buffers inserted by the repair              14,704 in 4,020 nets    14,895 in 4,181 nets
+Setup after placement, SS                   -49.7 ps, TNS -99.9 ps  -27.6 ps, TNS -51.4 ps
+Hold after placement, FF                    -9.6 ps                 -9.5 ps
+==========================================  ======================  ======================
+
+No ``recv_count``, ``kept_count`` or ``err_overflow`` endpoint misses setup after placement. The seven
+that do are four of the steering's new ``in_lane`` registers (worst -27.6 ps at ``in_lane[15]``), a
+DMA spare beat register and a bank gate enable. The ``in_lane`` paths start at a lane's ``recv_set``:
+synthesis merged the registers' enable, the FIFO pop, which is an AND over every lane's free flag, into
+the compares' last four gates. That enable is not needed (trial 18c below). Placement took 41 min 50 s
+at 3.4 GB.
+
+Tree stage
+----------
+
+The tree stage took 39 min 33 s at 2.9 GB, beside the placement of trial 18c.
+
+==========================================  ============================  ============================
+Figure                                      Trial 17b                     Trial 18
+==========================================  ============================  ============================
+Tree stage, setup at SS                     -4.8 ps, TNS -28.4 ps         -5.7 ps, TNS -59.2 ps
+Tree stage, hold at SS and FF               4.0 ps and -0.3 ps            10.6 ps and -2.2 ps
+Registers of ``clk`` after padding, SS      457.8 to 538.3 ps             462.1 to 521.0 ps
+Clock pins over 60 ps at TT (estimate)      none, worst 54.8 ps           1, 75.1 ps
+``clk`` skew and insertion (estimate)       81.6 ps, 539.0 ps             68.8 ps, 524.4 ps
+``ring_clk`` skew and insertion             16.3 ps, 268.8 ps             15.1 ps, 267.5 ps
+``make bank-hold``                          pass, advance 77.8 ps, worst  pass, advance 62.6 ps, worst
+                                            input hold 37.9 ps            input hold 38.8 ps
+Bank clock driver input slew, SS            248 to 361 ps at four of      31.6 to 69.0 ps
+(estimate)                                  five drivers
+Leaf buffers moved to their registers       none                          13, 8.4 to 29.0 µm
+==========================================  ============================  ============================
+
+The figures come from the stage's timing report and from ``make clock-slew``, ``make clock-skew``
+and ``make bank-hold`` on the stage's database; the driver slews from a probe at SS with placement
+parasitics. The worst setup endpoints are a lane 1 bank gate enable (-5.7 ps), the repacker's
+``out_data`` and one ``last_less`` register of the steering. The hold repair inserted 34 hold buffers
+and ended at -0.3 ps at FF on ``u_dma_in/loading``, as in trial 17b, short of its 10 ps margin.
+
+The one clock pin over 60 ps is lane 0's ``recv_reg_data[15]`` register, which the tree builder hung
+directly on a level-3 net (``clkbuf_3_7__f`` of lane 0's clock at (124.9, 104.8) µm) with ten leaf
+buffers, 75 µm from the driver. The leaf moves and the driver repeaters do not touch that net.
+
+The global route started at 20:02 on the tree-stage database.
