@@ -43,3 +43,10 @@ trial16,29e917b,5_1_grt,0.1,0.0,9.7,0,,,
 trial16,29e917b,5_2_route pass 0,,,,,74129,,
 trial16,29e917b,5_2_route pass 12 (end),,,,,0,,
 trial16,29e917b,6_final (signoff layout and timing checks only),-88.0,-10370,-18.5,,,16587,132750
+trial17,7b81636,3_5_place_dp,-49.7,-99.9,-9.6,,,,
+trial17,7b81636,4_1_cts,-1.7,-3.2,-24.7,,,,
+trial17,7b81636,5_1_grt (stopped in its repair),-34.4,,,0,,,
+trial17b,083611f,4_1_cts,-4.8,-28.4,-0.3,,,,
+trial17b,083611f,5_1_grt (first repair from -140.6 ps; ended with its session at -56.1 ps),-56.1,,,,,,
+trial18,c8ade89,3_5_place_dp,-27.6,-51.4,-9.5,,,,
+trial18,c8ade89,4_1_cts,-5.7,-59.2,-2.2,,,,

@@ -118,3 +118,10 @@ The leaf buffers far from their registers are the same as in trial 17, since the
 move leaves. Trial 17's global route was stopped in its repair, after its global route had ended
 with no overflow and the repair had found 2,404 failing endpoints under the global route's
 parasitics (-34.4 ps when stopped), and trial 17b's global route was started in its place.
+
+Trial 17b's global route started at 16:35 and ended with its session, without a database. Its first
+repair under the global route's parasitics started at -140.6 ps at SS over 1,369 endpoints, worst at
+lane 0's ``recv_count[12]``, and its log's last line, written at 17:35, stood at -56.1 ps after 250
+iterations, worst at lane 3's ``err_overflow``, from the steering register through its checks and
+across the die. That path was
+changed in the RTL for trial 18 (``runs/trial18.rst``), which replaces trial 17b.
