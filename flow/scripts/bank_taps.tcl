@@ -409,6 +409,52 @@ dict for {owner gate_names} $groups {
   dict set delay_stages $owner $stages
 }
 
+# advance trim
+# Every ps of advance past the target comes off the setup of the bank gates' enables, which are the
+# ends of the lanes' merge logic and take the gate's 99 ps setup at the slow corner. The repeaters
+# move the arrival of each tap in steps, so the tap search can end well past the target: in trial 18
+# lane 0's banks took 122.7 ps and lane 3's 94.2 ps, and trial 18's global route repair stood at
+# -74.2 ps at lane 3's gate enables. A group past the trim level gets the smallest delay cells between
+# its repeaters and its driver, one at a time, while the advance stays at the target or above; a cell
+# that takes it under the target is taken out again.
+set bank_advance_trim [expr {$bank_advance + 20.0}]
+set trim_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+dict for {owner gate_names} $groups {
+  set driver [dict get $drivers $owner]
+  set stages [dict get $delay_stages $owner]
+  set trims 0
+  while {$stages < $delay_stages_max
+         && [::ixia_group_advance $gate_names [dict get $register_means $owner]] > $bank_advance_trim} {
+    set input [$driver findITerm A]
+    set upstream [$input getNet]
+    set stage [odb::dbInst_create $block $trim_master bank_clock_delay_$stage_index]
+    $stage setLocation {*}[$driver getLocation]
+    $stage setPlacementStatus PLACED
+    set net [odb::dbNet_create $block bank_clock_delayed_$stage_index]
+    $net setSigType CLOCK
+    $input disconnect
+    [$stage findITerm A] connect $upstream
+    [$stage findITerm Y] connect $net
+    $input connect $net
+    estimate_parasitics -placement
+    set register_means [::ixia_register_means]
+    if {[::ixia_group_advance $gate_names [dict get $register_means $owner]] < $bank_advance} {
+      $input disconnect
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+      $input connect $upstream
+      estimate_parasitics -placement
+      set register_means [::ixia_register_means]
+      break
+    }
+    incr stage_index
+    incr stages
+    incr trims
+  }
+  dict set delay_stages $owner $stages
+  puts [format "post_cts: banks of %s trimmed by %d delay cells" $owner $trims]
+}
+
 # advance window
 set outside 0
 dict for {owner gate_names} $groups {
