@@ -50,3 +50,6 @@ trial17b,083611f,4_1_cts,-4.8,-28.4,-0.3,,,,
 trial17b,083611f,5_1_grt (first repair from -140.6 ps; ended with its session at -56.1 ps),-56.1,,,,,,
 trial18,c8ade89,3_5_place_dp,-27.6,-51.4,-9.5,,,,
 trial18,c8ade89,4_1_cts,-5.7,-59.2,-2.2,,,,
+trial18,c8ade89,5_1_grt,0.0,0.0,10.0,0,,,
+trial18c,529c906,3_5_place_dp,-36.1,-77.1,-9.9,,,,
+trial18c,529c906,4_1_cts,-5.6,-35.4,6.4,,,,

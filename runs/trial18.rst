@@ -98,4 +98,82 @@ The one clock pin over 60 ps is lane 0's ``recv_reg_data[15]`` register, which t
 directly on a level-3 net (``clkbuf_3_7__f`` of lane 0's clock at (124.9, 104.8) µm) with ten leaf
 buffers, 75 µm from the driver. The leaf moves and the driver repeaters do not touch that net.
 
-The global route started at 20:02 on the tree-stage database.
+Global route
+------------
+
+The global route stage ran from 20:02 to 21:17 (4,506 s, 4.8 GB at its peak) on 8 threads, beside
+trial 18c's placement and tree stage and a continuous integration run.
+
+==========================================  ============================  ============================
+Figure                                      Trial 17b                     Trial 18
+==========================================  ============================  ============================
+Overflow after the global route             none                          none (wirelength
+                                                                          1,930,889 µm)
+First repair under global route             -140.6 ps, 1,369 endpoints,   -112.8 ps, 767 endpoints,
+parasitics, start                           worst ``recv_count[12]``      worst ``kept_count_next[5]``
+After legalization of the repair            not reached                   -15.6 ps, TNS -28.1 ps
+                                                                          (5 endpoints)
+Stage end, setup at SS                      not reached                   0.0 ps, TNS 0.0 ps
+Stage end, hold at SS and FF                not reached                   10.0 ps and 10.0 ps
+==========================================  ============================  ============================
+
+The figures come from the stage's log and its timing reports (``5_1_grt_legalized_timing.rpt`` and
+``5_1_grt_timing.rpt``). The first repair went through the steering's check registers (-62.4 ps at
+``in_lane[4]`` after 370 iterations) and the lanes' bank gate enables (-74.2 ps at lane 3's for
+some iterations) and ended at +0.2 ps with no failing endpoint; the stage's second repair, after the
+last legalization, ended at 0.0 ps. The five worst endpoints at the end are ``in_lane[15]``,
+``last_less[12]`` and three bank gate enables, all within 0.31 ps. With no overflow and setup met at
+global routing, the detailed route started at 21:17 on 12 threads, alone on the machine after trial
+18e's tree stage.
+
+Trial 18c: check registers without the pop enable
+-------------------------------------------------
+
+Trial 18c runs commit 529c906, in which the steering's check registers load in every cycle, from
+synthesis in ``build/flow-t18c``, beside trial 18's tree stage and global route. Every use of the
+registers is qualified by ``steer_valid``, the pop of the cycle before, so no result taken without a
+pop is used; the RTL checks of that commit are in ``runs/rtl_freeze.rst``.
+
+==========================================  ============================  ============================
+Figure                                      Trial 18                      Trial 18c
+==========================================  ============================  ============================
+Cells after synthesis                       117,898 (13,152.2 µm²)        117,349 (13,140.5 µm²)
+Die (L at 53.0%)                            105,830 µm²                   408.186 x 259.2 µm,
+                                                                          105,802 µm²
+Buffers inserted by the placement repair    14,895 in 4,181 nets          15,959 in 4,395 nets
+Setup after placement, SS                   -27.6 ps, TNS -51.4 ps        -36.1 ps, TNS -77.1 ps
+Hold after placement, FF                    -9.5 ps                       -9.9 ps
+Tree stage, setup at SS                     -5.7 ps, TNS -59.2 ps         -5.6 ps, TNS -35.4 ps
+Tree stage, hold at SS and FF               10.6 ps and -2.2 ps           6.4 ps and 6.6 ps
+Hold buffers of the tree stage              34                            2,968
+Clock pins over 60 ps at TT (estimate)      1, 75.1 ps                    2, 107.0 ps
+``clk`` skew and insertion (estimate)       68.8 ps, 524.4 ps             77.1 ps, 547.6 ps
+``make bank-hold``                          pass, advance 62.6 ps         pass, advance 90.3 ps
+Bank advances chosen (FF, tree stage)       72.3 to 122.7 ps              90.1 to 104.8 ps
+==========================================  ============================  ============================
+
+Without the enable the steering's check registers still end the worst placed paths, now through
+their data: ``ordered[3]`` at -36.1 ps and ``in_lane[15]`` at -20.1 ps, from the FIFO head's
+selection across entries spread over 150 µm of the RX pin edge into the compares. The tree stage's
+repair takes them to -5.6 ps. The two clock pins over 60 ps are lane 3's ``kept_reg_data[156]`` and
+``[0]``, hung by the tree builder on a level-3 net 117 µm and 45 µm from its driver, the same kind of
+case as trial 18's one pin (commit 15ff061 below).
+
+Trial 18e and the tree fixes after trial 18c
+--------------------------------------------
+
+Trial 18's global route repair stood at -74.2 ps at lane 3's bank gate enables for some of its
+iterations. Those enables end the lanes' merge logic and take the gate's 99 ps setup at SS, and they
+lose whatever the banks' clock advance gains past its target. With the repeaters the tap search moves
+in steps and ended at 72.3 to 122.7 ps at FF in trial 18 and 90.1 to 104.8 ps in trial 18c, against
+the 65 ps target. Commit d838005 trims a group more than 20 ps past the target with HB1xp67 cells
+between its repeaters and its driver while the advance stays at the target or above. Replayed on
+trial 18's tree (FF, placement parasitics, outside the flow), the five groups went from 92.4 to
+146.0 ps to 76.8 to 84.6 ps with 1 to 6 cells. Trial 18e runs the tree stage with it on trial 18c's
+placement, in ``build/flow-t18e``.
+
+Commit 15ff061 gives a register that the tree builder hung on an inner net, farther than half the
+cluster diameter from the net's driver, buffers of its own: one beside it and others at most 80 µm
+apart on the way. Replayed on trial 18c's tree it buffered 3 registers, and the worst register clock
+pin slew went from 121.4 ps (2 over 60 ps) to 43.7 ps (none over) at TT with placement parasitics.
+No trial has run it yet.
