@@ -253,17 +253,13 @@ module rse_steer #(
   end
 
   // check results of the beat in the steering register
-  // They load in every cycle, without the pop as an enable: every use of them is qualified by
-  // steer_valid, which is the pop of the cycle before, so a result taken without a pop is never used.
-  // As an enable, the pop (an AND over every lane's free flag, from across the die) entered the
-  // compares' last gates (trial 18's placement: -27.6 ps at in_lane[15]).
   always_ff @(posedge clk) begin
     if (rst) begin
       in_kept <= '0;
       in_lane <= '0;
       ordered <= '0;
       last_less <= '0;
-    end else begin
+    end else if (head_pop) begin
       in_kept <= head_in_kept;
       in_lane <= head_in_lane;
       ordered <= head_ordered;
