@@ -49,7 +49,8 @@ endpoints, the steering register to the lanes' word counts, which trial 17b's gl
 started at -140.6 ps: the steering's index compares run on the RX FIFO head and are registered, and
 the word counts keep their successors in registers. It also carries two tree fixes for trial 16's
 clock slew misses: repeaters between each bank clock tap and its driver, and leaf buffers placed back
-among their registers. Trial 18c drops the enable of the new check registers.
+among their registers. Trial 18c dropped the enable of the new check registers, did not gain, and
+was reverted.
 
 The sections below keep the attempts as the run records give them, up to trial 15.
 
@@ -254,7 +255,10 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
      - No ``recv_count``, ``kept_count`` or ``err_overflow`` endpoint misses after placement, against
        trial 17's five at -49.7 ps; -27.6 ps (TNS -51.4 ps, 7 endpoints) at the new check registers,
        whose pop enable synthesis merged into the compares, and -5.7 ps (TNS -59.2 ps) after the tree
-       stage, with FF hold at -2.2 ps (trial 18). Global route running, not routed.
+       stage, with FF hold at -2.2 ps; the global route stage ends with no overflow, setup 0.0 ps
+       (TNS 0) and hold 10.0 ps at SS and FF, after its first repair started at -112.8 ps over 767
+       endpoints against trial 17b's -140.6 ps over 1,369 (trial 18). Detailed route running, not
+       signed off.
 
 Ten attempts have a result. The best routed figure is trial 16's, from sign-off.
 

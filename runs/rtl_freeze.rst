@@ -180,10 +180,10 @@ can arise at all was not analysed, and no run was added for it.
 Change after the freeze: the steering checks and the word count successors
 ---------------------------------------------------------------------------
 
-The RTL changed again in commits 6349f76, c8ade89 and 529c906, for the third group of trial 16's
-routed setup misses, the only one left after commit 1ed21c7. Trial 17b's global route repair started
-at -140.6 ps (SS, global route parasitics) over 1,369 endpoints, worst at the lanes' ``recv_count``
-and ``err_overflow``, and the 1,369 were still failing when it was stopped at -56.1 ps. A probe of
+The RTL changed again in commits 6349f76 and c8ade89, for the third group of trial 16's routed setup
+misses, the only one left after commit 1ed21c7. Trial 17b's global route repair started at -140.6 ps
+(SS, global route parasitics) over 1,369 endpoints, worst at the lanes' ``recv_count`` and
+``err_overflow``, and the 1,369 were still failing when its session ended at -56.1 ps. A probe of
 trial 17b's tree-stage database (OpenSTA at SS with placement parasitics, script not committed) traced
 the path from ``u_steer/steer_data[224]`` through a 32-bit compare against a lane's last stored index,
 the pair and data checks and the write decision (580 ps), then across the die to lane 3 (two wire
@@ -193,39 +193,46 @@ all. The second worst, to ``kept_count[5]``, ran from lane 0's ``kept_full`` thr
 
 - The steering unit's index compares (the step's range, each lane's bounds, the order of the beat's
   pairs and each lane's last stored index) run on the RX FIFO head, beside the steering register, and
-  their results are registered with the beat. The last stored index that the head is compared with is
-  the one that the current edge leaves, the steering beat's top index for the lane when that beat
-  writes it. The step range cannot move between a pop and the next cycle, since nothing is popped
-  while a last beat is in the steering register. The results load in every cycle, since each of their
-  uses is qualified by ``steer_valid``, the pop of the cycle before (commit 529c906: as an enable, the
-  pop had been merged into the compares' last gates, -27.6 ps after trial 18's placement). The RX
-  latency stays four edges, and every check accepts and rejects the same beats as before.
+  their results are registered with the beat when it is popped. The last stored index that the head is
+  compared with is the one that the current edge leaves, the steering beat's top index for the lane
+  when that beat writes it. The step range cannot move between a pop and the next cycle, since nothing
+  is popped while a last beat is in the steering register. The RX latency stays four edges, and every
+  check accepts and rejects the same beats as before. Commit 6349f76 compared the head against both the
+  last index and the steering beat's top index (32 compares), which put synthesis 186 µm² over trial 17
+  and the outline past the die area ceiling; commit c8ade89 makes one compare for each pair and lane.
 - Each word count keeps its successor in a register, so the write decision only selects between two
   registers. The new ``g_count`` assertion holds each successor at its count plus one, and the
   assertion test breaks it.
 
+Commit 529c906 loaded the check registers in every cycle instead of on the pop, since synthesis had
+merged the pop (an AND over every lane's free flag) into the compares' last gates. Its trial (18c in
+``runs/trial18.rst``) placed at -36.1 ps through the registers' data against trial 18's -27.6 ps and
+reached the same tree-stage setup, so it was reverted (commit 7aed15b), and the RTL is again that of
+commit c8ade89, which trial 18 runs.
+
 ===========================  ===============================  ===================================
-Check                        Commit 1ed21c7                   Commit 529c906
+Check                        Commit 1ed21c7                   Commit c8ade89
 ===========================  ===============================  ===================================
 design                       14 of 14 items                   14 of 14 items
 bench                        12 of 12 runs, 3.67 pairs per    16 of 16 items, 3.67 pairs per cycle
                              cycle (3.40 over the run)        (3.40 over the run)
 coverage                     98.29% of lines, 98.08% of       98.32% of lines (1,284 of 1,306),
-                             branches                         98.09% of branches (617 of 629)
-mutants                      29 of 30 caught, 20 of 20 in     29 of 30 caught, 20 of 20 in control
-                             control logic                    logic
+                             branches                         98.10% of branches (618 of 630)
+mutants                      29 of 30 caught, 20 of 20 in     29 of 30 caught (2 others proved
+                             control logic                    equivalent), 20 of 20 in control logic
 assertions, four lanes       12 runs, none fails              12 runs, none fails
 assertions, five lanes       9 runs, 4.49 pairs per cycle     9 runs, 4.49 pairs per cycle
 assertion test               5 breaks, each fires             6 breaks, each fires
-synthesis                    117,779 cells, 17,418 flops,     117,349 cells, 17,570 flops,
-                             13,081.9 µm²                     13,140.5 µm²
+synthesis                    117,779 cells, 17,418 flops,     117,898 cells, 17,570 flops,
+                             13,081.9 µm²                     13,152.2 µm²
 ===========================  ===============================  ===================================
 
-The figures of commit 529c906 come from ``signoff run signoff/ixia_rse.toml --only
-lock,design,bench,coverage,mutants``, ``tests/rtla_assertions/run.sh``, ``tests/rtla_lanes5/run.sh``,
-the bench's 12 runs with assertions on (a Verilator build with ``--assert`` outside the repository's
-scripts), ``make reset4-slang reset4-bad-rtl`` and trial 18c's synthesis (``runs/trial18.rst``). The
-signoff bench check counts 16 items where the earlier table counted its 12 runs. Commit c8ade89,
-trial 18's RTL, gave the same bench and mutant figures, 98.32% of lines and 98.10% of branches (618
-of 630), and 117,898 cells (13,152.2 µm²); the branch it has and 529c906 does not is the pop enable
-of the check registers. The surviving mutant is the TX one of the earlier changes.
+The figures of commit c8ade89 come from ``signoff run signoff/ixia_rse.toml --only
+lock,design,bench,coverage,mutants``, ``tests/rtla_assertions/run.sh`` (at commit f57550a, whose RTL
+is c8ade89's, after the first run at c8ade89 failed on its words break, which commit f57550a
+rewrote), ``tests/rtla_lanes5/run.sh``, the bench's 12 runs with assertions on (a Verilator build
+with ``--assert`` outside the repository's scripts), ``make reset4-slang reset4-bad-rtl`` and trial
+18's synthesis (``runs/trial18.rst``). The signoff bench check counts 16 items where the earlier table
+counted its 12 runs. The surviving mutant is the TX one of the earlier changes. Commit 529c906 gave
+the same bench, mutant, assertion and five-lane figures, 98.32% of lines and 98.09% of branches (617
+of 629), and 117,349 cells (13,140.5 µm²).

@@ -157,7 +157,8 @@ their data: ``ordered[3]`` at -36.1 ps and ``in_lane[15]`` at -20.1 ps, from the
 selection across entries spread over 150 µm of the RX pin edge into the compares. The tree stage's
 repair takes them to -5.6 ps. The two clock pins over 60 ps are lane 3's ``kept_reg_data[156]`` and
 ``[0]``, hung by the tree builder on a level-3 net 117 µm and 45 µm from its driver, the same kind of
-case as trial 18's one pin (commit 15ff061 below).
+case as trial 18's one pin (commit 15ff061 below). Trial 18c gained nothing on trial 18, whose global
+route ends with setup met, so its RTL change was reverted (commit 7aed15b).
 
 Trial 18e and the tree fixes after trial 18c
 --------------------------------------------

@@ -64,11 +64,15 @@ steering's compares on the RX FIFO head, registered with the beat, and the word 
 registers; freeze declared again in `runs/rtl_freeze.rst`) and two tree fixes for trial 16's routed
 clock slew misses: repeaters every 80 µm between each bank clock tap and its driver (driver input slew
 31.6 to 69.0 ps at SS, against 248 to 361 ps in trial 17b) and leaf buffers placed back among their
-registers. Its die is 105,830 µm². No word count endpoint misses after its placement (-27.6 ps at the
-new check registers, whose pop enable synthesis had merged into the compares) or after its tree stage
-(-5.7 ps at SS, hold -2.2 ps at FF, `clk` skew 68.8 ps by estimate, bank hold passes). Its global
-route started at 20:02. Trial 18c (commit 529c906) drops the check registers' enable and runs beside
-it.
+registers. Its die is 105,830 µm². No word count endpoint misses after its placement or tree stage,
+and its global route stage ends with no overflow, setup met (0.0 ps, TNS 0 at SS) and hold at 10.0 ps
+at SS and FF, the first global route since trial 16 to do so. Its detailed route started at 21:17
+on 12 threads and had not ended at this commit; its database will be in the trial's build folder, and
+no figure from it is in this README. Trial 18c, which loaded the new check registers without the pop
+enable, did not gain and was reverted. Two more tree fixes are committed and replayed on trial 18's
+and 18c's trees but not yet run in a trial: a trim of each bank group's clock advance to within 20 ps
+of its 65 ps target (trial 18e runs it on trial 18c's placement), and buffers of their own for
+registers that the tree builder hangs on inner nets.
 
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
@@ -94,12 +98,12 @@ database exists (`runs/trial16.rst`).
 | Power, workload at TT | | 126.6 mW, 79.4 mW of it in the banks | `signoff` power, trial16 whole run |
 | Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial16 whole run |
 | Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial16 whole run |
-| Coverage | 90% of lines and branches | 98.29% and 98.08% (commit 529c906: 98.32% and 98.09%) | `signoff` coverage, trial16 whole run |
+| Coverage | 90% of lines and branches | 98.29% and 98.08% (commit c8ade89: 98.32% and 98.10%) | `signoff` coverage, trial16 whole run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, trial16 whole run |
-| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`); 117,779 after synthesis at commit 1ed21c7; 117,349 at commit 529c906 | `signoff` size and placement, trial11; trial13, trial17 and trial18c synthesis |
+| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis, 134,401 placed; 117,309 after synthesis with the result register, 132,750 routed in trial 16 (`make cell-audit`); 117,779 after synthesis at commit 1ed21c7; 117,898 at commit c8ade89 | `signoff` size and placement, trial11; trial13, trial17 and trial18 synthesis |
 | SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial16 whole run |
-| Starting utilization on the L | 53% | 52.7% (trial 17's, 18's and 18c's outlines: 53.0%) | trial16 floorplan |
-| Die area (bounding box) | at most 106,000 µm² | 106,390 µm² (open; floorplans of trial 17: 105,662 µm², trial 18: 105,830 µm², trial 18c: 105,802 µm²) | `signoff` goals, trial16 whole run |
+| Starting utilization on the L | 53% | 52.7% (trial 17's and 18's outlines: 53.0%) | trial16 floorplan |
+| Die area (bounding box) | at most 106,000 µm² | 106,390 µm² (open; floorplans of trial 17: 105,662 µm², trial 18: 105,830 µm²) | `signoff` goals, trial16 whole run |
 | Off-list instances | 0 | 0 | `make cell-audit`, trial16 routed |
 | SLVT share of instances | at most 32% | 25.34% | `make cell-audit`, trial16 routed |
 | Hold buffers | under 10% of cell area | 2.69% (4,371 instances) | `make cell-audit`, trial16 routed |
