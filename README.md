@@ -153,11 +153,15 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make layout-image` | The picture above, from the routed database (needs ImageMagick's `convert`) |
 
 `.ci/run`, which installs what it needs and runs `make ci`, passed from a clean clone with an empty
-HOME at commit 03bd894 in 25 minutes (1,524 s) on 15 cores, while trial 16's global route ran on 8
-threads beside it. CI runs the flow through global placement, the constraint, floorplan and early
-sign-off checks on that database, the RTL four-state run and the function checks; the netlist
-simulations run in `make routed-checks`. The CI run of commit 665bf33, which still ran the netlist
-simulations, took 2,269 s. `build/` holds every result and can be a
+HOME at commit 73c75f0 in 35 min 23 s on 15 cores, while trial 18's global route and trial 18c's tree
+stage ran beside it; the CI of the landed commit 7f5ea1e took 1,815 s. The RTL of the commits after
+73c75f0 is trial 18's (commit c8ade89), on which the function checks and CI's placed checks (the
+constraint, floorplan and early sign-off checks on trial 18's global placement, and the floorplan
+check's bad cases) passed outside a clean clone. CI runs the flow through global placement, the
+constraint, floorplan and early sign-off checks on that database, the RTL four-state run and the
+function checks; the netlist simulations run in `make routed-checks`. Global placement alone takes
+about 15 minutes of it, in its routability iterations, so CI stays above the 20-minute aim.
+`build/` holds every result and can be a
 link to a cache folder; `make` rebuilds it from the committed files.
 
 ## Documents
