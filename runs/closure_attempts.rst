@@ -259,8 +259,15 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        (TNS 0) and hold 10.0 ps at SS and FF, after its first repair started at -112.8 ps over 767
        endpoints against trial 17b's -140.6 ps over 1,369 (trial 18). Detailed route running, not
        signed off.
+   * - Bank clock advance trimmed to within 20 ps of its target with the smallest delay cells
+     - d838005
+     - trial 18e
+     - Tree stage on trial 18c's placement
+     - Advances 73.6 to 84.3 ps at FF against 90.1 to 104.8 ps; the stage's first repair starts at
+       -255.3 ps against -304.8 ps at the bank gate enables and ends at the same -5.6 ps, with bank
+       hold passing (trial 18). Not globally routed.
 
-Ten attempts have a result. The best routed figure is trial 16's, from sign-off.
+Eleven attempts have a result. The best routed figure is trial 16's, from sign-off.
 
 Electrical
 ----------

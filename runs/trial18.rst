@@ -170,8 +170,30 @@ in steps and ended at 72.3 to 122.7 ps at FF in trial 18 and 90.1 to 104.8 ps in
 the 65 ps target. Commit d838005 trims a group more than 20 ps past the target with HB1xp67 cells
 between its repeaters and its driver while the advance stays at the target or above. Replayed on
 trial 18's tree (FF, placement parasitics, outside the flow), the five groups went from 92.4 to
-146.0 ps to 76.8 to 84.6 ps with 1 to 6 cells. Trial 18e runs the tree stage with it on trial 18c's
-placement, in ``build/flow-t18e``.
+146.0 ps to 76.8 to 84.6 ps with 1 to 6 cells. Trial 18e ran the tree stage with it on trial 18c's
+placement (commit d838005, ``build/flow-t18e``, 33 min at 2.9 GB, beside trial 18's global route and
+then its detailed route):
+
+==========================================  ============================  ============================
+Figure                                      Trial 18c                     Trial 18e
+==========================================  ============================  ============================
+Bank advances chosen (FF, tree stage)       90.1 to 104.8 ps              73.6 to 84.3 ps, 1 or 2 trim
+                                                                          cells a group
+First setup repair of the stage, start      -304.8 ps, worst a lane 3     -255.3 ps, worst a lane 3
+                                            bank gate enable              bank gate enable
+Tree stage, setup at SS                     -5.6 ps, TNS -35.4 ps         -5.6 ps, TNS -32.1 ps
+Tree stage, hold at SS and FF               6.4 ps and 6.6 ps             10.1 ps and 6.6 ps
+Hold buffers of the tree stage              2,968                         2,696
+``make bank-hold``                          pass, advance 90.3 ps, worst  pass, advance 74.0 ps, worst
+                                            input hold 38.8 ps            input hold 38.9 ps
+Clock pins over 60 ps at TT (estimate)      2, 107.0 ps                   2, 107.0 ps
+``clk`` skew and insertion (estimate)       77.1 ps, 547.6 ps             77.1 ps, 547.6 ps
+==========================================  ============================  ============================
+
+The trim takes 50 ps off the worst bank gate enable at the start of the stage's repair, and the stage
+ends at the same setup, with the bank inputs' hold unchanged. Whether it closes the enables under the
+global route's parasitics, where trial 18's repair stood at -74.2 ps on them for a while, has not
+been run.
 
 Commit 15ff061 gives a register that the tree builder hung on an inner net, farther than half the
 cluster diameter from the net's driver, buffers of its own: one beside it and others at most 80 µm

@@ -71,8 +71,9 @@ on 12 threads and had not ended at this commit; its database will be in the tria
 no figure from it is in this README. Trial 18c, which loaded the new check registers without the pop
 enable, did not gain and was reverted. Two more tree fixes are committed and replayed on trial 18's
 and 18c's trees but not yet run in a trial: a trim of each bank group's clock advance to within 20 ps
-of its 65 ps target (trial 18e runs it on trial 18c's placement), and buffers of their own for
-registers that the tree builder hangs on inner nets.
+of its 65 ps target (trial 18e, on trial 18c's placement: advances 73.6 to 84.3 ps against 90.1 to
+104.8 ps, bank hold passes, not yet globally routed), and buffers of their own for registers that
+the tree builder hangs on inner nets.
 
 Trials 12 to 15 (`runs/trial12.rst` to `runs/trial15.rst`) carried these fixes one by one; none of
 them reached a routed database. Every open miss and the attempts at it are in
