@@ -398,8 +398,9 @@ of trial 16's whole sign-off run and its routed checks.
    * - Static drop
      - 2.62% on VDD and 3.61% (25.3 mV) on VSS against 3%, worst at lane 2's clock buffers
    * - Die area
-     - 106,390 µm² against the 106,000 µm² ceiling; the next trial's outline is 105,662 µm², so its
-       views will have a narrower outline and moved pins
+     - 106,390 µm² against the 106,000 µm² ceiling; trial 18's outline, whose detailed route has not
+       ended, is 408.294 x 259.2 µm (105,830 µm²), so its views will have a narrower outline and moved
+       pins
 
 Routing, LVS and DRC pass on trial 16. The rule for a core reset in mid-segment has not been simulated
 with two engines, since the testbench emulates the partner. The partner's side of it, ``rx_error`` on a
