@@ -126,6 +126,14 @@ last legalization, ended at 0.0 ps. The five worst endpoints at the end are ``in
 global routing, the detailed route started at 21:17 on 12 threads, alone on the machine after trial
 18e's tree stage.
 
+Detailed route
+--------------
+
+The detailed route runs the flow's stage (``make flow-step STEP="do-5_2_route ..."`` on 12 threads),
+to be followed by fill, the final report and the GDS. Its pin access took 7 min 31 s, and its first
+pass (pass 0) ended after 42 min 41 s with 72,704 violations, at 40.4 GB at its peak (trial 16: 49
+min, 74,129 violations, 39.8 GB). The later passes had not ended at this record's commit.
+
 Trial 18c: check registers without the pop enable
 -------------------------------------------------
 
