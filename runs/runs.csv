@@ -55,3 +55,4 @@ trial18c,529c906,3_5_place_dp,-36.1,-77.1,-9.9,,,,
 trial18c,529c906,4_1_cts,-5.6,-35.4,6.4,,,,
 trial18e,d838005,4_1_cts,-5.6,-32.1,6.6,,,,
 trial18,c8ade89,5_2_route pass 0,,,,,72704,,
+trial18,c8ade89,5_2_route pass 1,,,,,17329,,

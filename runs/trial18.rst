@@ -130,9 +130,11 @@ Detailed route
 --------------
 
 The detailed route runs the flow's stage (``make flow-step STEP="do-5_2_route ..."`` on 12 threads),
-to be followed by fill, the final report and the GDS. Its pin access took 7 min 31 s, and its first
-pass (pass 0) ended after 42 min 41 s with 72,704 violations, at 40.4 GB at its peak (trial 16: 49
-min, 74,129 violations, 39.8 GB). The later passes had not ended at this record's commit.
+to be followed by fill, the final report and the GDS. Its pin access took 7 min 31 s. Pass 0 ended
+after 42 min 41 s with 72,704 violations and pass 1 after 56 min 1 s with 17,329, at 41.3 GB at the
+peak so far (trial 16: 74,129 and 18,965 violations, 49 and 57 min, 41.2 GB at its peak). The later
+passes had not ended at this record's commit; at trial 16's pace the route ends about three hours
+after its start.
 
 Trial 18c: check registers without the pop enable
 -------------------------------------------------

@@ -67,7 +67,8 @@ clock slew misses: repeaters every 80 µm between each bank clock tap and its dr
 registers. Its die is 105,830 µm². No word count endpoint misses after its placement or tree stage,
 and its global route stage ends with no overflow, setup met (0.0 ps, TNS 0 at SS) and hold at 10.0 ps
 at SS and FF, the first global route since trial 16 to do so. Its detailed route started at 21:17
-on 12 threads and had not ended at this commit; its database will be in the trial's build folder, and
+on 12 threads and had not ended at this commit (17,329 violations after pass 1, against trial 16's
+18,965); its database will be in the trial's build folder, and
 no figure from it is in this README. Trial 18c, which loaded the new check registers without the pop
 enable, did not gain and was reverted. Two more tree fixes are committed and replayed on trial 18's
 and 18c's trees but not yet run in a trial: a trim of each bank group's clock advance to within 20 ps
