@@ -68,10 +68,10 @@ registers. Its die is 105,830 µm². No word count endpoint misses after its pla
 and its global route stage ends with no overflow, setup met (0.0 ps, TNS 0 at SS) and hold at 10.0 ps
 at SS and FF, the first global route since trial 16 to do so. Its detailed route started at 21:17
 on 12 threads and had not ended at this commit (17,329 violations after pass 1, against trial 16's
-18,965); its database will be in the trial's build folder, and
-no figure from it is in this README. Trial 18c, which loaded the new check registers without the pop
+18,965); its routed database will be in the trial's build folder, and no
+sign-off figure from it is in this README. Trial 18c, which loaded the new check registers without the pop
 enable, did not gain and was reverted. Two more tree fixes are committed and replayed on trial 18's
-and 18c's trees but not yet run in a trial: a trim of each bank group's clock advance to within 20 ps
+and 18c's trees, neither yet in a routed trial: a trim of each bank group's clock advance to within 20 ps
 of its 65 ps target (trial 18e, on trial 18c's placement: advances 73.6 to 84.3 ps against 90.1 to
 104.8 ps, bank hold passes, not yet globally routed), and buffers of their own for registers that
 the tree builder hangs on inner nets.
