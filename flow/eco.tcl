@@ -59,8 +59,32 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fill_count fill and decap cells taken out"
 set_dont_use $::env(DONT_USE_CELLS)
+
+# clock tree rules of the tree stage, applied again
+# A routed database built before a rule joined the tree stage gets it here: trial 18b's lane 0
+# recv_reg_data[15] hangs on an inner tree net 75 um from its driver and extracts at 238.3 ps at TT,
+# where commit 15ff061 feeds such a register through buffers of its own. On a tree that already keeps
+# the rules the script changes nothing. Its cells are placed and routed with the repair's.
+source $::env(FLOW_DIR)/scripts/leaf_split.tcl
+
+# test_mode
+# The port is under case analysis in both modes, so the port buffering of the placement stage skips
+# it and every repair leaves its net alone: trial 18b's sign-off found 440 ps at the port and up to
+# 610 ps at its loads (SS). A buffer beside the port takes the net, and the design repair runs with
+# the case analysis lifted, then put back as the constraints give it.
+set test_mode_port [$block findBTerm test_mode]
+set test_mode_box [$test_mode_port getBBox]
+set test_mode_loads [llength [[$test_mode_port getNet] getITerms]]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net test_mode -buffer_name test_mode_port_buffer \
+  -net_name test_mode_buffered \
+  -location [list [expr {double([$test_mode_box xCenter]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([$test_mode_box yCenter]) / [$block getDbUnitsPerMicron]}]]
+puts "eco: test_mode's $test_mode_loads loads moved behind test_mode_port_buffer"
+unset_case_analysis [get_ports test_mode]
+
 # routed detours leave slew and capacitance misses on long nets, which the timing repair does not fix
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 # the reset ports' hold of shift mode, as in the clock tree stage
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]

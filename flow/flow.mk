@@ -237,7 +237,8 @@ flow-eco:
 	$(ORFS_ROUTE) do-finish do-gds
 
 # M8 bridges of the grid on a database routed before they joined the grid stage, then finish and GDS
-# again; the unbridged route database is kept as 5_route_unbridged.odb
+# again; the unbridged route database is kept as 5_route_unbridged.odb, and the bridged one is also
+# the filled route database that the repair stage (flow-eco) reads
 .PHONY: flow-bridges
 flow-bridges:
 	test -f $(FLOW_RESULTS)/5_route.odb
@@ -245,6 +246,7 @@ flow-bridges:
 	test -f $(FLOW_RESULTS)/5_5_bridges.odb
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_unbridged.odb
 	cp $(FLOW_RESULTS)/5_5_bridges.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_bridges.odb $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(ORFS_ROUTE) do-finish do-gds
 
 # static drop of both supplies on a placed or routed database with the flow's own values, to compare
