@@ -9,15 +9,10 @@ read_sdc $::env(IXIA_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # routed parasitics
-# One extraction is read into each corner on its own, since a single read leaves the fast corner's
-# hold a few picoseconds off sign-off's.
-define_process_corner -ext_model_index 0 X
-proc ::ixia_read_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# The extraction of the routed database, from its own process, is read into each corner on its own,
+# since a single read leaves the fast corner's hold a few picoseconds off sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 proc ::ixia_slack_report {title} {
@@ -29,7 +24,6 @@ proc ::ixia_slack_report {title} {
   }
 }
 
-::ixia_read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 ::ixia_slack_report "routed, before the repair"
 
 # cells and nets before the repair

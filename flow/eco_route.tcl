@@ -6,31 +6,25 @@ if {![grt::have_routes]} {
 }
 
 # detailed route of the new nets
-# The router keeps every worker of a batch (up to 1,024 of them) until the batch ends, each with the
-# shapes of its region and the area around it. With wires on all other nets its first three passes
-# rip up only the new nets, yet they still build a worker on every region of the die, and trial 16's
-# route of the repaired nets was killed at 45.8 GB in its first pass (the route stage of the same
-# database took 42.2 GB). Those passes therefore run with regions of 3 x 3 global route cells instead
-# of 7 x 7, so that a batch covers about half the area; the later passes build workers only where a
-# violation lies. The schedule is the router's own (routing shape cost 8, marker cost 32), with its
-# passes that rip up every net in reach left out, since with wires everywhere they would rebuild the
-# whole die's workers again.
+# The schedule is the router's own (routing shape cost 8, marker cost 32), stepped here so that its
+# rows that rip up every net are left out. With wires on every other net they would route the whole
+# die again and move wires that the repair did not touch. The first three rows route only the nets
+# without wires, and the later ones build workers only where a violation lies.
 set_propagated_clock [all_clocks]
 detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/eco_maze.log -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
-# The router's schedule, each row as size, offset, maze end, DRC cost, marker cost and fixed shape
-# cost (in units of the routing shape cost 8 and the marker cost 32), decay and rip-up mode (0 the
-# nets at violations, 2 the nets near them, 3 the nets without wires), without following the guides.
-# Its first three rows follow the guides and take regions of 3 cells here, and its rows 17, 25, 33,
-# 41, 49 and 57, which rip up every net, are left out.
+
+# each row as size, offset, maze end, DRC cost, marker cost and fixed shape cost (in units of the
+# shape and marker costs), decay, rip-up mode (0 nets at violations, 2 nets near them, 3 nets
+# without wires) and guide following; the router's rows 17, 25, 33, 41, 49 and 57 are left out
 set shape 8
 set marker 32
 set schedule {}
 foreach {size offset maze drc mark fixed decay mode guide} {
-  3  0  3  1 0   1 0.95  3 1
-  3 -1  3  1 1   1 0.95  3 1
-  3 -2  3  1 1   1 0.95  3 1
+  7  0  3  1 0   1 0.95  3 1
+  7 -2  3  1 1   1 0.95  3 1
+  7 -5  3  1 1   1 0.95  3 1
   7  0  8  1 1   2 0.95  0 0
   7 -1  8  1 1   2 0.95  0 0
   7 -2  8  1 1   2 0.95  0 0

@@ -218,11 +218,14 @@ views-commit:
 
 # timing repair on the routed database, with routed parasitics, then fill, report and GDS again
 # The stage reads the filled database of the route stage and writes 5_4_eco.odb, so it can be run
-# again from the same input. The repair, the global route and the detailed route are separate
-# processes, and each one's peak memory is kept in a .time file beside its log.
+# again from the same input. The extraction, the repair, the global route and the detailed route are
+# separate processes, and each one's peak memory is kept in a .time file beside its log.
 .PHONY: flow-eco
 flow-eco:
 	test -f $(FLOW_RESULTS)/5_3_fillcell.odb
+	/usr/bin/time -v -o $(FLOW_LOGS)/5_4_eco_extract.time \
+		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(FLOW_RESULTS)/5_4_eco_before.spef
 	/usr/bin/time -v -o $(FLOW_LOGS)/5_4_eco.time \
 		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(FLOW_RESULTS)/5_4_eco_repaired.odb
