@@ -54,12 +54,13 @@ foreach inst [$block getInsts] {
 puts "eco: $fill_count fill and decap cells taken out"
 set_dont_use $::env(DONT_USE_CELLS)
 
-# clock tree rules of the tree stage, applied again
-# A routed database built before a rule joined the tree stage gets it here: trial 18b's lane 0
-# recv_reg_data[15] hangs on an inner tree net 75 um from its driver and extracts at 238.3 ps at TT,
-# where commit 15ff061 feeds such a register through buffers of its own. On a tree that already keeps
-# the rules the script changes nothing. Its cells are placed and routed with the repair's.
-source $::env(FLOW_DIR)/scripts/leaf_split.tcl
+# registers on inner tree nets
+# A routed database built before commit 15ff061 gets its rule here: trial 18b's lane 0
+# recv_reg_data[15] hangs on an inner tree net 75 um from its driver and extracts at 238.3 ps at TT.
+# The tree stage's leaf splits and moves are not applied again. In trial 18r a leaf buffer that the
+# stage's last legalization had left 8.1 um from its registers was moved against the repacker's bank
+# 0, and the router left 9 shorts there with the bank after 35 passes.
+source $::env(FLOW_DIR)/scripts/clock_stragglers.tcl
 
 # test_mode
 # The port is under case analysis in both modes, so the port buffering of the placement stage skips

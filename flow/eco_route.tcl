@@ -100,18 +100,14 @@ foreach step $schedule {
 drt::step_end
 set violations [detailed_route_num_drvs]
 puts "eco route: $violations violations after $pass passes"
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  error "eco route: $violations violations left"
-}
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-if {![design_is_routed]} {
+if {$violations > 0 || ![design_is_routed]} {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-  error "eco route: nets remain unrouted"
+  error "eco route: $violations violations left, or nets unrouted"
 }
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
