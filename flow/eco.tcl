@@ -9,15 +9,10 @@ read_sdc $::env(IXIA_SDC)
 unset_case_analysis [get_ports scan_en]
 
 # routed parasitics
-# One extraction is read into each corner on its own, since a single read leaves the fast corner's
-# hold a few picoseconds off sign-off's.
-define_process_corner -ext_model_index 0 X
-proc ::ixia_read_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# The extraction of the routed database, from its own process, is read into each corner on its own,
+# since a single read leaves the fast corner's hold a few picoseconds off sign-off's.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
 proc ::ixia_slack_report {title} {
@@ -29,7 +24,6 @@ proc ::ixia_slack_report {title} {
   }
 }
 
-::ixia_read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 ::ixia_slack_report "routed, before the repair"
 
 # cells and nets before the repair
@@ -59,8 +53,33 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $fill_count fill and decap cells taken out"
 set_dont_use $::env(DONT_USE_CELLS)
+
+# registers on inner tree nets
+# A routed database built before commit 15ff061 gets its rule here: trial 18b's lane 0
+# recv_reg_data[15] hangs on an inner tree net 75 um from its driver and extracts at 238.3 ps at TT.
+# The tree stage's leaf splits and moves are not applied again. In trial 18r a leaf buffer that the
+# stage's last legalization had left 8.1 um from its registers was moved against the repacker's bank
+# 0, and the router left 9 shorts there with the bank after 35 passes.
+source $::env(FLOW_DIR)/scripts/clock_stragglers.tcl
+
+# test_mode
+# The port is under case analysis in both modes, so the port buffering of the placement stage skips
+# it and every repair leaves its net alone: trial 18b's sign-off found 440 ps at the port and up to
+# 610 ps at its loads (SS). A buffer beside the port takes the net, and the design repair runs with
+# the case analysis lifted, then put back as the constraints give it.
+set test_mode_port [$block findBTerm test_mode]
+set test_mode_box [$test_mode_port getBBox]
+set test_mode_loads [llength [[$test_mode_port getNet] getITerms]]
+insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net test_mode -buffer_name test_mode_port_buffer \
+  -net_name test_mode_buffered \
+  -location [list [expr {double([$test_mode_box xCenter]) / [$block getDbUnitsPerMicron]}] \
+    [expr {double([$test_mode_box yCenter]) / [$block getDbUnitsPerMicron]}]]
+puts "eco: test_mode's $test_mode_loads loads moved behind test_mode_port_buffer"
+unset_case_analysis [get_ports test_mode]
+
 # routed detours leave slew and capacitance misses on long nets, which the timing repair does not fix
 repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 # the reset ports' hold of shift mode, as in the clock tree stage
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
