@@ -1,7 +1,9 @@
-# scan enable
+# scan enable and test mode
 # The functional constraints hold scan_en at 0, so repair would leave its 16,000 loads on one net,
 # and repair after global routing then stalled on it. It is freed here so that it gets a buffer tree.
-unset_case_analysis [get_ports scan_en]
+# test_mode is held the same way in both modes, so the port buffering skipped it and no repair
+# touched its net, which trial 18b's sign-off found at 440 ps at the port and 610 ps at its loads.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # bank input drivers
 # Each write data bit drives the same pin on two stacked banks 47 um apart, from an INVxp67 that
