@@ -42,7 +42,9 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # wire parasitics of every stage after the floorplan, fitted to the sign-off extraction
-export SET_RC_TCL = $(FLOW_DIR)/set_rc.tcl
+# The flow's scripts read them from LAYER_PARASITICS_FILE. SET_RC_TCL is read by none of them, and the
+# platform sets it again after this file, so up to trial 18 every stage ran on the platform's values.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # scan flops replace the functional flops once the floorplan's tie repair has run
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl

@@ -1,5 +1,8 @@
 global_connect
 
+# the stage's script sources the platform's values after its first hook
+source $::env(LAYER_PARASITICS_FILE)
+
 # setup repair on the placed netlist
 # Sizing, threshold swaps and buffering with placement wires, so that the placed timing is judged
 # on the netlist that the clock tree stage starts from. Hold delay cells stay barred here.

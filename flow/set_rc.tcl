@@ -16,12 +16,15 @@ set_layer_rc -layer M7 -resistance 1.261E-02 -capacitance 2.050E-01
 set_wire_rc -signal -resistance 3.23151E-02 -capacitance 2.009E-01
 set_wire_rc -clock -resistance 5.13971E-02 -capacitance 1.44549E-01
 
-# cut resistance, as the sign-off extraction sets it
-set_layer_rc -via V1 -resistance 1.72E-02
-set_layer_rc -via V2 -resistance 1.72E-02
-set_layer_rc -via V3 -resistance 1.72E-02
-set_layer_rc -via V4 -resistance 1.18E-02
-set_layer_rc -via V5 -resistance 1.18E-02
-set_layer_rc -via V6 -resistance 8.20E-03
+# cut resistance
+# The sign-off extraction's value per cut, times 2.1 on V1 to V6: on trial 18 the routed nets of 10 um
+# or more carry 2.0 to 2.2 times the cuts that the global route estimate counts, and cuts carry 44%
+# of their extracted resistance.
+set_layer_rc -via V1 -resistance 3.612E-02
+set_layer_rc -via V2 -resistance 3.612E-02
+set_layer_rc -via V3 -resistance 3.612E-02
+set_layer_rc -via V4 -resistance 2.478E-02
+set_layer_rc -via V5 -resistance 2.478E-02
+set_layer_rc -via V6 -resistance 1.722E-02
 set_layer_rc -via V7 -resistance 8.20E-03
 set_layer_rc -via V8 -resistance 6.30E-03

@@ -8,7 +8,7 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_3_place_gp.odb
 read_sdc $::env(RESULTS_DIR)/2_floorplan.sdc
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 set f [open $::env(PROJECT_ROOT)/flow/resize.tcl]
 set text [read $f]; close $f
 # run only the scan enable and sizing parts

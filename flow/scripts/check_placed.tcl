@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
-source $::env(SET_RC_TCL)
+source $::env(LAYER_PARASITICS_FILE)
 
 set failures {}
 set block [ord::get_db_block]
