@@ -87,13 +87,15 @@ repair_timing_helper -hold
 set_false_path -hold -from [get_ports rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# placement of new and resized cells
-# Every other cell is locked, so that detailed placement moves only what the repair touched.
+# placement of new, resized and moved cells
+# Every other cell is locked, so that detailed placement moves only what the repair touched. A cell
+# that a script moved keeps its master, so the lock compares the place too: trial 18r's moved leaf
+# buffer was locked where it overlapped a bank.
 set moved_back {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend moved_back $inst

@@ -103,11 +103,11 @@ puts "eco route: $violations violations after $pass passes"
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
-check_placement
 global_connect
 
 if {$violations > 0 || ![design_is_routed]} {
   write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
   error "eco route: $violations violations left, or nets unrouted"
 }
+check_placement
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
