@@ -54,6 +54,12 @@ foreach inst [$block getInsts] {
 puts "eco: $fill_count fill and decap cells taken out"
 set_dont_use $::env(DONT_USE_CELLS)
 
+# hold delay cells for hold repair only
+# The design and setup repairs take the smallest buffer for a net whose wire they do not see, and in
+# trial 18r they put 593 wire buffers and 86 slew buffers of HB1xp67 on routed nets, up to 62 fF
+# and 1.34 ns of slew at SS. The nets that the repair makes have no extracted parasitics.
+set_dont_use HB*
+
 # registers on inner tree nets
 # A routed database built before commit 15ff061 gets its rule here: trial 18b's lane 0
 # recv_reg_data[15] hangs on an inner tree net 75 um from its driver and extracts at 238.3 ps at TT.
@@ -83,6 +89,7 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
 # the reset ports' hold of shift mode, as in the clock tree stage
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+unset_dont_use HB*
 repair_timing_helper -hold
 set_false_path -hold -from [get_ports rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
