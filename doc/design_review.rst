@@ -2,8 +2,8 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 32 are faults that the layout trials found in the
-design, and each row gives the failing case, its severity, the fix or
+then in 5 further cases (rows 14 to 18). Rows 19 to 36 are faults that the layout trials found in the
+design and its flow, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
 
@@ -317,3 +317,34 @@ run in the first full layout pass, and the status column names the run record on
        drawn by the grid stage, and by ``make flow-bridges`` on a database routed before them
      - ``make grid-drop`` on trial 18's tree-stage database; ``signoff`` ir and drc
      - open until a trial with the change signs off
+   * - 34
+     - The flow named its fitted layer values in ``SET_RC_TCL``, which no script of the installed ORFS
+       reads, and the platform sets that variable again after the design's configuration, so every
+       stage from trial 12 to 18 timed and repaired on the platform's values, 1.02 to 1.50 times less
+       capacitance per micron than the extraction on M2 to M7 (trial 18: global route stage 0.0 ps,
+       routed -109.6 ps)
+     - high
+     - The values are given in ``LAYER_PARASITICS_FILE``, which the stage scripts read, and sourced
+       again after the detail placement script's own; cut resistance scaled for the routed cut count
+       and a 20 ps setup margin in the global route stage's repairs
+     - Every stage log names ``flow/set_rc.tcl``; the global route stage's slack against ``signoff``
+       slack on the same database
+     - trial 19 (``runs/trial19.rst``); open until a trial with the change signs off
+   * - 35
+     - The repair stage on the routed database extracted, repaired and wrote its database in one
+       process, and the extractor re-encodes the wires it reads: the written database reads to the
+       detailed router as 68,542 markers in a 40 µm square where the routed one has 61, and the route
+       of the repaired nets counted 1,757,181 violations at 10% of its first pass (trial 18r)
+     - high
+     - The extraction runs in a process of its own that writes only the SPEF, which the repair reads
+     - ``make flow-eco``: the route of the repaired nets, then ``signoff`` routing, drc and lvs
+     - trial 18r (``runs/trial18.rst``)
+   * - 36
+     - ``test_mode`` is held by case analysis in both modes, so the placement stage's port buffering
+       skipped it and no repair touched its net (trial 18b: 440 ps at the port and 610 ps at its
+       loads, SS)
+     - medium
+     - The port is freed for the placement stage's design repair, as ``scan_en`` is; on a routed
+       database the repair stage buffers it at the port and repairs with the case analysis lifted
+     - ``signoff`` electrical
+     - trials 18r and 19; open until signed off

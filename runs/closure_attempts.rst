@@ -288,8 +288,28 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
      - Advances 73.6 to 84.3 ps at FF against 90.1 to 104.8 ps; the stage's first repair starts at
        -255.3 ps against -304.8 ps at the bank gate enables and ends at the same -5.6 ps, with bank
        hold passing (trial 18). Not globally routed.
+   * - Repair on the routed database with the extraction in a process of its own
+     - c9b4219
+     - trial 18r (copy of trial 18b)
+     - ``signoff`` slack, electrical and clocks on the repaired database, which has 8 shorts at one
+       leaf buffer
+     - The route of the 3,627 repaired nets ran to the end (2 h 21 min, 44.0 GB). Setup -865.6 ps
+       over 1,496 endpoints (TNS -203.6 ns), worse than trial 18b: the repair put hold delay cells on
+       routed nets as wire buffers, judging the nets it made without parasitics (trial 18).
+   * - Fitted wire parasitics read by every stage, cut resistance scaled to the routed cut count and
+       a 20 ps setup margin under global route parasitics (design review row 34)
+     - f5f2574
+     - trial 19
+     - The same placement reloaded with each set of values, then placement, tree stage and global
+       route estimates
+     - On trial 18's global route database -55.9 ps, and -79.6 ps with the scaled cuts, where the
+       flow read 0.0 ps and sign-off -109.6 ps. Trial 19: -153.7 ps after placement, -34.2 ps
+       (TNS -177.8 ps) after the tree stage, and the global route stage's first repair starting at
+       -114.1 ps over 650 endpoints with the margin (trial 19). Not yet routed.
 
-Eleven attempts have a result. The best routed figure is trial 16's, from sign-off.
+Thirteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
+every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before
+trial 19 is optimistic against the extraction.
 
 Electrical
 ----------
@@ -328,8 +348,23 @@ of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
        buffers added in 693 nets; the route process was killed at 45.8 GB (trial 16). No repaired
        database, not signed off.
 
-Three attempts have a result, and the repair stage produced no database. With the 25% margins of
-commit cdbe4d8, trial 16's routed database has 70 pins over at SS, against trial 11's 1,607.
+   * - Repair on the routed database with the extraction in a process of its own, and ``test_mode``
+       buffered at its port and repaired outside its case analysis
+     - c9b4219
+     - trial 18r (copy of trial 18b)
+     - ``signoff`` electrical on the repaired database
+     - 434 slew pins over at SS (worst 1.344 ns) and 62 capacitance pins (worst 62.4 fF), against
+       trial 18b's 88 and 3, at the repair's hold delay cells used as wire buffers; ``test_mode``'s
+       loads at 548 ps against 610 ps (trial 18)
+   * - ``test_mode`` freed for the placement stage's design repair (design review row 36)
+     - cc84841
+     - trial 19
+     - Not yet routed
+     - No result yet
+
+Four attempts have a result. With the 25% margins of commit cdbe4d8, trial 16's routed database has
+70 pins over at SS, against trial 11's 1,607, and trial 18r's repair stage made trial 18b's 88 into
+434.
 
 Clocks
 ------
@@ -394,9 +429,16 @@ bank's clock pin, while no record gives a cause for the port skew on trial 11.
        register that the tree builder hung on a level-3 net 75 µm from its driver, which neither fix
        touches; ``clk`` skew 68.8 ps and insertion 524.4 ps (trial 18). Routed as trial 18b: that
        register is the one pin over, at 238.3 ps (trial 18).
+   * - Registers on inner tree nets fed through buffers of their own, applied by the repair stage
+       on trial 18b's routed database
+     - 15ff061, c9b4219
+     - trial 18r
+     - ``signoff`` clocks on the repaired database
+     - One register buffered (lane 0's ``recv_reg_data[15]``, 74.0 µm from its driver); no clock
+       pin over 60 ps at TT, worst 44.3 ps, and port register skew passes (trial 18)
 
-Six attempts at the clock pin slew and skew have a result, and one comes from sign-off (trial
-16). No attempt at the port register skew alone is recorded. Trial 15 found a related case at global routing on trial 14's
+Seven attempts at the clock pin slew and skew have a result, and three come from sign-off (trials
+16, 18b and 18r). No attempt at the port register skew alone is recorded. Trial 15 found a related case at global routing on trial 14's
 reproduced placement, where the repacker's ``out_data`` port registers capture 108.7 ps after the mean
 clock arrival because one subtree buffer drives 15 leaf buffers with 128.8 ps of slew at TT.
 
@@ -528,5 +570,5 @@ The records name these fixes as next, and no trial has carried them:
   section gives as needed to keep lane 0's bank advance above 45 ps in a 350 ps tree.
 - A change in the tree for the repacker's ``out_data`` port registers, whose subtree buffer drives 15
   leaf buffers (trial 15).
-- The incremental detailed route of the routed-database repair, which needs about 45 GB and has not
-  finished on this machine, so the repair's figures are still its own estimates (trial 11).
+- The repair stage with its two fixes of trial 18r (only the register rule of the tree stage, and
+  every moved cell legalized), which would give a repaired database without the 8 shorts.

@@ -60,3 +60,10 @@ trial18,c8ade89,5_2_route pass 12 (end),,,,,0,,
 trial18b,b9369d5,6_final (signoff whole run; trial 18's route with M8 bridges),-109.6,-3481,-10.1,,0,17039,138703
 trial18g,15ff061,4_1_cts,-5.2,-48.0,1.2,,,,
 trial18g,15ff061,5_1_grt,0.1,0.0,10.0,0,,,
+trial18r,c9b4219,5_4_eco repair (its own estimate; changed nets without wire parasitics),0.3,0.0,-10.7,,,,
+trial18r,c9b4219,5_4_eco_route pass 0,,,,2,21072,,
+trial18r,c9b4219,5_4_eco_route pass 1,,,,,1632,,
+trial18r,c9b4219,5_4_eco_route pass 58 (end; all 8 at one leaf buffer over the repacker's bank 0),,,,,8,,
+trial19,f5f2574,3_5_place_dp,-153.7,-1303.0,-7.9,,,,
+trial19,f5f2574,4_1_cts,-34.2,-177.8,-12.2,,,,
+trial18r,5a3e451,6_final (signoff slack electrical clocks only; 8 shorts at one leaf buffer; no GDS),-865.6,-203600,-6.0,,8,,

@@ -386,3 +386,98 @@ The figures come from the stages' logs and timing reports. The global route's fi
 89 ps better than trial 18's, and both stages end met, so the gain would show after routing, where
 trial 18b reads -109.6 ps; that has not been run.
 
+
+Trial 18r: the repair stage on trial 18b's routed database
+----------------------------------------------------------
+
+Trial 18r ran ``make flow-eco`` on a copy of trial 18b's folder (``build/flow-t18r``), whose bridged
+route database is also the filled route database that the stage reads (commit 282c043 makes
+``make flow-bridges`` leave it so). The stage is the repair stage of trial 16 with three additions at
+causes that trial 18b's sign-off showed: the tree stage's rule for registers on inner tree nets
+(commit 15ff061), a buffer at the ``test_mode`` port with the design repair run outside its case
+analysis, and a detailed route stepped through the router's own schedule without the rows that rip
+up every net.
+
+The first start (commit 282c043) extracted, repaired and wrote its database in one process. Its route
+counted 1,757,181 violations at 10% of the first pass, at 41 GB, and was stopped at 45 GB. DRT's
+checker (``check_drc``) on a 40 x 40 µm square of lane 1 and the repacker finds 61 markers on the
+routed database and 68,542 on the repaired one, and as many on the routed database after
+``extract_parasitics`` alone: the extractor re-encodes the wires it reads, and a database written
+after it is no longer the route that was checked. This is also the likely cause of trial 11's and
+trial 16's route processes running out of memory in their first pass. Since commit c9b4219 the
+extraction runs in a process of its own that writes only the SPEF (design review row 35).
+
+The second start (commit c9b4219) ran each process on 12 threads, with trial 19's tree stage beside
+it, paused before its global route while the route ran:
+
+====================  =========  ==========  ======================================================
+Process               Time       Peak        Result
+====================  =========  ==========  ======================================================
+Extraction            2 min 25   1.3 GB      ``5_4_eco_before.spef``
+Repair                10 min 11  5.1 GB      reads setup -109.6 ps (TNS -3.48 ns) at SS and hold
+                                             -0.6 ps at SS and -29.3 ps at FF (scan_en free), as
+                                             sign-off's SS figures
+Global route          6 min 05   2.6 GB      3,627 nets without wires, overflow 2
+Detailed route        2 h 20 38  44.0 GB     21,072 violations after pass 0, 1,632 after pass 1,
+                                             1,029 after pass 2, 29 after pass 3, 8 after 59 passes
+====================  =========  ==========  ======================================================
+
+The repair:
+
+- One register on an inner tree net, lane 0's ``recv_reg_data[15]``, 74.0 µm from its driver, fed
+  through a buffer of its own, and ``test_mode``'s 3 loads moved behind a buffer at the port.
+- Design repair: 820 slew and 24 capacitance violations with the 25% margins, 296 cells resized and
+  781 buffers in 597 nets.
+- Setup: 217 endpoints, 184 cells resized (57 up, 127 threshold swaps), 24 pin swaps and 2 clones,
+  ending at +0.3 ps as the repair estimates it. The nets that the repair changes have no parasitics
+  in that estimate (EST-0027), so it is optimistic on them.
+- Hold: 783 endpoints, ending at -10.7 ps at FF on the repacker's ``out_data`` registers (RSZ-0064).
+- 1,788 cells new, resized or moved and 3,627 nets to route again.
+
+The first start also applied the tree stage's leaf moves again, and moved a leaf buffer
+(``clkbuf_leaf_47_clk_root_regs``) that the tree stage's last legalization had left 8.1 µm from its
+registers. The lock before the stage's legalization compared the master only, so that buffer stayed
+where it was moved, off the site grid and over the edge of the repacker's bank 0, and all 8
+violations left after pass 59 are shorts between its two nets and the bank at (25.3 to 26.5,
+137.5) µm. The router's report after pass 10 already holds only these, where the report after
+pass 5 had one more elsewhere. The stage now applies only the
+register rule (commit c3d8110) and legalizes every cell whose master or place changed (commit
+a55ca78); neither has run yet.
+
+The route process wrote the failed database. Fill and supplies were placed on it by a script that was
+not committed (the stage now does this itself before it stops, commit c3d8110), and the finish stage
+ran on it; its supply check stopped on the moved buffer's VDD pin (PSM-0069) after it had written the
+final database, so no GDS was made. Sign-off's timing checks alone ran on that database
+(``signoff run signoff/ixia_rse.toml --only slack,electrical,clocks -j 8 -D
+results=build/flow-t18r/results/asap7/ixia_rse/base --out build/signoff-t18r-timing``, at commit
+5a3e451, beside trial 19's global route stage):
+
+======================================  ===================================  ==================================
+Item                                    Trial 18b (whole run)                Trial 18r (timing checks)
+======================================  ===================================  ==================================
+Setup at SS                             -109.6 ps, 208 endpoints,            -865.6 ps, 1,496 endpoints,
+                                        TNS -3.48 ns                         TNS -203.6 ns
+Setup at TT                             passes                               -210.1 ps, 29 endpoints
+Hold at FF                              -10.1 ps, scan paths                 -6.0 ps, 15 endpoints, lane 0's
+                                                                             packer
+Slew pins over at SS, TT and FF         88, 17 and 13 (worst 610.0 ps)       434, 180 and 108 (worst 1.344 ns)
+Capacitance pins over at SS             3 (worst 28.0 fF)                    62 (worst 62.4 fF)
+Clock pins over 60 ps at TT             1 of 17,308 (238.3 ps)               none (worst 44.3 ps)
+======================================  ===================================  ==================================
+
+The clock figure is the register rule's: lane 0's ``recv_reg_data[15]``, at 238.3 ps in trial 18b,
+now hangs on its own buffer, and the clocks check passes every item except its pending row, which no
+longer covers a failure on this database. Port register skew passes as before.
+
+The repair made every other figure worse. The worst setup path, from lane 0's ``rank_shift[15]`` to its
+``kept_reg_data[1]``, now passes through two of the repair's wire buffers, both HB1xp67 hold delay
+cells, driving 34.0 and 38.3 fF with 806 and 901 ps of slew, and the worst capacitance pins are the
+outputs of such cells in the repacker. The routed database holds 655 wire buffers and 88 slew
+buffers of the HB family against 62 and 2 in trial 18b. The repair chose them for nets whose wire it
+did not see: the nets that it creates or splits have no parasitics once the routed extraction is
+read (EST-0027), so the smallest buffer looks sufficient, and the hold delay cells, which the flow
+bars only up to placement, are the smallest. The stage now bars them from its design and setup
+repairs (commit 9274f60, not yet run). ``test_mode``'s loads still read 548 ps at SS: the buffer at
+the port drives them over the same long wire, which the repair did not see either. The nets that the
+repair makes need estimated parasitics, for example from the global route with the fitted layer
+values, before the stage is run again.

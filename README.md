@@ -50,11 +50,29 @@ that a run's reports showed (`runs/closure_attempts.rst`):
   (commit fa9c138, design review row 33): on trial 18's routed database sign-off's ir check reads VDD
   2.83% and VSS 3.23% without them, and 1.55% and 1.95% with them.
 
-Still open, with their causes in the records: the gap between the global route stage's estimate and
-the routed slack, the repair after routing (its detailed route needs about 42 GB, as much as the
-route stage, and has not finished on this machine), the `test_mode` port, which the flow's port
-buffering skips since it is under case analysis, and the `clk` register skew and insertion (124.1 ps
-and 553.4 ps against 40 ps and 350 ps).
+Since trial 18b's run, three causes have been found and fixed in the flow (design review rows 34 to
+36), none of them signed off yet:
+
+- The flow's fitted wire parasitics were never read. It named them in `SET_RC_TCL`, which no stage
+  script reads, so every stage up to trial 18 timed and repaired on the platform's values. On trial
+  18's placement the global route stage read 0.0 ps where sign-off reads -109.6 ps, and -55.9 ps with
+  the fitted values. Since commit f5f2574 every stage reads them (`LAYER_PARASITICS_FILE`), with the
+  cut resistance scaled to the routed cut count and a 20 ps margin in the global route stage's
+  repairs. Trial 19 (`runs/trial19.rst`) runs from synthesis with them.
+- The repair on the routed database wrote a database after the extractor, which re-encodes the wires;
+  its route saw 1.76 million violations and ran out of memory, as trials 11 and 16 did. With the
+  extraction in a process of its own (commit c9b4219), the route of trial 18r's 3,627 repaired nets
+  ran to the end on this machine (2 h 21 min, 44.0 GB). The repair itself made trial 18r worse than
+  18b (setup -865.6 ps by sign-off's timing checks): the nets it creates have no parasitics, and it
+  buffered routed nets with hold delay cells. Those cells are now barred there, and the nets need
+  estimated parasitics before the stage runs again (`runs/trial18.rst`).
+- `test_mode` is held by case analysis, so no repair touched its net. The placement stage's repair
+  now takes it, as it takes `scan_en`.
+
+Still open, with their causes in the records: the routed slack, slew and capacitance (trial 19 is the
+first trial with the fitted parasitics), the repair on the routed database, the one clock pin over
+60 ps (fixed in the tree stage since commit 15ff061, not yet routed), and the `clk` register skew and
+insertion (124.1 ps and 553.4 ps against 40 ps and 350 ps).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -67,7 +85,7 @@ and 553.4 ps against 40 ps and 350 ps).
 | DRC beyond a stock block | none | none | `signoff` drc, trial18b whole run |
 | Static IR drop per rail | 3% | 1.55% VDD, 1.95% VSS (trial 18 without the M8 bridges: 2.83%, 3.23%) | `signoff` ir, 32 feed points per rail, trial18b whole run and trial18 ir run |
 | Slew and capacitance | kit limits | 88 slew pins over at SS (worst 610.0 ps), 17 at TT, 13 at FF; 3 capacitance pins over (worst 28.0 fF against 23.04 fF) | `signoff` electrical, trial18b whole run |
-| Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps (trial 16: 32 of 17,152, worst 77.0 ps) | `signoff` clocks, trial18b whole run |
+| Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps (trial 16: 32 of 17,152, worst 77.0 ps); none over on trial 18r, worst 44.3 ps | `signoff` clocks, trial18b whole run; trial18r timing checks |
 | Port register skew | 5% of the period | passes | `signoff` clocks, trial18b whole run |
 | Power, workload at TT | | 129.9 mW, 79.4 mW of it in the banks (trial 16: 126.6 mW) | `signoff` power, trial18b whole run |
 | Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial18b whole run |
@@ -116,7 +134,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | The flow to the GDS (routing on 12 threads) |
 | `make flow-final FLOW_VARIANT_NAME=NAME` | The same in `build/flow-NAME`, for a trial beside the main build (`signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base` signs it off) |
-| `make flow-eco` | Timing repair on the routed database with routed parasitics, the global route of the changed nets and their detailed route, each in a process of its own, then fill, report and GDS again (the detailed route needs about as much memory as the route stage's, 42 GB or more on this block) |
+| `make flow-eco` | Repair on the routed database: the extraction, the timing and design repair with the routed parasitics, the global route of the changed nets and their detailed route, each in a process of its own, then fill, report and GDS again (the detailed route took 2 h 21 min and 44.0 GB in trial 18r, so it runs alone on this machine) |
 | `make flow-bridges` | The grid's M8 bridges on a database routed before the grid stage drew them, then fill, report and GDS again |
 | `make grid-drop DROP_STAGE=4_cts` | The project's static drop analysis of both supplies on a placed or routed database, to compare grids (sign-off's ir check measures the block) |
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
@@ -132,12 +150,11 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 with the global placer's routability iterations off. They took most of trial 18's global placement
 (986 s in its flow, against 348 s without them on the same floorplan, on 8 threads beside a detailed
 route), and they move cells, not the netlist, floorplan or pins that CI's placed checks read; the
-trials and `make signoff` keep them. From a clean clone of commit c8c0a36 with an empty HOME,
-`.ci/run` passed in 21 min 40 s on 15 cores, while the fill, final report and GDS of trials 18 and
-18b and trial 18b's views and routed checks ran beside it, and again in 22 min 22 s from a clone that
-held this commit's flow and configuration, with the records still in draft, beside trial 18b's
-sign-off run. The CI of the landed commit 7f5ea1e, with the routability iterations, took
-1,815 s. The netlist simulations run in `make routed-checks`.
+trials and `make signoff` keep them. From a clean clone of commit 5a3e451 (the flow and configuration
+of this commit, with the records in draft) with an empty HOME, `.ci/run` passed in 23 min 57 s
+on 15 cores, beside trial 19's global route stage and trial 18r's fill and finish. Earlier clean-clone
+runs took 21 min 40 s (commit c8c0a36) and 22 min 22 s. The CI of the landed commit 7f5ea1e, with
+the routability iterations, took 1,815 s. The netlist simulations run in `make routed-checks`.
 
 `build/` holds every result and can be a
 link to a cache folder; `make` rebuilds it from the committed files.
