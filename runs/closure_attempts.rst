@@ -305,7 +305,8 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
      - On trial 18's global route database -55.9 ps, and -79.6 ps with the scaled cuts, where the
        flow read 0.0 ps and sign-off -109.6 ps. Trial 19: -153.7 ps after placement, -34.2 ps
        (TNS -177.8 ps) after the tree stage, and the global route stage's first repair starting at
-       -114.1 ps over 650 endpoints with the margin (trial 19). Not yet routed.
+       -114.1 ps over 650 endpoints, the stage ending at -2.9 ps (TNS -2.9 ps) with no overflow
+       (trial 19). Not yet routed.
 
 Thirteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
 every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before

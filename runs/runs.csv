@@ -67,3 +67,4 @@ trial18r,c9b4219,5_4_eco_route pass 58 (end; all 8 at one leaf buffer over the r
 trial19,f5f2574,3_5_place_dp,-153.7,-1303.0,-7.9,,,,
 trial19,f5f2574,4_1_cts,-34.2,-177.8,-12.2,,,,
 trial18r,5a3e451,6_final (signoff slack electrical clocks only; 8 shorts at one leaf buffer; no GDS),-865.6,-203600,-6.0,,8,,
+trial19,f5f2574,5_1_grt,-2.9,-2.9,6.7,0,,,

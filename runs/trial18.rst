@@ -479,5 +479,14 @@ read (EST-0027), so the smallest buffer looks sufficient, and the hold delay cel
 bars only up to placement, are the smallest. The stage now bars them from its design and setup
 repairs (commit 9274f60, not yet run). ``test_mode``'s loads still read 548 ps at SS: the buffer at
 the port drives them over the same long wire, which the repair did not see either. The nets that the
-repair makes need estimated parasitics, for example from the global route with the fitted layer
-values, before the stage is run again.
+repair makes need estimated parasitics before the stage runs again. The installed ``repair_timing``
+sets the parasitics source to detailed routing on a routed database and estimates the nets it
+changes with the incremental global router, which the repair process never started, and
+``repair_design`` sets no source at all; the repair log warns once that it fell back to wire load
+models (EST-0027). A global route in the repair process, with the repairs between ``global_route
+-start_incremental`` and ``-end_incremental`` as in the global route stage, would give those nets
+the fitted estimate. One start of that on a copy of trial 18b's folder (``build/flow-t18s``, with
+the same extraction) did not get through the repair: the global route printed nothing, a buffer
+inserted at the ``test_mode`` port stopped the process (signal 8 in the detailed placer's legal
+position search), and without that buffer the design repair stopped on RSZ-0074, a repaired net
+whose global route reached 1 of its 10 pins. That script was not committed.

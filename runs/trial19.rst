@@ -67,3 +67,26 @@ the paths from ``u_range``'s bounds that trial 18's routed database also fails b
 hold repair ended at +10.0 ps before the stage's last legalization, and its timing report after it
 reads -12.2 ps at FF on a scan hop inside ``u_seq`` with 66 ps of clock skew between the two
 registers. The global route stage repairs both again.
+
+Global route stage
+------------------
+
+The stage ran from 09:35 to 11:08 (5,578 s at 4.9 GB, 8 threads), beside trial 18r's route, finish
+and sign-off timing checks and a clean-clone CI run, and ended with no overflow.
+
+============================================  ==============================  ==============================
+Figure                                        Trial 18 (platform values)      Trial 19 (fitted values)
+============================================  ==============================  ==============================
+First repair, start                           -112.8 ps, 767 endpoints        -114.1 ps, 650 endpoints
+First repair, end                             met                             -34.4 ps (RSZ-0062)
+Repair after the last legalization            met                             143 endpoints, to -1.8 ps
+Stage end, setup at SS                        0.0 ps, TNS 0                   -2.9 ps, TNS -2.9 ps
+Stage end, hold at SS and FF                  10.0 and 10.0 ps                11.2 and 6.7 ps
+============================================  ==============================  ==============================
+
+The setup repairs ran with the 20 ps margin. The endpoints that both repairs left are the enables of
+lane 3's ``u_bank_recv_b`` clock gate, whose clock arrives with the bank advance. The hold repair
+after the last legalization stopped above zero but under its 10 ps margin at FF (RSZ-0064). With the
+fitted values the stage now reads the routed-like failures that trial 18's estimate missed (its
+first repair starts where sign-off found trial 18b), and its end figure is -2.9 ps; the detailed
+route, which needs the machine to itself for about three hours, has not been run.

@@ -58,7 +58,9 @@ Since trial 18b's run, three causes have been found and fixed in the flow (desig
   18's placement the global route stage read 0.0 ps where sign-off reads -109.6 ps, and -55.9 ps with
   the fitted values. Since commit f5f2574 every stage reads them (`LAYER_PARASITICS_FILE`), with the
   cut resistance scaled to the routed cut count and a 20 ps margin in the global route stage's
-  repairs. Trial 19 (`runs/trial19.rst`) runs from synthesis with them.
+  repairs. Trial 19 (`runs/trial19.rst`) ran from synthesis with them: its global route stage's first
+  repair started at -114.1 ps, where trial 18's estimate had read the same placement flow as met, and
+  the stage ended at -2.9 ps with no overflow. It has not been routed.
 - The repair on the routed database wrote a database after the extractor, which re-encodes the wires;
   its route saw 1.76 million violations and ran out of memory, as trials 11 and 16 did. With the
   extraction in a process of its own (commit c9b4219), the route of trial 18r's 3,627 repaired nets
@@ -78,7 +80,7 @@ insertion (124.1 ps and 553.4 ps against 40 ps and 350 ps).
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns (trial 16: -88.0 ps, 360, -10.37 ns) | `signoff` slack, trial18b whole run |
 | Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 18: -5.7 ps and 0.0 ps (trial 16: -8.2 ps and +0.1 ps) | trial18 and trial16, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | trial 19, with the fitted wire parasitics: -34.2 ps and -2.9 ps; trial 18, on the platform's values: -5.7 ps and 0.0 ps | trial19 and trial18, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
 | Detailed route markers | 0 | 0, no open or short, no wire above M7 (trial 16: 0) | `signoff` routing, trial18b whole run |
 | LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
