@@ -59,8 +59,8 @@ Since trial 18b's run, three causes have been found and fixed in the flow (desig
   the fitted values. Since commit f5f2574 every stage reads them (`LAYER_PARASITICS_FILE`), with the
   cut resistance scaled to the routed cut count and a 20 ps margin in the global route stage's
   repairs. Trial 19 (`runs/trial19.rst`) ran from synthesis with them: its global route stage's first
-  repair started at -114.1 ps, where trial 18's estimate had read the same placement flow as met, and
-  the stage ended at -2.9 ps with no overflow. It has not been routed.
+  repair started at -114.1 ps, where trial 18's stage, on the platform's values, ended met and its
+  route reads -109.6 ps, and the stage ended at -2.9 ps with no overflow. It has not been routed.
 - The repair on the routed database wrote a database after the extractor, which re-encodes the wires;
   its route saw 1.76 million violations and ran out of memory, as trials 11 and 16 did. With the
   extraction in a process of its own (commit c9b4219), the route of trial 18r's 3,627 repaired nets
