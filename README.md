@@ -152,9 +152,9 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 with the global placer's routability iterations off. They took most of trial 18's global placement
 (986 s in its flow, against 348 s without them on the same floorplan, on 8 threads beside a detailed
 route), and they move cells, not the netlist, floorplan or pins that CI's placed checks read; the
-trials and `make signoff` keep them. From a clean clone of commit 5a3e451 (the flow and configuration
-of this commit, with the records in draft) with an empty HOME, `.ci/run` passed in 23 min 57 s
-on 15 cores, beside trial 19's global route stage and trial 18r's fill and finish. Earlier clean-clone
+trials and `make signoff` keep them. From a clean clone of commit 78ce7b6 with an empty HOME, `.ci/run`
+passed in 22 min 50 s on 15 cores with nothing else running (this commit differs from it only in
+this paragraph), and at commit 5a3e451 in 23 min 57 s beside trial 19's global route stage. Earlier clean-clone
 runs took 21 min 40 s (commit c8c0a36) and 22 min 22 s. The CI of the landed commit 7f5ea1e, with
 the routability iterations, took 1,815 s. The netlist simulations run in `make routed-checks`.
 
