@@ -81,6 +81,11 @@ macro_mw.fakeram7_64x256 = 4.0
 figure = "bench_pairs_per_cycle"
 min = 3.5
 
+# the sustained workload: the whole run of back-to-back segments, loads included
+[[goal]]
+figure = "bench_pairs_per_cycle_overall"
+min = 3.5
+
 # outline at the starting utilization of 53% on the L, as drawn for the frozen RTL
 [[goal]]
 figure = "die_area_um2"
