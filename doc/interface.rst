@@ -23,7 +23,8 @@ bits of absent pairs are ignored on inputs and are undefined on outputs.
 
 Within one node's input, indices are unique and strictly increasing across beats. Values are added
 with round to nearest even. Subnormal values are kept. A NaN result is ``0x7FC00000``. An exact
-cancellation gives +0, and the pair is kept.
+cancellation gives +0, and the pair is kept. A pair without an equal index passes unchanged, NaN
+included.
 
 Ports
 -----
@@ -196,6 +197,9 @@ Ports
 Every output is driven from a register, except the DMA output stream, which is driven from the output
 skid registers whose steering ``dma_out_ready`` controls directly.
 
+The interface is specified for ``clk`` at 900 MHz and ``ring_clk`` at 200 MHz, at any phase between
+them. The bounds given below in ``ring_clk`` cycles hold at these frequencies.
+
 Segment operation
 -----------------
 
@@ -250,7 +254,9 @@ bank's first word can start, and its last word end, with pairs of another lane. 
 lane is stored in 128 words. A write that would need a 65th word in a bank, or a 129th result word, is
 dropped and sets the overflow error. The segment still completes, with ``dma_out_error``, and credits are
 still returned. A lane therefore holds at least 253 kept and 253 received pairs at each step (64 words
-less the two partial words at its ends) and at least 509 result pairs.
+less the two partial words at its ends) and at least 509 result pairs. From step 1 on, the kept pairs
+of each source lane are packed four to a word from its first kept pair of the step, across its child
+lanes without restarting.
 
 Segment end
 ^^^^^^^^^^^
@@ -282,8 +288,10 @@ DMA output
 ----------
 
 The DMA output is a valid/ready stream from a 2-entry skid. ``dma_out_valid`` stays 1 and the beat stays
-unchanged until it transfers. ``dma_out_ready`` may change in any cycle. The output continues at one beat
-per cycle while ``dma_out_ready`` is 1.
+unchanged until it transfers. ``dma_out_ready`` may change in any cycle. While ``dma_out_ready`` is 1
+the output continues at one beat per cycle, except for up to two idle cycles at each change of lane, one
+before the last beat, and one for each cycle in which a beat of the segment waited for
+``dma_out_ready``.
 
 TX link
 -------
@@ -316,10 +324,11 @@ step s+2 that arrive while step s merges wait at the head of the FIFO until the 
 RX checks. A beat is dropped whole, and its last flag still counts for the expected step, when:
 
 - its ``rx_step`` differs from the expected step (rx_step error),
-- its keep is malformed, or any pair lies outside the kept range of the step, or any pair is not above
-  the last index stored for its lane in this step (rx_data error).
+- its keep is malformed, its pairs are not strictly increasing, any pair lies outside the kept range of
+  the step, or any pair is not above the last index stored for its lane in this step (rx_data error).
 
-``rx_error`` = 1 on a consumed last beat sets the partner error. ``rx_error`` on other beats is ignored.
+A beat with the wrong ``rx_step`` sets only the rx_step error. ``rx_error`` = 1 on a consumed last beat,
+dropped or not, sets the partner error. ``rx_error`` on other beats is ignored.
 
 Link-up and credits
 -------------------
@@ -328,7 +337,8 @@ Link-up and credits
 is up while both are 1.
 
 - While the link is down, the engine clears its TX credit count, sends no TX beat and no ``rx_credit``
-  pulse, and drops RX beats without a credit.
+  pulse, and drops RX beats without a credit. A TX beat can still be driven in the cycle in which
+  ``rx_link_up`` falls and in the next.
 - Each time the link comes up, the engine sends one ``rx_credit`` pulse for each free RX FIFO entry, one
   pulse per cycle. An entry that is still occupied returns its credit once, when it drains.
 - While the link is up, the engine tracks the RX credits that the packet engine holds. A beat that
@@ -478,8 +488,8 @@ Unused bits read 0 and ignore writes.
      - A commit carried an invalid configuration
 
 Bits 3:0 follow the core through a synchronizer and lag it by up to 3 ``ring_clk`` cycles. An error seen
-in the core reaches bits 14:8 within 8 ``ring_clk`` cycles. If a new error arrives in the cycle of a
-write that clears its bit, the bit stays set.
+in the core reaches bits 14:8, and a segment end reaches SEGMENTS, within 8 ``ring_clk`` cycles. If a
+new error arrives in the cycle of a write that clears its bit, the bit stays set.
 
 Commit and abort
 ^^^^^^^^^^^^^^^^
@@ -494,15 +504,17 @@ disabled, so no new segment starts.
 A CONTROL write with abort = 1 sends an abort request in the same way. When it reaches the core, it acts
 on the segment that is loading or merging, and otherwise has no effect. An aborted segment:
 
-- drops the rest of its DMA input up to ``dma_in_last``,
+- drops the rest of its DMA input up to ``dma_in_last``, unchecked,
 - consumes and drops its remaining RX beats up to the last beat of step S-1, returning their credits,
 - sends on TX, for each step whose last beat was not yet sent, one beat with keep ``0000``, last and
   ``tx_error`` = 1, in step order,
 - outputs one beat with keep ``0000``, ``dma_out_last`` and ``dma_out_error`` = 1,
 - sets the aborted error.
 
-The next segment starts only after all of this. A write with both commit and abort applies the abort
-first. Commit and abort bits written while commit_pending = 1, or while core_reset = 1, are ignored.
+The next segment starts only after the aborted segment has dropped the rest of its DMA input and RX
+steps. Its TX beats and its output beat may still wait, and keep their order ahead of the next
+segment's. A write with both commit and abort applies the abort first. Commit and abort bits written
+while commit_pending = 1, or while core_reset = 1, are ignored.
 
 Errors
 ------
@@ -542,7 +554,8 @@ sent on ``tx_error`` with each later step's last beat and on ``dma_out_error``.
      - Core copy invalid, no segment starts
      - config
 
-A credit error outside a segment sets only its STATUS bit.
+A credit error belongs to the segment that is loading or merging. With none, it sets only its STATUS
+bit.
 
 Resets
 ------
@@ -559,7 +572,8 @@ While the core is in reset, ``dma_in_ready``, ``dma_out_valid``, ``tx_valid``, `
 is lost without output. The core's configuration copy becomes invalid and stays invalid after the reset
 until the host commits again, so the remainder of an interrupted DMA input is never taken as a new
 segment. The ring side keeps its registers, shows core_reset = 1, busy = 0 and config_valid = 0, and
-drops a pending commit or abort.
+drops a pending commit or abort. Errors and segment ends of the last 8 ``ring_clk`` cycles before the
+reset may go unrecorded.
 
 After the reset, ``tx_link_up`` rises, the link comes up when ``rx_link_up`` is 1, and the engine
 advertises 8 RX credits. The bank set parity, the expected RX step and the TX step restart at 0.
