@@ -233,6 +233,9 @@ RX link, Link-up and credits).
 Without the in-order delivery, the early beats held outside and the independent TX credits, a partner
 two steps ahead can fill the RX FIFO ahead of the step that would free it, and both engines stop.
 
+A reset of the packet engine alone loses the beats that it holds, and with them the segment in flight.
+The host then resets the core and recovers as after a core reset.
+
 ``tx_link_up`` falls with the internal core reset and stays low for at least the minimum reset length.
 That length allows 16 ``clk`` cycles for the packet engine to see the level over its 8-cycle link and
 clear its RX credit count, and the rest of the 32 cycles for its own pipeline.
@@ -257,7 +260,9 @@ step's tag, in step order. This is the stream that the engine itself sends on an
 partner then takes the beat as a partner error, ends its segment with ``dma_out_error`` and passes the
 error on with its later steps. The packet engine must also drop whatever the partners still send toward
 this engine for the lost segment, including beats that it holds, since after the reset the engine
-expects step 0 of a new segment. The host then recovers the block as described under Host programming.
+expects step 0 of a new segment. A core reset also empties the RX FIFO. A later segment with beats
+already delivered is lost with it, and the packet engine and the host treat it as the interrupted
+segment. The host then recovers the block as described under Host programming.
 
 Supply
 ------
@@ -361,9 +366,9 @@ Further segments with the same configuration need only step 4. A new configurati
 while a segment runs. It takes effect at the next segment, whose DMA is started only after
 commit_pending has returned to 0.
 
-After a core reset the core's copy is invalid (config_valid = 0). The host flushes the
-interrupted segment from the DMA and from the packet engine in both directions, commits the
-configuration again (steps 2 and 3), and then restarts the DMA. After a ring reset the registers hold
+After a core reset the core's copy is invalid (config_valid = 0). The host flushes the interrupted
+segment (Core reset in mid-segment) from the DMA and from the packet engine in both directions, commits
+the configuration again (steps 2 and 3), and then restarts the DMA. After a ring reset the registers hold
 their reset values while the core keeps its copy, so the host writes every configuration register again
 before the next commit.
 
