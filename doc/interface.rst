@@ -654,13 +654,16 @@ Where requests meet
 Throughput
 ----------
 
-Each lane retires one merged pair per cycle. A segment's step phase runs from the first cycle in which
-any lane merges at step 0 to the last cycle in which any lane merges at step S-1. The throughput figure
-is the number of pairs output by all lanes over all steps, divided by the cycles of the step phases.
-The pairs output at step s are the distinct indices of the step's kept and received pairs.
+Each lane retires one merged pair per cycle. The pairs output at step s are the distinct indices of the
+step's kept and received pairs. The sustained throughput is the number of pairs output by all lanes over
+all steps of a run of back-to-back segments, divided by the cycles from the first segment's first DMA
+input beat to the last segment's last output beat, so every segment's load counts. The target is at
+least 3.5 pairs per cycle on the workload defined in the Ixia-RSE specification (Verification plan).
 
-The step phase is not visible at the ports. The testbench measures it from the cycle after the segment's
-load has ended (its last DMA input beat and the last RX beat of step 0 both accepted) to the cycle of the
-segment's first output beat. That window includes the pipeline latency at both ends, so the measured
-figure is slightly below the internal one. The target is at least 3.5 pairs per cycle on the workload
-defined in the verification plan.
+The step-phase figure is a second figure with the same target, which leaves out the loads and unloads.
+A segment's step phase runs from the first cycle in which any lane merges at step 0 to the last cycle in
+which any lane merges at step S-1, and the figure divides the same pairs by the cycles of the step
+phases. The step phase is not visible at the ports. The testbench measures it from the cycle after the
+segment's load has ended (its last DMA input beat and the last RX beat of step 0 both accepted) to the
+cycle of the segment's first output beat. That window includes the pipeline latency at both ends, so
+the measured figure is slightly below the internal one.

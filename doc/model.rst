@@ -275,14 +275,14 @@ error and the storage limit with directed beats, and replay every stored case th
 Workload estimate
 -----------------
 
-``model/workload.py`` builds the sustained workload of a 16-step segment with evenly spread keys. At
-step 0 each lane keeps 192 pairs (three quarters of a bank), and at every step one in eight received
-indices equals a kept one. The partner is in step with the engine, so it sends each lane as many pairs
-as the lane keeps, and both sides shrink by about 0.9375 a step. Later kept banks hold what the
-model's merges leave. The step phase is taken as the slowest lane's merged pairs at each step plus one
-gap between steps, at one pair a cycle. These are estimates from the model, not measurements. They
-leave out the pipeline latency at both ends of the step phase, which the testbench's window includes,
-so a measured figure will be slightly lower.
+``model/workload.py`` estimates the throughput workload of the Ixia-RSE specification (Verification
+plan) on one 16-step segment. It places the keys at the middles of equal slots rather than at random
+within them, uses a RANGE_SPAN of 32 at RANK 0, and makes exactly one received index in eight equal to
+a kept one at every step. Each lane keeps 192 pairs at step 0 and receives 192 at every step, and later
+kept banks hold what the model's merges leave. The step phase is taken as the slowest lane's merged
+pairs at each step plus one gap between steps, at one pair a cycle. These are estimates from the model,
+not measurements. They leave out the pipeline latency at both ends of the step phase, which the
+testbench's window includes, so a measured figure will be slightly lower.
 
 .. list-table::
    :header-rows: 1
@@ -292,27 +292,30 @@ so a measured figure will be slightly lower.
      - Gap 26 cycles
      - Gap 32 cycles
    * - Merged pairs per segment
-     - 14,818
-     - 14,818
+     - 21,688
+     - 21,688
    * - Merge cycles of the slowest lanes
-     - 3,731
-     - 3,731
+     - 5,429
+     - 5,429
    * - Step phase, cycles
-     - 4,121
-     - 4,211
+     - 5,819
+     - 5,909
    * - Pairs per cycle over the step phase
-     - 3.60
-     - 3.52
+     - 3.73
+     - 3.67
    * - Pairs per cycle over 4 segments with loads
-     - 3.27
-     - 3.20
+     - 3.45
+     - 3.40
 
 The whole-run figure assumes that each load of 384 DMA beats follows the previous segment's last merge
-and that each unload overlaps the next load. At this workload the figure reaches 3.5 with a step gap
-of up to 33 cycles, and every cycle of window latency lowers it further. With a partner that sends 192
-pairs into every lane's range at every step, the kept banks settle at about 168 pairs, a segment merges
-21,688 pairs, and the figure is 3.73 at a 26-cycle gap and 3.67 at 32 cycles. The script also prints
-both workloads for LANES = 5.
+and that each unload overlaps the next load. It reaches 3.5 only with a step gap of at most 19 cycles.
+The kept banks settle at about 168 pairs a lane, and the fullest bank needs 48 of its 64 words.
+
+The script also prints a lighter workload, in which the partner sends each lane as many pairs as the
+lane keeps, so both sides shrink by about 0.9375 a step. At four lanes it merges 14,818 pairs a segment
+and gives 3.60 and 3.52 pairs per cycle over the step phase, and 3.27 and 3.20 over the run, at gaps of
+26 and 32 cycles. Both workloads are printed for LANES = 5 as well, with 192 pairs kept in each lane at
+step 0 and, in the first, 192 received in each lane at every step.
 
 Choices where the specification is open
 ---------------------------------------

@@ -683,9 +683,9 @@ Throughput
 ----------
 
 Each lane retires one merged pair per cycle, so four lanes give at most 4 pairs per cycle, 230 Gb/s,
-above the port rate. The throughput figure and its window are defined in the Ixia-RSE interface
-specification (Throughput). The target is at least 3.5 pairs per cycle on the workload given below
-under Verification plan.
+above the port rate. The sustained figure, taken over a whole run of back-to-back segments, and the
+step-phase figure are defined in the Ixia-RSE interface specification (Throughput). The target is at
+least 3.5 pairs per cycle on the workload defined below under Verification plan.
 
 Between steps a lane waits for the last pairs of the partner's previous step. The gap is budgeted as
 follows.
@@ -706,13 +706,14 @@ follows.
      - 5
 
 The parts add to 25 cycles, and the estimate below rounds this up to 26. In the workload each lane
-starts a segment with 192 kept and 192 received pairs, of which 24 received indices equal kept ones,
-so a lane merges 360 pairs at step 0. Each step keeps half of the merged pairs, so the counts shrink by
-360 / 384 = 0.9375 per step, and 16 steps sum to 10.3 times the first. A segment then outputs
-4 x 360 x 10.3, about 14,830 pairs, in 3,710 merge cycles and 15 gaps of 26 cycles, which is 3.62
-pairs per cycle over the step phases. A gap of 32 cycles would give 3.54, and the target is met with
-gaps up to 35 cycles. The load of each segment (1,536 pairs at 4 per cycle, 384 cycles) leaves the
-lanes idle, so over the whole run the figure is about 3.3. Both figures are reported.
+keeps 192 pairs at step 0 and receives 192 at every step, of which about 24 equal kept indices, so a
+lane merges 360 pairs at step 0. Each step keeps half of the merged pairs, so the kept pairs settle at
+about 168 a lane and the merged pairs at about 337. A segment then outputs about 21,690 pairs in about
+5,430 merge cycles of the slowest lanes and 15 gaps of 26 cycles, which is 3.73 pairs per cycle over
+the step phases. The load of each segment (1,536 pairs at 4 per cycle, 384 cycles) leaves the lanes
+idle, so over a run of four segments the estimate is 3.45, short of the target, which it reaches only
+with gaps of at most 19 cycles. These figures are the reference model's estimates (Ixia-RSE reference
+model, Workload estimate).
 
 Verification plan
 -----------------
@@ -727,10 +728,18 @@ that checks every segment's output, TX stream and status, and it emulates the pa
 engine with credits, a link latency of 8 cycles each way and a partner in step with the engine. All
 runs together take under 40 s.
 
-The workload run is 4 back-to-back segments of 16 steps on evenly spread keys. Every lane's sub-range
-holds the same count, about three quarters of a bank at step 0, and 1 in 8 received indices equals a
-kept one. It prints ``FIGURE pairs_per_cycle`` over the segments' step phases and
-``FIGURE pairs_per_cycle_overall`` over the whole run, and it gives the switching activity for power.
+The throughput workload is the workload run, 4 back-to-back segments of 16 steps with RANK 0x5A3C,
+RANGE_BASE 0x3000_0000 and RANGE_SPAN 28. Its keys are spread evenly. A range that takes n pairs is cut
+into n equal slots, and each pair takes a random index within its own slot. Each segment's DMA input is
+1,536 pairs spread over the whole range in full beats, so each of the 4 lanes keeps 192 pairs at step 0,
+three quarters of a bank. At every step the partner sends 768 pairs spread over the step's kept range,
+192 into each lane's range, in beats packed per lane. Where a slot of the received pairs holds a kept
+index, the received pair takes that index with a chance of 1 in 8, and otherwise a random index in the
+slot that no kept pair holds. A slot stays empty if four random tries all hit kept indices. Values are
+random normal numbers of either sign. The partner is in step with the engine, and ``dma_out_ready``
+stays at 1. The run prints ``FIGURE pairs_per_cycle_overall`` over the whole run and
+``FIGURE pairs_per_cycle`` over the segments' step phases, and it gives the switching activity for
+power.
 
 .. list-table:: Testbench runs
    :header-rows: 1

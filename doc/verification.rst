@@ -80,7 +80,7 @@ Stimulus
 Keys are spread evenly over a range: the range is cut into as many equal slots as pairs, and each pair
 takes a random index within its slot, so every lane's sub-range holds the same count within one pair
 for 4 or 5 lanes. The received pairs of each step are generated from the kept pairs that the reference
-holds at that step. A chosen share of the slots (1 in 8 for the workload) takes a kept index, and with
+holds at that step. A chosen share of the slots that hold a kept index takes that index, and with
 special values a quarter of those take the kept value negated and another quarter take it negated and moved
 by a few units in a random mantissa bit, so exact and near cancellations occur. Special
 values add zeros of both signs, subnormals, infinities, NaNs and values near the largest exponent.
@@ -166,10 +166,8 @@ Runs
    * - Run
      - Stimulus and checks
    * - ``workload``
-     - Four back-to-back 16-step segments (RANGE_SPAN 28) of evenly spread keys, 1,536 input pairs and
-       768 received pairs at every step (about 48 words in every kept and received bank), 1 in 8
-       received indices equal to a kept one, partner in step, ``dma_out_ready`` at 1. Prints both
-       throughput figures.
+     - The throughput workload of the Ixia-RSE specification (Verification plan), about 48 words in
+       every kept and received bank. Prints both throughput figures.
    * - ``directed``
      - The golden cases of the reference model, each after a commit of its configuration, with the
        partner in step and eager in turn, and the three back-to-back cases with each commit made while
@@ -249,12 +247,12 @@ DMA beat to the last segment's last output beat.
    * - Figure
      - Value
      - Target
+   * - ``pairs_per_cycle_overall``
+     - 3.40
+     - at least 3.5, missed
    * - ``pairs_per_cycle``
      - 3.67
      - at least 3.5
-   * - ``pairs_per_cycle_overall``
-     - 3.40
-     - reported
 
 These values come from the ``workload`` run of the sign-off bench check on the current RTL, which
 also passed the other eleven runs. The whole set of runs took 1.9 s of simulation. The power
