@@ -288,10 +288,10 @@ DMA output
 ----------
 
 The DMA output is a valid/ready stream from a 2-entry skid. ``dma_out_valid`` stays 1 and the beat stays
-unchanged until it transfers. ``dma_out_ready`` may change in any cycle. While ``dma_out_ready`` is 1
-the output continues at one beat per cycle, except for up to two idle cycles at each change of lane, one
-before the last beat, and one for each cycle in which a beat of the segment waited for
-``dma_out_ready``.
+unchanged until it transfers. ``dma_out_ready`` may change in any cycle. Within a segment, while
+``dma_out_ready`` is 1 the output continues at one beat per cycle, except for up to two idle cycles at
+each change of lane, one before the last beat, and one for each cycle in which a beat of the segment
+waited for ``dma_out_ready``.
 
 TX link
 -------
@@ -338,7 +338,7 @@ is up while both are 1.
 
 - While the link is down, the engine clears its TX credit count, sends no TX beat and no ``rx_credit``
   pulse, and drops RX beats without a credit. A TX beat can still be driven in the cycle in which
-  ``rx_link_up`` falls and in the next.
+  ``rx_link_up`` falls and in the next, and an ``rx_credit`` pulse in the cycle in which it falls.
 - Each time the link comes up, the engine sends one ``rx_credit`` pulse for each free RX FIFO entry, one
   pulse per cycle. An entry that is still occupied returns its credit once, when it drains.
 - While the link is up, the engine tracks the RX credits that the packet engine holds. A beat that
