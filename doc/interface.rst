@@ -627,7 +627,10 @@ Where requests meet
    * - Two writers on one bank in one step
      - Never meet: each bank has one source lane per step
    * - Commit and the first DMA beat of a segment in one cycle
-     - The segment takes the new copy. A commit after that cycle applies to the next segment
+     - The beat is not accepted in the cycle in which the core's copy changes. After that cycle it is
+       accepted on a valid and enabled new copy, and the segment takes that copy. On a disabled or
+       invalid copy it waits for a commit of a valid configuration with enable = 1. A commit after the
+       beat's acceptance applies to the next segment
    * - Abort and the segment's last merge finishing in one cycle
      - Abort has no effect
    * - New error and a clearing STATUS write in one cycle

@@ -26,6 +26,12 @@ starts until the cycle after ``seg_start``, because ``start_ok`` is computed fro
 by one cycle. The range check uses ``cfg_base`` and ``cfg_span`` as they were in the cycle in which the
 first beat was accepted.
 
+The core's copy changes in the cycle after ``rse_cfg_sync`` takes a request from the ring
+(``config_take``), but ``dma_in_ready`` for that cycle is set from ``start_ok`` on the old copy. The top
+level therefore passes ``start_ok & ~config_take`` to the unit. No first beat is accepted in the cycle in
+which the copy changes, so every segment is judged valid and enabled on the copy that it takes. An abort
+request also raises ``config_take`` and blocks a first beat for that one cycle.
+
 .. list-table:: Input checks, applied as the beat leaves the pin register
    :header-rows: 1
    :widths: 35 65

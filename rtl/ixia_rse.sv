@@ -130,6 +130,7 @@ module ixia_rse #(
   logic [31:0] cfg_base;
   logic [5:0]  cfg_span;
   logic        cfg_load;
+  logic        config_take;
   logic        abort_req;
   logic        ring_in_reset;
   logic        core_busy;
@@ -146,6 +147,7 @@ module ixia_rse #(
     .cfg_base(cfg_base),
     .cfg_span(cfg_span),
     .cfg_load(cfg_load),
+    .config_take(config_take),
     .abort_req(abort_req),
     .ring_in_reset(ring_in_reset),
     .core_busy(core_busy),
@@ -262,12 +264,17 @@ module ixia_rse #(
   );
 
   // dma input and step-0 split
+  // A first beat is never made ready for the cycle after the core takes a ring request, in which its
+  // copy may change, so every segment is judged valid and enabled on the copy that it takes.
+  logic         start_allowed;
   logic         dma_ready_unit;
   logic         load_valid;
   logic [255:0] load_data;
   logic [3:0]   load_keep;
   logic         load_last;
   logic         load_ready;
+
+  assign start_allowed = start_ok & ~config_take;
 
   rse_dma_in u_dma_in (
     .clk(clk),
@@ -277,7 +284,7 @@ module ixia_rse #(
     .dma_in_keep(dma_in_keep),
     .dma_in_last(dma_in_last),
     .dma_in_ready(dma_ready_unit),
-    .start_ok(start_ok),
+    .start_ok(start_allowed),
     .cfg_base(cfg_base),
     .cfg_span(cfg_span),
     .seg_start(seg_start),

@@ -8,6 +8,7 @@ module rse_cfg_sync (
   output logic [31:0] cfg_base,
   output logic [5:0]  cfg_span,
   output logic        cfg_load,
+  output logic        config_take,
   output logic        abort_req,
   output logic        ring_in_reset,
   input  logic        core_busy,
@@ -171,6 +172,7 @@ module rse_cfg_sync (
   logic take;
 
   assign take = config_request_sync & ~config_ack;
+  assign config_take = take;
 
   always_ff @(posedge clk) begin
     if (rst) begin
