@@ -571,6 +571,10 @@ While the ring domain is in reset, ``ring_out_frame`` and ``ring_out_data`` are 
 lost. The registers return to their reset values and SEGMENTS to 0. The core keeps its copy and goes on
 with its segments. Errors and segment ends that occur while the ring domain is in reset are not recorded.
 
+A frame that is still arriving when the reset ends is also lost. Its remaining bytes execute nothing and
+leave with ``ring_out_frame`` = 0. A frame whose byte 0 arrives in the first cycle after the reset is
+executed.
+
 Minimum reset length
 ^^^^^^^^^^^^^^^^^^^^
 

@@ -52,6 +52,18 @@ module rse_ring (
     end
   end
 
+  // A frame still arriving when the ring reset ends is lost whole. Its tail is neither decoded nor
+  // forwarded, because a station would take the first byte after a gap in the flag as a header.
+  logic lost;
+
+  always_ff @(posedge ring_clk) begin
+    if (~ring_in_frame) begin
+      lost <= 1'b0;
+    end else if (ring_rst) begin
+      lost <= 1'b1;
+    end
+  end
+
   // command decode
 
   logic        header;
@@ -65,7 +77,7 @@ module rse_ring (
   logic [23:0] write_data;
   logic [31:0] read_value;
 
-  assign header = ring_in_frame & (position == 3'd0);
+  assign header = ring_in_frame & ~lost & (position == 3'd0);
   assign header_done = ring_in_data[7];
   assign header_hops = ring_in_data[6:0];
   assign execute = header & ~header_done & (header_hops == 7'd0);
@@ -146,7 +158,7 @@ module rse_ring (
       ring_out_frame <= 1'b0;
     end else begin
       ring_out_data <= out_byte;
-      ring_out_frame <= ring_in_frame;
+      ring_out_frame <= ring_in_frame & ~lost;
     end
   end
 
