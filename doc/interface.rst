@@ -585,6 +585,10 @@ While the ring domain is in reset, ``ring_out_frame`` and ``ring_out_data`` are 
 lost. The registers return to their reset values and SEGMENTS to 0. The core keeps its copy and goes on
 with its segments. Errors and segment ends that occur while the ring domain is in reset are not recorded.
 
+A frame that is still arriving when the reset ends is also lost. Its remaining bytes execute nothing and
+leave with ``ring_out_frame`` = 0. A frame whose byte 0 arrives in the first cycle after the reset is
+executed.
+
 Minimum reset length
 ^^^^^^^^^^^^^^^^^^^^
 
@@ -641,7 +645,10 @@ Where requests meet
    * - Two writers on one bank in one step
      - Never meet: each bank has one source lane per step
    * - Commit and the first DMA beat of a segment in one cycle
-     - The segment takes the new copy. A commit after that cycle applies to the next segment
+     - The beat is not accepted in the cycle in which the core's copy changes. After that cycle it is
+       accepted on a valid and enabled new copy, and the segment takes that copy. On a disabled or
+       invalid copy it waits for a commit of a valid configuration with enable = 1. A commit after the
+       beat's acceptance applies to the next segment
    * - Abort and the segment's last merge finishing in one cycle
      - Abort has no effect
    * - New error and a clearing STATUS write in one cycle
