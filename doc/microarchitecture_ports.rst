@@ -199,7 +199,8 @@ beats.
 Beats other than a segment's last are full and carry no error. The last beat's position, keep and error
 are kept in a 2-entry record queue and joined to the beat when it is read. An empty or aborted
 segment gives one beat with keep ``0000``, last and its error. The segment's error is
-``seg_aborted`` (sampled at lane 0) or ``seg_error`` (sampled at the last lane).
+``seg_aborted`` or ``seg_error``, both sampled when lane 0's result is found ready, in the cycle in
+which ``seg_take`` pulses.
 
 The output side is a 3-entry queue. Entry 0 drives the ``dma_out_*`` pins, and ``dma_out_ready``
 selects the next value of entries 0 and 1 directly. Bank reads are issued from register state only,
@@ -248,6 +249,9 @@ beat is taken.
    * - ``seg_aborted``, ``seg_error``
      - in
      - Segment outcome, sampled as described above
+   * - ``seg_take``
+     - out
+     - Pulse when the outcome is sampled. The next segment's outcome may follow in the next cycle
    * - ``seg_done``
      - out
      - Pulse after the segment's last beat is taken

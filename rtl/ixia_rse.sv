@@ -189,6 +189,7 @@ module ixia_rse #(
   logic             results_open;
   logic             out_error;
   logic             out_aborted;
+  logic             out_take;
   logic             out_done;
   logic [LANES-1:0] lane_overflow;
   logic             err_dma;
@@ -252,6 +253,7 @@ module ixia_rse #(
     .results_open(results_open),
     .out_error(out_error),
     .out_aborted(out_aborted),
+    .out_take(out_take),
     .out_done(out_done),
     .err_overflow(|lane_overflow),
     .err_dma(err_dma),
@@ -563,7 +565,6 @@ module ixia_rse #(
   logic [LANES-1:0][255:0] res_data;
   logic [LANES-1:0]        res_release;
   logic [LANES-1:0]        repack_ready;
-  logic [LANES-1:0][9:0]   repack_pairs;
 
   for (genvar j = 0; j < LANES; j++) begin : u_lane
     rse_lane #(
@@ -616,9 +617,16 @@ module ixia_rse #(
       .err_overflow(lane_overflow[j])
     );
 
-    // an aborted segment unloads nothing
-    assign repack_ready[j] = res_ready[j] & results_open;
-    assign repack_pairs[j] = out_aborted ? 10'd0 : res_pairs[j];
+  end
+
+  // A segment's unload opens at lane 0 once its last merge has ended. The other lanes then hold
+  // results of the same segment, since a lane's next result waits for the release of its last one.
+  for (genvar j = 0; j < LANES; j++) begin : g_repack_ready
+    if (j == 0) begin : g_open
+      assign repack_ready[j] = res_ready[j] & results_open;
+    end else begin : g_held
+      assign repack_ready[j] = res_ready[j];
+    end
   end
 
   // output
@@ -637,13 +645,14 @@ module ixia_rse #(
     .dma_out_error(dma_out_error),
     .dma_out_ready(dma_out_ready),
     .res_ready(repack_ready),
-    .res_pairs(repack_pairs),
+    .res_pairs(res_pairs),
     .res_rd(res_rd),
     .res_addr(res_addr),
     .res_data(res_data),
     .res_release(res_release),
     .seg_aborted(out_aborted),
     .seg_error(out_error),
+    .seg_take(out_take),
     .seg_done(out_done)
   );
 

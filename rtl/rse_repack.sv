@@ -21,6 +21,7 @@ module rse_repack #(
 
   input  logic                    seg_aborted,
   input  logic                    seg_error,
+  output logic                    seg_take,
   output logic                    seg_done
 );
 
@@ -87,6 +88,7 @@ module rse_repack #(
   assign lane_is_last = (lane == LW'(LANES - 1));
   assign abort_now = (lane == '0) ? seg_aborted : aborted;
   assign pairs = abort_now ? 10'd0 : res_pairs[lane];
+  assign seg_take = (state == START) & (lane == '0) & res_ready[0];
   assign pipe_busy = token_a.valid | token_b.valid | token_c.valid | token_d.valid | token_e.valid | wb_final;
 
   always_ff @(posedge clk) begin
@@ -110,8 +112,6 @@ module rse_repack #(
           if (res_ready[lane]) begin
             if (lane == '0) begin
               aborted <= seg_aborted;
-            end
-            if (lane_is_last) begin
               seg_err <= seg_error;
             end
             words <= 8'((11'(pairs) + 11'd3) >> 2);

@@ -34,6 +34,7 @@ module rse_seq #(
   output logic             results_open,
   output logic             out_error,
   output logic             out_aborted,
+  input  logic             out_take,
   input  logic             out_done,
 
   input  logic             err_overflow,
@@ -52,6 +53,7 @@ module rse_seq #(
   logic [1:0]       queue_count;
   logic [1:0]       queue_error;
   logic [1:0]       queue_aborted;
+  logic [1:0]       finished;
   logic             abort_take;
 
   // configuration capture
@@ -125,7 +127,7 @@ module rse_seq #(
     end
   end
 
-  assign start_ok = cfg_valid & cfg_enable & ~active & (queue_count != 2'd2);
+  assign start_ok = cfg_valid & cfg_enable & ~active & (finished != 2'd2);
 
   // abort runs the segment out
   assign abort_take = abort_req & active & ~all_done & ~aborting;
@@ -155,7 +157,7 @@ module rse_seq #(
     end
   end
 
-  // finished segments waiting for their output
+  // flags of finished segments until the repacker takes them
   assign queue_push = all_done;
 
   always_ff @(posedge clk) begin
@@ -164,12 +166,12 @@ module rse_seq #(
       queue_error <= '0;
       queue_aborted <= '0;
     end else begin
-      if (out_done) begin
+      if (out_take) begin
         queue_error[0] <= queue_error[1];
         queue_aborted[0] <= queue_aborted[1];
       end
       if (queue_push) begin
-        if (queue_count == 2'd0 || (queue_count == 2'd1 && out_done)) begin
+        if (queue_count == 2'd0 || (queue_count == 2'd1 && out_take)) begin
           queue_error[0] <= seg_error | error_now;
           queue_aborted[0] <= aborting | abort_take;
         end else begin
@@ -177,13 +179,22 @@ module rse_seq #(
           queue_aborted[1] <= aborting | abort_take;
         end
       end
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, out_done};
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, out_take};
     end
   end
 
   assign results_open = queue_count != 2'd0;
   assign out_error = queue_error[0];
   assign out_aborted = queue_aborted[0];
+
+  // segments from their last merge to their last output beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      finished <= '0;
+    end else begin
+      finished <= finished + {1'b0, all_done} - {1'b0, out_done};
+    end
+  end
 
   // status to the ring side
   always_ff @(posedge clk) begin
@@ -194,7 +205,7 @@ module rse_seq #(
     end else begin
       err_event <= {1'b0, abort_take, err_partner, err_credit, err_rx_data, err_rx_step, err_dma, err_overflow};
       seg_done <= out_done;
-      core_busy <= active | seg_start | (queue_count != 2'd0);
+      core_busy <= active | seg_start | (finished != 2'd0);
     end
   end
 

@@ -19,6 +19,7 @@ module rse_repack_test;
   logic [LANES-1:0]        res_release;
   logic                    seg_aborted;
   logic                    seg_error;
+  logic                    seg_take;
   logic                    seg_done;
 
   rse_repack #(.LANES(LANES)) dut (.*);
@@ -44,6 +45,7 @@ module rse_repack_test;
   int          max_pairs = 40;
   int          lane_delay = 20;
   int          done_pulses = 0;
+  int          take_pulses = 0;
   int          max_fill = 0;
   int          last_beats = 0;
   logic [255:0] pipe_data [LANES][3];
@@ -99,6 +101,10 @@ module rse_repack_test;
     if (int'(dut.fill) > max_fill) begin
       max_fill = int'(dut.fill);
     end
+    if (seg_take && !rst) begin
+      check(res_ready[0], "segment taken while lane 0 is not ready");
+      take_pulses++;
+    end
     for (int j = 0; j < LANES; j++) begin
       logic [255:0] word;
       word = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -134,8 +140,6 @@ module rse_repack_test;
         pairs_drive[j] <= 10'(s.count[j]);
         if (j == 0) begin
           aborted_drive <= s.aborted;
-        end
-        if (j == LANES - 1) begin
           error_drive <= s.error;
         end
       end
@@ -227,6 +231,7 @@ module rse_repack_test;
     queued_seg = 0;
     seg_out = 0;
     done_pulses = 0;
+    take_pulses = 0;
     last_beats = 0;
     for (int j = 0; j < LANES; j++) begin
       cur[j] = 0;
@@ -248,6 +253,7 @@ module rse_repack_test;
     check(seg_out == target, $sformatf("only %0d of %0d segments came out", seg_out, target));
     repeat (3) @(posedge clk);
     check(done_pulses == last_beats, "seg_done pulses differ from last beats");
+    check(take_pulses == seg_out, $sformatf("%0d seg_take pulses for %0d segments", take_pulses, seg_out));
   endtask
 
   initial begin
