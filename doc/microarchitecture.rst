@@ -256,9 +256,10 @@ cycle. While aborting, the DMA input drops the rest of the segment's input, the 
 beat and DMA kept beat (keeping their last flags), and the lanes drop every pair but still merge and send
 their end items, so the TX steps and the RX steps run out in order.
 
-The error events of the units are registered into ``err_event`` for the ring side. The running
-segment's error level feeds ``tx_error``, and a credit error counts toward it only while a segment is
-active.
+The error events of the units are registered into ``err_event`` for the ring side. The error level
+(``seg_error``) belongs to the newest segment. It is cleared when a segment starts, so the TX unit
+holds the level of an older segment that is still on its link. A credit error counts toward it only
+while a segment is active.
 
 Step hand-over
 --------------

@@ -136,6 +136,10 @@ are sent only from step 1. After a lane's end item, ``far_ready`` stays 0 until 
 A ``seg_start`` that arrives while a segment is still on the link is held and starts the next segment
 when the current one sends its last beat.
 
+``tx_error`` on a last beat is ``seg_error`` while the segment on the link is the newest one. From the
+cycle in which a newer segment's ``seg_start`` arrives, the unit sends the level that ``seg_error`` had
+in the cycle before, because the sequencer clears it for the newer segment.
+
 The credit counter holds up to 15 credits. It is cleared while ``tx_link_up`` or the registered
 ``rx_link_up`` is 0. A credit pulse, registered at its pin, may be spent in the cycle after it arrives,
 so a beat can leave two cycles after a pulse at the pins. A pulse and a sent beat in one cycle leave the
@@ -164,7 +168,7 @@ to the newer one.
      - One pair or one end item per lane
    * - ``seg_error``
      - in
-     - Segment error, sent as ``tx_error`` on last beats
+     - Error level of the newest started segment
    * - ``aborting``
      - in
      - Abort level of the newest started segment

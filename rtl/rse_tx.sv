@@ -121,6 +121,24 @@ module rse_tx #(
     end
   end
 
+  // error of the segment on the link
+  // The sequencer's error follows the newest segment from its start on, so the error of an older
+  // segment on the link is held from the cycle before the newer one started.
+  logic newest;
+  logic held_error;
+  logic link_error;
+
+  assign newest = ~pending & ~seg_start;
+  assign link_error = newest ? seg_error : held_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_error <= 1'b0;
+    end else if (newest) begin
+      held_error <= seg_error;
+    end
+  end
+
   // dma source at step 0
   logic [63:0] dma_res [3];
   logic [1:0]  dma_rc;
@@ -372,7 +390,7 @@ module rse_tx #(
         tx_keep <= beat_keep;
         tx_last <= beat_last;
         tx_step <= step;
-        tx_error <= beat_last & (seg_error | abort_now);
+        tx_error <= beat_last & (link_error | abort_now);
       end
     end
   end

@@ -95,7 +95,9 @@ module rse_tx_test;
   int           last_beats = 0;
   int           step_done_seen = 0;
   int           seg_done_seen = 0;
-  logic         error_prev = 1'b0;
+  logic         seg_error_of [$];
+  int           error_starts = 0;
+  int           held_errors = 0;
   int           early_starts = 0;
   int           link_drops = 0;
   int           early_lane_items = 0;
@@ -301,7 +303,10 @@ module rse_tx_test;
       if (abort_edge[rx_seg] >= 0 && cycle >= abort_edge[rx_seg] + 2) begin
         check(tx_last && tx_keep == 4'b0000 && tx_error, "beat after an abort is not an empty last beat with tx_error");
       end else if (abort_edge[rx_seg] < 0) begin
-        check(tx_error == (tx_last & error_prev), "tx_error");
+        check(tx_error == (tx_last & seg_error_of[rx_seg]), "tx_error");
+        if (tx_last && rx_seg < error_starts - 1 && seg_error_of[rx_seg] != seg_error_of[error_starts - 1]) begin
+          held_errors++;
+        end
       end
       count = $countones(tx_keep);
       source = (count > 0) ? int'(tx_data[63:60]) : -1;
@@ -349,7 +354,13 @@ module rse_tx_test;
         end
       end
     end
-    error_prev = seg_error;
+    // a segment's error follows seg_error until the next segment starts
+    if (seg_start) begin
+      error_starts++;
+      seg_error_of.push_back(1'b0);
+    end else if (error_starts > 0) begin
+      seg_error_of[error_starts - 1] = seg_error;
+    end
     if ($urandom_range(99) < 3) begin
       seg_error <= ~seg_error;
     end
@@ -370,6 +381,8 @@ module rse_tx_test;
     rx_seg = 0;
     rx_step = 0;
     rx_dma_seq = 0;
+    seg_error_of.delete();
+    error_starts = 0;
     for (int j = 0; j < LANES; j++) begin
       lane_seg[j] = 0;
       lane_step[j] = 1;
@@ -454,9 +467,9 @@ module rse_tx_test;
       check(sent == 15, "credit count did not saturate at 15");
     end
 
-    $display("rse_tx_test: %0d beats, %0d step ends, %0d starts while busy, %0d link drops, %0d lane items at step 0, %0d aborts",
-             beats_seen, last_beats, early_starts, link_drops, early_lane_items, aborts);
-    check(early_starts > 0 && link_drops > 0 && early_lane_items > 0 && aborts > 0, "a case was not reached");
+    $display("rse_tx_test: %0d beats, %0d step ends, %0d starts while busy, %0d link drops, %0d lane items at step 0, %0d aborts, %0d last beats with a held error",
+             beats_seen, last_beats, early_starts, link_drops, early_lane_items, aborts, held_errors);
+    check(early_starts > 0 && link_drops > 0 && early_lane_items > 0 && aborts > 0 && held_errors > 0, "a case was not reached");
     if (errors == 0) begin
       $display("PASS");
     end else begin
