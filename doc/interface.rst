@@ -214,8 +214,9 @@ Segment start and ranges
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 A segment starts when its first DMA input beat is accepted. ``dma_in_ready`` is 1 for a first beat only
-while the copy is valid and enabled, the previous segment has finished its last merge, and the core is
-out of reset. RX beats never start a segment: step-0 beats that arrive early wait in the RX FIFO.
+while the copy is valid and enabled, the previous segment has finished its last merge, every segment
+before the previous one has sent its last TX beat, and the core is out of reset. RX beats never start a
+segment: step-0 beats that arrive early wait in the RX FIFO.
 
 At step s (0 to S-1) the current range [lo, lo + 2W) is split at its midpoint lo + W. The engine keeps
 the lower half when bit S-1-s of RANK is 0 and the upper half otherwise. The kept half is the range of

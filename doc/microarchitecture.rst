@@ -243,13 +243,14 @@ Sequencer
 
 The sequencer captures the configuration when the DMA input unit starts a segment and starts the
 segment's trackers, lanes, steering and TX unit one cycle later (``seg_begin``). A new segment may start
-while the configuration is valid and enabled, no segment is loading or merging, and fewer than two
-finished segments wait for their last output beat. A segment's merging ends when every lane has
-completed its result. Its error and abort flags then enter a 2-entry queue, and the entry leaves when
-the repacker takes the segment (``out_take``). The repacker takes a segment when it finds lane 0's
-result ready while the queue holds an entry, and it samples the flags in that cycle. The other lanes
-then hold results of the same segment, because a lane's next result waits until the repacker has
-released the last one. An aborted segment is unloaded as zero pairs in every lane.
+while the configuration is valid and enabled, no segment is loading or merging, fewer than two finished
+segments wait for their last output beat, and the TX unit holds no segment behind the one on its link
+(``tx_held``). A segment's merging ends when every lane has completed its result. Its error and abort
+flags then enter a 2-entry queue, and the entry leaves when the repacker takes the segment
+(``out_take``). The repacker takes a segment when it finds lane 0's result ready while the queue holds
+an entry, and it samples the flags in that cycle. The other lanes then hold results of the same segment,
+because a lane's next result waits until the repacker has released the last one. An aborted segment is
+unloaded as zero pairs in every lane.
 
 An abort request is taken while a segment is loading or merging and its merge has not ended in the same
 cycle. While aborting, the DMA input drops the rest of the segment's input, the steering drops every RX

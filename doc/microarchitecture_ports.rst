@@ -134,7 +134,8 @@ At a lane step it is the beat that empties the last lane still holding pairs aft
 ended, or an empty beat when nothing is left. Lane items for step 1 are accepted during step 0, but
 are sent only from step 1. After a lane's end item, ``far_ready`` stays 0 until the step advances.
 A ``seg_start`` that arrives while a segment is still on the link is held and starts the next segment
-when the current one sends its last beat.
+when the current one sends its last beat. ``seg_held`` is 1 while a segment is held, and the sequencer
+starts no segment then, so the unit holds at most one.
 
 ``tx_error`` on a last beat is ``seg_error`` while the segment on the link is the newest one. From the
 cycle in which a newer segment's ``seg_start`` arrives, the unit sends the level that ``seg_error`` had
@@ -172,6 +173,9 @@ to the newer one.
    * - ``aborting``
      - in
      - Abort level of the newest started segment
+   * - ``seg_held``
+     - out
+     - A segment waits behind the one on the link (level)
    * - ``local_up``
      - out
      - Register copy of ``tx_link_up``

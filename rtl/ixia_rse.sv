@@ -191,6 +191,7 @@ module ixia_rse #(
   logic             out_aborted;
   logic             out_take;
   logic             out_done;
+  logic             tx_held;
   logic [LANES-1:0] lane_overflow;
   logic             err_dma;
   logic             err_rx_step;
@@ -237,6 +238,7 @@ module ixia_rse #(
     .err_event(err_event),
     .seg_done(seg_done),
     .seg_start(seg_start),
+    .tx_held(tx_held),
     .start_ok(start_ok),
     .drop(drop),
     .seg_begin(seg_begin),
@@ -367,6 +369,7 @@ module ixia_rse #(
     .far_ready(far_ready),
     .seg_error(seg_error),
     .aborting(aborting),
+    .seg_held(tx_held),
     .local_up(local_up),
     .tx_step_done(tx_step_done),
     .tx_seg_done(tx_seg_done)

@@ -16,6 +16,7 @@ module rse_seq #(
   output logic             seg_done,
 
   input  logic             seg_start,
+  input  logic             tx_held,
   output logic             start_ok,
   output logic             drop,
 
@@ -127,7 +128,8 @@ module rse_seq #(
     end
   end
 
-  assign start_ok = cfg_valid & cfg_enable & ~active & (finished != 2'd2);
+  // The TX port holds one segment behind the one on its link, so a start waits while it holds one.
+  assign start_ok = cfg_valid & cfg_enable & ~active & (finished != 2'd2) & ~tx_held;
 
   // abort runs the segment out
   assign abort_take = abort_req & active & ~all_done & ~aborting;

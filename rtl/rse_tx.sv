@@ -30,6 +30,7 @@ module rse_tx #(
 
   input  logic                   seg_error,
   input  logic                   aborting,
+  output logic                   seg_held,
   output logic                   local_up,
   output logic                   tx_step_done,
   output logic                   tx_seg_done
@@ -396,6 +397,9 @@ module rse_tx #(
   end
 
   // step sequencing
+  // The sequencer starts no segment while one is pending.
+  assign seg_held = pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;

@@ -27,6 +27,7 @@ module rse_tx_test;
   logic [LANES-1:0]       far_ready;
   logic                   seg_error = 1'b0;
   logic                   aborting = 1'b0;
+  logic                   seg_held;
   logic                   local_up;
   logic                   tx_step_done;
   logic                   tx_seg_done;
@@ -355,6 +356,7 @@ module rse_tx_test;
       end
     end
     // a segment's error follows seg_error until the next segment starts
+    check(!(seg_start && seg_held), "segment start while one is pending");
     if (seg_start) begin
       error_starts++;
       seg_error_of.push_back(1'b0);
