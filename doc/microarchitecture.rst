@@ -405,6 +405,9 @@ Limitations
 - A lane waits for its own output to drain before it starts the next step, which adds the adder depth to
   the step gap of a lane whose next banks are already full.
 - The next segment's step-0 merge in a lane waits until the repacker has released that lane's result.
+- A first beat waits while the TX unit holds a segment behind the one on its link. That needs a
+  segment that runs through its merges while the previous one still waits for TX credits, as an empty
+  segment can.
 - Only the repacker's lane index has its reset kept apart from its next-value logic. Any other register
   whose next value depends on its own value can be synthesized so that it stays unknown through reset
   in the four-state netlist simulation, and only that simulation shows it.
