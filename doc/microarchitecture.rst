@@ -243,20 +243,24 @@ Sequencer
 
 The sequencer captures the configuration when the DMA input unit starts a segment and starts the
 segment's trackers, lanes, steering and TX unit one cycle later (``seg_begin``). A new segment may start
-while the configuration is valid and enabled, no segment is loading or merging, and fewer than two
-finished segments wait for their output. A segment's merging ends when every lane has completed its
-result. Its error and abort flags then enter a 2-entry queue that the repacker reads, and the entry
-leaves when the segment's last output beat is accepted. The repacker sees a lane's result only while the
-queue holds a segment, and an aborted segment shows zero pairs in every lane.
+while the configuration is valid and enabled, no segment is loading or merging, fewer than two finished
+segments wait for their last output beat, and the TX unit holds no segment behind the one on its link
+(``tx_held``). A segment's merging ends when every lane has completed its result. Its error and abort
+flags then enter a 2-entry queue, and the entry leaves when the repacker takes the segment
+(``out_take``). The repacker takes a segment when it finds lane 0's result ready while the queue holds
+an entry, and it samples the flags in that cycle. The other lanes then hold results of the same segment,
+because a lane's next result waits until the repacker has released the last one. An aborted segment is
+unloaded as zero pairs in every lane.
 
 An abort request is taken while a segment is loading or merging and its merge has not ended in the same
 cycle. While aborting, the DMA input drops the rest of the segment's input, the steering drops every RX
 beat and DMA kept beat (keeping their last flags), and the lanes drop every pair but still merge and send
 their end items, so the TX steps and the RX steps run out in order.
 
-The error events of the units are registered into ``err_event`` for the ring side. The running
-segment's error level feeds ``tx_error``, and a credit error counts toward it only while a segment is
-active.
+The error events of the units are registered into ``err_event`` for the ring side. The error level
+(``seg_error``) belongs to the newest segment. It is cleared when a segment starts, so the TX unit
+holds the level of an older segment that is still on its link. A credit error counts toward it only
+while a segment is active.
 
 Step hand-over
 --------------
@@ -401,6 +405,9 @@ Limitations
 - A lane waits for its own output to drain before it starts the next step, which adds the adder depth to
   the step gap of a lane whose next banks are already full.
 - The next segment's step-0 merge in a lane waits until the repacker has released that lane's result.
+- A first beat waits while the TX unit holds a segment behind the one on its link. That needs a
+  segment that runs through its merges while the previous one still waits for TX credits, as an empty
+  segment can.
 - Only the repacker's lane index has its reset kept apart from its next-value logic. Any other register
   whose next value depends on its own value can be synthesized so that it stays unknown through reset
   in the four-state netlist simulation, and only that simulation shows it.

@@ -140,7 +140,12 @@ At a lane step it is the beat that empties the last lane still holding pairs aft
 ended, or an empty beat when nothing is left. Lane items for step 1 are accepted during step 0, but
 are sent only from step 1. After a lane's end item, ``far_ready`` stays 0 until the step advances.
 A ``seg_start`` that arrives while a segment is still on the link is held and starts the next segment
-when the current one sends its last beat.
+when the current one sends its last beat. ``seg_held`` is 1 while a segment is held, and the sequencer
+starts no segment then, so the unit holds at most one.
+
+``tx_error`` on a last beat is ``seg_error`` while the segment on the link is the newest one. From the
+cycle in which a newer segment's ``seg_start`` arrives, the unit sends the level that ``seg_error`` had
+in the cycle before, because the sequencer clears it for the newer segment.
 
 The credit counter holds up to 15 credits. It is cleared while ``tx_link_up`` or the registered
 ``rx_link_up`` is 0. A credit pulse, registered at its pin, may be spent in the cycle after it arrives,
@@ -170,10 +175,13 @@ to the newer one.
      - One pair or one end item per lane
    * - ``seg_error``
      - in
-     - Segment error, sent as ``tx_error`` on last beats
+     - Error level of the newest started segment
    * - ``aborting``
      - in
      - Abort level of the newest started segment
+   * - ``seg_held``
+     - out
+     - A segment waits behind the one on the link (level)
    * - ``local_up``
      - out
      - Register copy of ``tx_link_up``
@@ -205,7 +213,8 @@ beats.
 Beats other than a segment's last are full and carry no error. The last beat's position, keep and error
 are kept in a 2-entry record queue and joined to the beat when it is read. An empty or aborted
 segment gives one beat with keep ``0000``, last and its error. The segment's error is
-``seg_aborted`` (sampled at lane 0) or ``seg_error`` (sampled at the last lane).
+``seg_aborted`` or ``seg_error``, both sampled when lane 0's result is found ready, in the cycle in
+which ``seg_take`` pulses.
 
 The output side is a 3-entry queue. Entry 0 drives the ``dma_out_*`` pins, and ``dma_out_ready``
 selects the next value of entries 0 and 1 directly. Bank reads are issued from register state only,
@@ -254,6 +263,9 @@ beat is taken.
    * - ``seg_aborted``, ``seg_error``
      - in
      - Segment outcome, sampled as described above
+   * - ``seg_take``
+     - out
+     - Pulse when the outcome is sampled. The next segment's outcome may follow in the next cycle
    * - ``seg_done``
      - out
      - Pulse after the segment's last beat is taken

@@ -30,6 +30,7 @@ module rse_tx #(
 
   input  logic                   seg_error,
   input  logic                   aborting,
+  output logic                   seg_held,
   output logic                   local_up,
   output logic                   tx_step_done,
   output logic                   tx_seg_done
@@ -118,6 +119,24 @@ module rse_tx #(
       if (aborting & (pending | (seg_start & active))) begin
         pend_aborted <= 1'b1;
       end
+    end
+  end
+
+  // error of the segment on the link
+  // The sequencer's error follows the newest segment from its start on, so the error of an older
+  // segment on the link is held from the cycle before the newer one started.
+  logic newest;
+  logic held_error;
+  logic link_error;
+
+  assign newest = ~pending & ~seg_start;
+  assign link_error = newest ? seg_error : held_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_error <= 1'b0;
+    end else if (newest) begin
+      held_error <= seg_error;
     end
   end
 
@@ -372,12 +391,15 @@ module rse_tx #(
         tx_keep <= beat_keep;
         tx_last <= beat_last;
         tx_step <= step;
-        tx_error <= beat_last & (seg_error | abort_now);
+        tx_error <= beat_last & (link_error | abort_now);
       end
     end
   end
 
   // step sequencing
+  // The sequencer starts no segment while one is pending.
+  assign seg_held = pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
