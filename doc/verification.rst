@@ -24,11 +24,15 @@ Testbench
      - Integer binary32 adder of the reference
    * - ``tb/ixia_rse_tb_tests.svh``
      - The twelve runs
+   * - ``tb/ixia_rse_tb_order.svh``
+     - Cases of overlapping segments, called from the ``errors``, ``abort`` and ``backpressure`` runs
 
 Each run is selected by ``+test=NAME``. ``clk`` runs at ``+period_ns`` (1.111 ns by default), rounded to
 whole picoseconds, and ``ring_clk`` at 5.0 ns. Both resets are held low from time 0 for the minimum
 reset length. Stimulus comes from the testbench's own xorshift generator, seeded from the run name and
-``+seed`` (1 by default), so a run repeats exactly whatever the simulator's own seed is. Every variable
+``+seed`` (1 by default), so a run repeats exactly whatever the simulator's own seed is. The cases of
+overlapping segments reseed the generator from their own name before they build their segments, so they
+draw the same stimulus whatever ran before them. Every variable
 is set before the first clock edge. ``+verbose`` prints every port transfer.
 
 A run prints ``BENCH PASS`` as its last line when every check held, and ``BENCH FAIL`` with the run,
@@ -48,7 +52,7 @@ DMA output
   Drives ``dma_out_ready`` at 1 or at random in every cycle.
 
 Packet engine, TX side
-  Holds 8 TX buffer entries. Each TX beat takes an entry, and the entry drains after a delay (2 cycles
+  Holds 8 TX buffer entries (1 where a run says so). Each TX beat takes an entry, and the entry drains after a delay (2 cycles
   by default, random in order between 4 and 160 cycles under back-pressure, which gives both starvation
   and bursts). A drained entry returns one ``tx_credit`` pulse. The packet engine sees ``tx_link_up``
   over the 8-cycle link. Each time the link comes up in its view it advertises only its free entries.
@@ -199,16 +203,30 @@ Runs
        only) and during a segment (segment error), ``rx_error`` on a last beat, commits of three
        invalid configurations and of a valid one with enable 0 (no segment starts until a valid, enabled
        commit). Each is followed by a clean
-       segment below the error segment's range, and the sticky bits are checked and cleared.
+       segment below the error segment's range, and the sticky bits are checked and cleared. Then two
+       segments back to back (S = 2, 400 and 100 input pairs, partner eager), one of them with keep
+       ``0101`` in its first DMA beat, with ``dma_out_ready`` at 0 until 0, 120 or 300 cycles after the
+       second segment's first beat: each last beat carries its own segment's error.
    * - ``abort``
      - CONTROL.abort during the load of step 0 (input paused), abort and commit in one write (the abort
        ends the running segment and the next segment runs on the new copy), abort with no segment in
        flight, and abort during the merge of step 0, with S = 4 and the partner eager. Checks the TX pairs as a subset of the expected
        ones, one empty last beat with ``tx_error`` for each step not yet ended, one output beat with keep
-       ``0000``, last and error, the RX steps consumed with their credits, and the aborted bit.
+       ``0000``, last and error, the RX steps consumed with their credits, and the aborted bit. Then an
+       abort of a 5-step segment after its step-1 TX, with ``dma_out_ready`` at 0 from then and the next
+       segment offered 12 ring cycles after the write: the next segment's whole result, without error,
+       for an output released 0, 300 and 420 cycles after its start, and the aborted bit cleared after
+       the abort and not set again. Last, an abort written 0 and 100 cycles after the last RX beat of a
+       one-step segment with about 1,500 result pairs, while the previous result waits at the DMA port
+       for 1,500 cycles: the abort beat alone.
    * - ``backpressure``
      - Three 5-step segments with TX credits returned slowly and in bursts, ``dma_out_ready`` at 45%,
-       ``dma_in_valid`` at 60% and random gaps on RX.
+       ``dma_in_valid`` at 60% and random gaps on RX. Then, with one TX entry whose credit returns 150
+       cycles after each beat, a 3-step segment whose step-2 TX still waits when the next segment starts,
+       with keep ``0101`` in the first DMA beat of either segment: ``tx_error`` on each step gives its own
+       segment's error. Last, with 8 entries returned 150 cycles after each beat, three 2-step segments
+       back to back, the middle one a single empty last beat, for 100 to 160 input pairs: no hang, and the
+       TX steps in segment order.
    * - ``core_reset``
      - Core reset alone in step 2 of an 8-step segment: STATUS during and after, the segment lost,
        a commit written during the reset and ignored, ``dma_in_valid`` held from the first cycle after

@@ -395,6 +395,7 @@ module ixia_rse_tb;
   int pe_tx_owed;
   int pe_tx_delay_min;
   int pe_tx_delay_max;
+  int pe_tx_entries;
   int engine_tx_credits;
   int rx_down_cycles;
   int pe_rx_credits;
@@ -736,7 +737,7 @@ module ixia_rse_tb;
       if (engine_tx_credits <= 0)
         fail("TX beat without a credit");
       engine_tx_credits--;
-      if (pe_tx_drain.size() >= TX_ENTRIES)
+      if (pe_tx_drain.size() >= pe_tx_entries)
         fail("TX buffer of the packet engine overrun");
       delay = random_range(pe_tx_delay_min, pe_tx_delay_max);
       pe_tx_last_drain = (cycle + delay > pe_tx_last_drain + 1) ? cycle + delay : pe_tx_last_drain + 1;
@@ -755,7 +756,7 @@ module ixia_rse_tb;
         pe_tx_owed++;
     end
     if (pe_link_up && !pe_link_up_previous)
-      pe_tx_owed = TX_ENTRIES - pe_tx_drain.size();
+      pe_tx_owed = pe_tx_entries - pe_tx_drain.size();
     if (!pe_link_up)
       pe_tx_owed = 0;
     if (pe_tx_owed > 0) begin
@@ -1171,6 +1172,7 @@ module ixia_rse_tb;
   endtask
 
   `include "ixia_rse_tb_tests.svh"
+  `include "ixia_rse_tb_order.svh"
 
   // clocks
   initial begin
@@ -1230,6 +1232,7 @@ module ixia_rse_tb;
     pe_tx_owed = 0;
     pe_tx_delay_min = 2;
     pe_tx_delay_max = 2;
+    pe_tx_entries = TX_ENTRIES;
     engine_tx_credits = 0;
     rx_down_cycles = 0;
     pe_rx_credits = 0;

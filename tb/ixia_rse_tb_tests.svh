@@ -697,6 +697,7 @@
     wait_ended(segment, 50000);
     clean_after(8'h80);
     check_segments();
+    order_error_held_output();
   endtask
 
   // CONTROL.abort
@@ -777,6 +778,8 @@
       fail("aborted in step 0: steps 2 and 3 must each be one empty last beat");
     clean_after(8'h40);
     check_segments();
+    order_abort_held_output();
+    order_abort_last_merge();
   endtask
 
   // back-pressure on every stream
@@ -806,6 +809,8 @@
     rx_gap_max = 0;
     check_status(0, 4'b0010);
     check_segments();
+    order_tx_error_next_segment();
+    order_tx_three_segments();
   endtask
 
   // core reset alone, then the packet engine's link alone
