@@ -185,7 +185,8 @@ Runs
        after), a segment started between two configuration writes (it runs on the committed copy),
        a commit during a segment (it applies to the next one), and at every span from 4 to 32 a one-step
        segment with a partial DMA beat whose only pair lies one above the kept half's lowest index (in
-       lane 0), with random bits in its absent slots.
+       lane 0), with random bits in its absent slots. Last, the commit sweep below with a valid copy
+       (S = 2) committed with enable 0.
    * - ``partner_lead``
      - Back-to-back segments with a new RANGE_BASE and RANK each time, committed while the previous
        segment runs, with the partner's step 0 leading the first DMA beat by 1, 20 and 200 cycles.
@@ -199,7 +200,8 @@ Runs
        only) and during a segment (segment error), ``rx_error`` on a last beat, commits of three
        invalid configurations and of a valid one with enable 0 (no segment starts until a valid, enabled
        commit). Each is followed by a clean
-       segment below the error segment's range, and the sticky bits are checked and cleared.
+       segment below the error segment's range, and the sticky bits are checked and cleared. Last, the
+       commit sweep below with an invalid copy (S = 0).
    * - ``abort``
      - CONTROL.abort during the load of step 0 (input paused), abort and commit in one write (the abort
        ends the running segment and the next segment runs on the new copy), abort with no segment in
@@ -218,6 +220,11 @@ Runs
    * - ``ring_reset``
      - Ring reset alone in mid-segment: the segment completes, a write in the first ring cycle after
        the internal reset ends takes effect, registers read their reset values, the core keeps its copy.
+       Then a 42-byte read of an unmapped address whose tail holds five writes of RANK, with
+       ``ring_rst_n`` falling as byte 2 enters and held for 33 ``clk`` cycles and 1 to 7 ``ring_clk``
+       cycles, so that it rises while the bytes still arrive: the frame is lost and RANK reads 0. Last,
+       a write cut by the reset and a write whose byte 0 comes in the first ring cycle after the internal
+       reset ends, with the pin rising at three phases: only the second write takes effect.
    * - ``reset_min``
      - Resets at their minimum length from random traffic: core alone, ring alone, both together and
        7.3 cycles apart, the core reset at each of 60 ``clk`` cycles after a commit reaches the ring
@@ -231,6 +238,19 @@ Runs
      - Register reset values, unused bits and unmapped addresses, frames for other stations, finished
        frames, short and long frames, frame round trips, commit_pending two frames after a commit, and
        the RX credit latency of beats sent one at a time into free banks (at most 5 cycles).
+
+Commit sweep
+------------
+
+The ``errors`` and ``steps`` runs end with a commit swept against the first DMA beat of a segment.
+Before each of 36 points a one-step copy (RANK 0, RANGE_BASE 0x00050000, RANGE_SPAN 16) is committed
+with enable. The new copy is then committed, and the first beat of a 40-pair segment is offered 0 to 35
+``clk`` cycles after the ring station takes byte 6 of the commit. The segment either starts on the old
+copy and completes with its expected result, or waits. A TX beat tagged with a step other than 0 shows a
+start on the new copy and fails the run. A segment that started on the old copy is followed by one that
+must wait. A beat offered 29 cycles or more after the write, when the core must have taken the copy
+(within 6 ``ring_clk`` cycles), must wait. A commit of the one-step copy then releases the waiting
+segment, and STATUS is checked. The sweep fails unless both outcomes occur.
 
 Throughput
 ----------

@@ -1171,6 +1171,7 @@ module ixia_rse_tb;
   endtask
 
   `include "ixia_rse_tb_tests.svh"
+  `include "ixia_rse_tb_commit.svh"
 
   // clocks
   initial begin

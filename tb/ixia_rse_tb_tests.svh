@@ -347,6 +347,7 @@
       launch(segment, 0, 0, RX_EAGER);
       wait_ended(segment, 50000);
     end
+    commit_collision(0);
     check_credits();
     check_status(0, 4'b0010);
     check_segments();
@@ -696,6 +697,7 @@
     wait_commit(1);
     wait_ended(segment, 50000);
     clean_after(8'h80);
+    commit_collision(1);
     check_segments();
   endtask
 
@@ -932,6 +934,7 @@
     check_segments();
     run_clean(16'h0031, 6, 32'h0b00_0000, 24);
     check_segments();
+    ring_reset_in_frame();
   endtask
 
   // resets at their minimum length
