@@ -1173,6 +1173,7 @@ module ixia_rse_tb;
 
   `include "ixia_rse_tb_tests.svh"
   `include "ixia_rse_tb_order.svh"
+  `include "ixia_rse_tb_commit.svh"
 
   // clocks
   initial begin
