@@ -27,13 +27,9 @@
     end
   endtask
 
-  // Each point commits a new copy and offers the first beat a chosen number of clk cycles after the
-  // commit's write reaches the station. The new copy is invalid (STEPS 0, enable 1) or valid and
-  // disabled (STEPS 2, enable 0). The segment either runs on the old copy or waits for a valid,
-  // enabled commit.
+  // new copy invalid (STEPS 0, enable 1) or disabled (STEPS 2, enable 0)
   task automatic commit_collision(bit enable);
     rse_segment segment;
-    rse_segment probe;
     ring_frame_t response;
     int late;
     int old_copy;
@@ -56,7 +52,7 @@
       launch(segment, 0, 0, RX_IN_STEP);
       segment.dma_go_cycle = NEVER;
 
-      // commit, first beat offered point cycles after the edge that takes byte 6
+      // first beat offered point cycles after the edge that takes the commit's byte 6
       ring_mark_time = -1.0;
       fork
         ring_frame(8'h00, 8'h01, CONTROL, {30'd1, enable}, 7, response);
@@ -105,8 +101,8 @@
       fail($sformatf("bench stimulus: the %s copy's sweep did not cross the commit's arrival", collision_copy));
   endtask
 
-  // A ring reset that falls as byte 2 enters and is released while the frame's bytes still arrive.
-  // The frame is a read of an unmapped address, and its tail holds five writes of 0x1234 to RANK.
+  // ring reset from byte 2 of a read of an unmapped address, released while its tail of five
+  // writes of RANK still arrives
   task automatic ring_reset_in_frame();
     bit [7:0] frame[$];
     bit [31:0] value;
@@ -147,8 +143,8 @@
                        value, extra));
     end
 
-    // The reset cuts a write, and the next frame's byte 0 comes in the first ring cycle after the
-    // internal reset ends, two edges after the pin rises.
+    // a write cut by the reset, then a write whose byte 0 comes in the first ring cycle after the
+    // internal reset ends, two edges after the pin rises
     for (int phase = 0; phase < 3; phase++) begin
       frame = '{8'h00, 8'h01, RANK, 8'h00, 8'h00, 8'h43, 8'h21};
       repeat (5)
