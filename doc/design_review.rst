@@ -29,10 +29,10 @@ run in the first full layout pass, and the status column names the run record on
      - Over the whole run the DMA-bound load leaves the lanes idle, and four lanes give about 3.3 pairs
        per cycle against 3.5
      - medium
-     - The figure is taken over the step phases with a 32-cycle gap budget, and both figures are
-       reported. The lane count is not raised for it
+     - None at four lanes. The sustained figure is taken over the whole run, loads included, and the
+       step-phase figure is reported beside it
      - ``test=workload``, both figures
-     - 3.67 and 3.40 (bench, commit 0f0055a)
+     - missed: 3.40 over the whole run, 3.67 over the step phases (bench, commit 783f204)
    * - 3
      - From step 1 each kept pair takes a whole bank word, so a bank overflows after 64 pairs, and a
        rewritten word without a write mask loses pairs

@@ -236,3 +236,72 @@ with ``--assert`` outside the repository's scripts), ``make reset4-slang reset4-
 counted its 12 runs. The surviving mutant is the TX one of the earlier changes. Commit 529c906 gave
 the same bench, mutant, assertion and five-lane figures, 98.32% of lines and 98.09% of branches (617
 of 629), and 117,349 cells (13,140.5 µm²).
+
+Change after the freeze: the port faults
+----------------------------------------
+
+The RTL changed again for five faults at the ports, each a break of the interface specification on
+legal input and each with a bench case that fails on the RTL of commit c8ade89 and passes on the
+mended RTL. The RTL is frozen again at commit a8fb597 (``rtl/`` equal to that of trial 20's
+synthesis).
+
+=====================================  ==============================================  ================================
+Fault                                  Mend                                            Bench case (run)
+=====================================  ==============================================  ================================
+Output error and abort flags taken     The sequencer's flag queue is popped when the   ``order_error_held_output``
+from the head of a queue that left     repacker starts a segment at lane 0, which it   (errors),
+on the last output beat, so a held     may only after that segment's last merge, and   ``order_abort_held_output``,
+result gave the next segment its       the repacker samples both flags then            ``order_abort_last_merge``
+flags, and an abort in the last                                                        (abort)
+merge cut a result
+``tx_error`` from the sequencer's      The TX port holds the error of the segment on   ``order_tx_error_next_segment``
+current segment error, cleared at      its link once a newer segment has started       (backpressure)
+the next start
+A third start overwrote the TX         A first beat waits while the TX port holds a    ``order_tx_three_segments``
+port's pending segment and hung the    segment behind its link                         (backpressure)
+engine
+A commit in the cycle of a first       No first beat is made ready for the cycle in    ``commit_collision`` (errors
+beat started a segment on an invalid   which the core's copy changes                   with an invalid copy, steps
+or disabled copy                                                                       with a disabled one)
+After a ring reset released in         A frame in progress while the ring domain is    ``ring_reset_in_frame``
+mid-frame, the frame's tail ran as a   in reset is lost up to the next gap in the      (ring_reset)
+frame                                  frame flag, and is not forwarded
+=====================================  ==============================================  ================================
+
+The first failures on the unmended RTL were ``segment 27: dma_out_error 1, expected 0`` (errors),
+``segment 10: 0 output pairs, expected 74`` (abort), ``segment 3 step 2: tx_error missing``
+(backpressure), ``commit collision, point 2: TX beat tagged step 1`` (errors and steps) and
+``RANK 00001234 after a ring reset released 2 ring cycles past 33 clk cycles in mid-frame``
+(ring_reset). The bench stops at its first failure, so the abort-in-the-last-merge case and the three
+segments case were run alone from a copy of the bench outside the repository, where they failed with
+``extra output pair`` and ``segment 5 did not end``.
+
+===========================  ===================================  ===================================
+Check                        Commit c8ade89                       Commit a8fb597
+===========================  ===================================  ===================================
+design                       14 of 14 items                       14 of 14 items
+bench                        16 of 16 items, 3.67 pairs per       16 of 16 items, 3.67 pairs per
+                             cycle (3.40 over the run)            cycle (3.40 over the run)
+coverage                     98.32% of lines, 98.10% of branches  99.47% of lines (1,312 of 1,319),
+                                                                  99.06% of branches (630 of 636)
+mutants                      29 of 30 caught, 20 of 20 in         28 of 30 caught (1 other proved
+                             control logic                        equivalent), 20 of 20 in control
+synthesis                    117,898 cells, 13,152.2 µm²          116,679 cells, 13,027.1 µm²
+                                                                  (trial 20)
+===========================  ===================================  ===================================
+
+The figures of commit a8fb597 come from ``signoff run signoff/ixia_rse.toml --only
+lock,design,bench,coverage,mutants`` at commit 783f204, whose RTL and bench differ from a8fb597's only
+in comments and one unused variable of the bench, and from trial 20's synthesis.
+
+Two mutants survive. One is the TX one of the earlier changes. The other holds the sequencer's
+second queue entry write always enabled (``queue_count == 2'd1 && out_take`` stuck at 1), and no input
+reaches it: a segment's flags are pushed when its last merge ends, and lane 0 cannot end the next
+segment's merges while it still holds this segment's result, so the queue never holds two entries
+that the repacker has not taken. Coverage lists the same lines as not reached. The queue keeps its two
+entries so that its bound does not rest on the lanes.
+
+Known limits of the new cases: the commit collision falls at one sweep point (about 2 clk cycles after
+the station takes the commit's last byte) at every clock phase, and the other 35 points repeat the
+waiting case; the lost frame's forwarded bytes are not checked, because the bench's ring monitor would
+take the tail as a frame and is switched off for those frames; and every case runs with seed 1.
