@@ -342,8 +342,9 @@ abort level, or a result read until its word is in the result register. Because 
 clock ahead of the lane registers, its enable (``wake``) comes straight from a register on ``clk``,
 loaded one cycle ahead from registers and register inputs that announce this activity: the lane's reset
 and ``seg_begin`` a cycle early, the abort level's next value, a kept beat or a parent's packer word in
-or entering its register, an RX beat popped into or held in the steering register, and the lane's own
-state. The enable can open for a cycle without activity. That is harmless, because a lane register that
+or entering its register, an RX beat at the FIFO head or held in the steering register, and the lane's
+own state. The FIFO head stands for the pop, which is the steering's decision over every lane's
+readiness and would bring that path into each lane's enable. The enable can open for a cycle without activity. That is harmless, because a lane register that
 loads in such a cycle (a lane write register's address or data, pipeline data, or the drain's end flag)
 is read only with a valid bit or a state that leaves it unused.
 

@@ -470,8 +470,10 @@ module ixia_rse #(
     .rx_open(rx_open)
   );
 
-  // an rx beat popped now or held in the steering register can reach every lane
-  assign recv_pending = head_pop | steer_valid;
+  // An RX beat at the FIFO head or held in the steering register can reach every lane. The head's
+  // valid stands in for the pop, because the pop is the steering's decision over every lane's
+  // readiness and would carry that path into each lane's clock enable.
+  assign recv_pending = head_valid | steer_valid;
 
   // kept words from each parent lane to its two child lanes
   logic [LANES-1:0]        pack_pending;
