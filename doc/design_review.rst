@@ -2,7 +2,7 @@ Ixia-RSE design review
 ======================
 
 The plan was reviewed against the requirements before design work, in 13 findings (rows 1 to 13) and
-then in 5 further cases (rows 14 to 18). Rows 19 to 36 are faults that the layout trials found in the
+then in 5 further cases (rows 14 to 18). Rows 19 to 37 are faults that the layout trials found in the
 design and its flow, and each row gives the failing case, its severity, the fix or
 the reason for none, and the item that covers it. Items marked "layout" need the routed block and are
 run in the first full layout pass, and the status column names the run record once an item has run.
@@ -32,7 +32,7 @@ run in the first full layout pass, and the status column names the run record on
      - None at four lanes. The sustained figure is taken over the whole run, loads included, and the
        step-phase figure is reported beside it
      - ``test=workload``, both figures
-     - missed: 3.40 over the whole run, 3.67 over the step phases (bench, commit 783f204)
+     - missed: 3.40 over the whole run, 3.67 over the step phases (bench, commit a7d1e91)
    * - 3
      - From step 1 each kept pair takes a whole bank word, so a bank overflows after 64 pairs, and a
        rewritten word without a write mask loses pairs
@@ -348,3 +348,14 @@ run in the first full layout pass, and the status column names the run record on
        database the repair stage buffers it at the port and repairs with the case analysis lifted
      - ``signoff`` electrical
      - trials 18r and 19; open until signed off
+   * - 37
+     - Each lane's clock enable took the RX beat pop, which is the steering's decision over every
+       lane's readiness, so a path ran from one lane's ``recv_set`` through the steering into every
+       other lane's ``wake`` register (trial 20: -236.0 ps placed, -36.5 ps at the global route stage
+       end, its only setup failures)
+     - high
+     - The enable takes the RX FIFO head's valid, a register output that is 1 whenever the pop can be
+       (commit a7d1e91)
+     - ``gate_open`` assertion in the bench's runs with assertions on, and its break in
+       ``tests/rtla_assertions/run.sh``; setup at the global route stage and in ``signoff`` slack
+     - trial 21 (``runs/trial21.rst``); open until signed off

@@ -68,3 +68,6 @@ trial19,f5f2574,3_5_place_dp,-153.7,-1303.0,-7.9,,,,
 trial19,f5f2574,4_1_cts,-34.2,-177.8,-12.2,,,,
 trial18r,5a3e451,6_final (signoff slack electrical clocks only; 8 shorts at one leaf buffer; no GDS),-865.6,-203600,-6.0,,8,,
 trial19,f5f2574,5_1_grt,-2.9,-2.9,6.7,0,,,
+trial20,a8fb597,3_5_place_dp,-236.0,-2992.3,-8.2,,,,116679
+trial20,a8fb597,4_1_cts,-20.0,-60.4,8.9,,,,
+trial20,a8fb597,5_1_grt,-36.5,-54.6,-15.7,0,,,

@@ -16,85 +16,58 @@ banks with its logic in the channel between them, and the repacker's two banks a
 
 ## Status
 
-The block is not signed off. Trial 18b (`runs/trial18.rst`) is the best routed database: trial 18's
-detailed route, which ended with no violation after pass 12, with the grid's M8 bridges drawn on it
-by `make flow-bridges` (commit b9369d5). The whole `signoff` run on it (`build/signoff-t18b`, at
-commit 8d806f5, recorded in `runs/signoff.csv`) read SIGNOFF FAIL with 24 checks passed, among them
-routing, LVS, DRC, power, bench, coverage, mutants, gate-level simulation, equivalence and the die
-area goal (105,830 µm²). Its ir check found VDD at 1.55% and VSS at 1.95%, within 3%, and failed only
-because the pending row for the drop no longer covered a failure; the row is removed. Its crossing
-check failed on a stale configuration entry, which named the core's reset register by the name that
-synthesis gave it before the reset pipe flops were kept apart; with the entry corrected, the crossing
-check alone passes on trial 18b (8 of 8 items, `build/signoff-t18b-crossings`). Open are setup
-(-109.6 ps at 208 endpoints), hold on scan paths (-10.1 ps at FF), slew at 88 pins and capacitance
-at 3, and one clock pin's slew, on a database with no repair after routing; each has a row in
-`signoff/pending` with its figure and cause. The project's routed checks pass on trial 18b except
-the `clk` skew target. The table below names the run of each figure.
+The block is not signed off.
 
-Since trial 16's whole run, these fixes are in the RTL and flow that trial 18b ran, each at a cause
-that a run's reports showed (`runs/closure_attempts.rst`):
+The RTL is that of commit a7d1e91. It mends five faults at the ports (the output flags of the segment
+being unloaded, the TX error of the segment on the link, the start behind a held TX segment, the first
+beat on a configuration copy that changes, and a ring frame cut by a reset), each with a bench case that
+fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
+RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
+mends from synthesis to the end of the global route stage, and trial 21 runs commit a7d1e91 from
+synthesis. Neither has been routed, so no routed database or sign-off run of this RTL exists yet.
 
-- Setup, RTL (freeze declared again in `runs/rtl_freeze.rst`): each lane's kept word select no
-  longer takes the steering's all-lane readiness, the five reset pipe flops are kept apart (commit
-  1ed21c7), the steering's index compares run on the RX FIFO head and are registered, and the
-  lanes' word counts keep their successors in registers (commit c8ade89). Trial 16's worst groups
-  are gone; the global route stage read 0.0 ps, but the routed database reads -109.6 ps, worst on the
-  remaining kept path from one lane's packer to another lane's kept register.
-- Die area: the outline takes its width from the L's own area (commit 7b81636), 105,830 µm².
-- Clock tree: repeaters every 80 µm between each bank clock tap and its driver (commit 20caf0b) and
-  leaf buffers placed among their registers (commit 8db2295) took trial 16's 32 clock pins over
-  60 ps to one, a register that the tree builder hung on an inner net (238.3 ps routed), which commit
-  15ff061 buffers and no routed trial carries yet.
-- IR drop: at each bank edge the rows' and the banks' M8 straps met no common M9 strap, so the row
-  regions between banks drew their current from the rows above the banks. M8 bridges join them
-  (commit fa9c138, design review row 33): on trial 18's routed database sign-off's ir check reads VDD
-  2.83% and VSS 3.23% without them, and 1.55% and 1.95% with them.
+The last whole `signoff` run is trial 18b's (`build/signoff-t18b`, `runs/signoff.csv`), on the RTL of
+commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
+checks passed, among them routing, LVS, DRC, IR drop, power, bench, coverage, mutants, gate-level
+simulation, equivalence and the die area goal. The table gives its figures where no later run has
+one, and names the run of each figure.
 
-Since trial 18b's run, three causes have been found and fixed in the flow (design review rows 34 to
-36), none of them signed off yet:
+Open, each with a row in `signoff/pending` keyed at its failing items and with its cause in the run
+records (`runs/closure_attempts.rst`):
 
-- The flow's fitted wire parasitics were never read. It named them in `SET_RC_TCL`, which no stage
-  script reads, so every stage up to trial 18 timed and repaired on the platform's values. On trial
-  18's placement the global route stage read 0.0 ps where sign-off reads -109.6 ps, and -55.9 ps with
-  the fitted values. Since commit f5f2574 every stage reads them (`LAYER_PARASITICS_FILE`), with the
-  cut resistance scaled to the routed cut count and a 20 ps margin in the global route stage's
-  repairs. Trial 19 (`runs/trial19.rst`) ran from synthesis with them: its global route stage's first
-  repair started at -114.1 ps, where trial 18's stage, on the platform's values, ended met and its
-  route reads -109.6 ps, and the stage ended at -2.9 ps with no overflow. It has not been routed.
-- The repair on the routed database wrote a database after the extractor, which re-encodes the wires;
-  its route saw 1.76 million violations and ran out of memory, as trials 11 and 16 did. With the
-  extraction in a process of its own (commit c9b4219), the route of trial 18r's 3,627 repaired nets
-  ran to the end on this machine (2 h 21 min, 44.0 GB). The repair itself made trial 18r worse than
-  18b (setup -865.6 ps by sign-off's timing checks): the nets it creates have no parasitics, and it
-  buffered routed nets with hold delay cells. Those cells are now barred there, and the nets need
-  estimated parasitics before the stage runs again (`runs/trial18.rst`).
-- `test_mode` is held by case analysis, so no repair touched its net. The placement stage's repair
-  now takes it, as it takes `scan_en`.
+- routed setup, hold on scan paths, slew, capacitance and one clock pin, from trial 18b;
+- the `clk` register skew and insertion, a target of the project (124.1 ps and 553.4 ps against
+  40 ps and 350 ps in trial 18b);
+- the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below).
 
-Still open, with their causes in the records: the routed slack, slew and capacitance (trial 19 is the
-first trial with the fitted parasitics), the repair on the routed database, the one clock pin over
-60 ps (fixed in the tree stage since commit 15ff061, not yet routed), and the `clk` register skew and
-insertion (124.1 ps and 553.4 ps against 40 ps and 350 ps).
+The sustained throughput misses because a segment's load does not overlap the merges of the segment
+before it. A segment's first beat waits until the previous one has finished its last merge, and the
+1,536 input pairs of a workload segment take 384 DMA beats, in which the lanes store and do not merge.
+In the workload run each segment spends about 6,120 cycles in its step phases and 6,880 cycles in all,
+and the step phases alone reach 3.67 pairs per cycle. Meeting 3.5 over the whole run needs the load to
+overlap the merges, or more lanes, and neither is in this RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns (trial 16: -88.0 ps, 360, -10.37 ns) | `signoff` slack, trial18b whole run |
+| Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns | `signoff` slack, trial18b whole run |
 | Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 19, with the fitted wire parasitics: -34.2 ps and -2.9 ps; trial 18, on the platform's values: -5.7 ps and 0.0 ps | trial19 and trial18, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial20 and trial19, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
-| Detailed route markers | 0 | 0, no open or short, no wire above M7 (trial 16: 0) | `signoff` routing, trial18b whole run |
+| Detailed route markers | 0 | 0, no open or short, no wire above M7 | `signoff` routing, trial18b whole run |
 | LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
 | DRC beyond a stock block | none | none | `signoff` drc, trial18b whole run |
 | Static IR drop per rail | 3% | 1.55% VDD, 1.95% VSS (trial 18 without the M8 bridges: 2.83%, 3.23%) | `signoff` ir, 32 feed points per rail, trial18b whole run and trial18 ir run |
 | Slew and capacitance | kit limits | 88 slew pins over at SS (worst 610.0 ps), 17 at TT, 13 at FF; 3 capacitance pins over (worst 28.0 fF against 23.04 fF) | `signoff` electrical, trial18b whole run |
-| Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps (trial 16: 32 of 17,152, worst 77.0 ps); none over on trial 18r, worst 44.3 ps | `signoff` clocks, trial18b whole run; trial18r timing checks |
+| Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps; none over on trial 18r, worst 44.3 ps | `signoff` clocks, trial18b whole run; trial18r timing checks |
 | Port register skew | 5% of the period | passes | `signoff` clocks, trial18b whole run |
-| Power, workload at TT | | 129.9 mW, 79.4 mW of it in the banks (trial 16: 126.6 mW) | `signoff` power, trial18b whole run |
-| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 (3.40 over the whole run) | `signoff` bench, trial18b whole run |
-| Bench runs, RTL and both netlists | all pass | pass | `signoff` bench and gatesim, trial18b whole run |
-| Coverage | 90% of lines and branches | 98.32% and 98.10% | `signoff` coverage, trial18b whole run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `signoff` mutants, trial18b whole run |
-| Standard cells | about 115,000 planned (see below) | 115,184 after synthesis in trial 11; 117,898 after synthesis at commit c8ade89, 138,703 routed in trial 18b (`make cell-audit`) | `signoff` size, trial11; trial18 synthesis; trial18b routed |
+| Power, workload at TT | | 129.9 mW, 79.4 mW of it in the banks | `signoff` power, trial18b whole run |
+| Sustained throughput over the whole run (workload) | at least 3.5 pairs per cycle | 3.40, missed | `signoff` bench at commit a7d1e91 |
+| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench at commit a7d1e91 |
+| Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench at commit a7d1e91 |
+| Bench runs on both netlists | all pass | pass on trial 18b's netlists (RTL of commit c8ade89) | `signoff` gatesim, trial18b whole run |
+| Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage at commit a7d1e91 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants at commit a7d1e91 |
+| Standard cells | about 115,000 planned (see below) | 116,679 after synthesis of the port mends (commit a8fb597); 138,703 routed in trial 18b (`make cell-audit`) | trial20 synthesis; trial18b routed |
 | SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial18b whole run |
 | Starting utilization on the L | 53% | 53.0% | trial18 floorplan |
 | Die area (bounding box) | at most 106,000 µm² | 105,830 µm² (408.294 x 259.2 µm) | `signoff` goals, trial18b whole run |
@@ -117,12 +90,11 @@ against 4,000), the partitioner and steering (10,878 against 5,000), the TX port
 and the DMA input (5,078 against 2,000) are each more than twice their share. The result register
 adds 2,125 cells and 1,037 flops. No function was cut or padded.
 
-One mutant survives. It gives a TX stream that the interface specification allows (see the
-verification plan).
+Two mutants survive. One gives a TX stream that the interface specification allows (see the
+verification plan). The other is in the sequencer's second flag queue entry, which no input reaches
+(`runs/rtl_freeze.rst`).
 
-Earlier trials are in `runs/`: trial 8 (28 µm channels, the first routed database), trial 9 (36 µm,
-judged at global routing), trial 10 (36 µm with the ceiling on the bank clock advance) and trial 12
-(the fitted parasitics and repair margins, to global routing).
+Every trial has a record in `runs/`, and `runs/runs.csv` lists them with their results.
 
 ## Building and testing
 
@@ -137,7 +109,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-final` | The flow to the GDS (routing on 12 threads) |
 | `make flow-final FLOW_VARIANT_NAME=NAME` | The same in `build/flow-NAME`, for a trial beside the main build (`signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base` signs it off) |
 | `make flow-eco` | Repair on the routed database: the extraction, the timing and design repair with the routed parasitics, the global route of the changed nets and their detailed route, each in a process of its own, then fill, report and GDS again (the detailed route took 2 h 21 min and 44.0 GB in trial 18r, so it runs alone on this machine) |
-| `make flow-bridges` | The grid's M8 bridges on a database routed before the grid stage drew them, then fill, report and GDS again |
+| `make flow-bridges` | The grid's M8 bridges on a database routed before the grid stage drew them (since commit fa9c138 it does), then fill, report and GDS again; it made trial 18b from trial 18's route at commit b9369d5, and a new layout does not need it |
 | `make grid-drop DROP_STAGE=4_cts` | The project's static drop analysis of both supplies on a placed or routed database, to compare grids (sign-off's ir check measures the block) |
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it |
