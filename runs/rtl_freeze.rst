@@ -242,8 +242,9 @@ Change after the freeze: the port faults
 
 The RTL changed again for five faults at the ports, each a break of the interface specification on
 legal input and each with a bench case that fails on the RTL of commit c8ade89 and passes on the
-mended RTL. The RTL is frozen again at commit a8fb597 (``rtl/`` equal to that of trial 20's
-synthesis).
+mended RTL. Trial 20 synthesized the mended RTL (commit a8fb597), and its global route stage then
+found one more cause, described below. The RTL is frozen again at commit a7d1e91, which trial 21
+runs.
 
 =====================================  ==============================================  ================================
 Fault                                  Mend                                            Bench case (run)
@@ -276,8 +277,16 @@ The first failures on the unmended RTL were ``segment 27: dma_out_error 1, expec
 segments case were run alone from a copy of the bench outside the repository, where they failed with
 ``extra output pair`` and ``segment 5 did not end``.
 
+Trial 20's global route stage repair stopped at -46.7 ps (SS, with its 20 ps margin) on lane 2's
+``wake`` register, where its placement had read -236.0 ps. The path ran from lane 3's ``recv_set``
+through the steering's pop decision, which takes every lane's readiness, to ``recv_pending`` and into
+each lane's clock enable, so a steering decision reached the lane gates. In commit a7d1e91
+``recv_pending`` takes the RX FIFO head's valid, a register output, in place of the pop. The head is
+valid in every cycle in which the pop can be, so the enable still opens for every RX write (the
+``gate_open`` assertion), and it may also open while a beat waits at the head.
+
 ===========================  ===================================  ===================================
-Check                        Commit c8ade89                       Commit a8fb597
+Check                        Commit c8ade89                       Commit a7d1e91
 ===========================  ===================================  ===================================
 design                       14 of 14 items                       14 of 14 items
 bench                        16 of 16 items, 3.67 pairs per       16 of 16 items, 3.67 pairs per
@@ -286,13 +295,18 @@ coverage                     98.32% of lines, 98.10% of branches  99.47% of line
                                                                   99.06% of branches (630 of 636)
 mutants                      29 of 30 caught, 20 of 20 in         28 of 30 caught (1 other proved
                              control logic                        equivalent), 20 of 20 in control
-synthesis                    117,898 cells, 13,152.2 µm²          116,679 cells, 13,027.1 µm²
-                                                                  (trial 20)
+synthesis                    117,898 cells, 13,152.2 µm²          116,679 cells, 13,027.1 µm² at
+                                                                  commit a8fb597 (trial 20)
 ===========================  ===================================  ===================================
 
-The figures of commit a8fb597 come from ``signoff run signoff/ixia_rse.toml --only
-lock,design,bench,coverage,mutants`` at commit 783f204, whose RTL and bench differ from a8fb597's only
-in comments and one unused variable of the bench, and from trial 20's synthesis.
+The figures of commit a7d1e91 come from ``signoff run signoff/ixia_rse.toml --only
+lock,design,bench,coverage,mutants`` at that commit (commit 783f204, whose RTL is a8fb597's, gave the
+same figures), and from trial 20's synthesis. At commit a7d1e91 ``tests/rtla_assertions/run.sh``
+passes (each of its six breaks fires, the ``wake`` break among them, and no assertion fires on the
+design in the reset test), the bench's 12 runs with assertions on (a Verilator build with ``--assert``
+outside the repository's scripts) pass with no assertion failing, and ``tests/rtla_lanes5/run.sh``
+passes its 9 runs at five lanes, with 4.49 pairs per cycle over the step phases and 4.09 over the
+whole workload run.
 
 Two mutants survive. One is the TX one of the earlier changes. The other holds the sequencer's
 second queue entry write always enabled (``queue_count == 2'd1 && out_take`` stuck at 1), and no input

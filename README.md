@@ -45,7 +45,9 @@ before it. A segment's first beat waits until the previous one has finished its 
 1,536 input pairs of a workload segment take 384 DMA beats, in which the lanes store and do not merge.
 In the workload run each segment spends about 6,120 cycles in its step phases and 6,880 cycles in all,
 and the step phases alone reach 3.67 pairs per cycle. Meeting 3.5 over the whole run needs the load to
-overlap the merges, or more lanes, and neither is in this RTL.
+overlap the merges, or more lanes, and neither is in this RTL. The same workload run at five lanes
+(`tests/rtla_lanes5/run.sh`, RTL only) gives 4.09 pairs per cycle over the whole run; the layout has
+four lanes, as the specification's Size section sets out.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -121,17 +123,14 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make layout-image` | The picture above, from the routed database (needs ImageMagick's `convert`) |
 
 `.ci/run` installs what it needs and runs `make ci`. CI places in its own folder, `build/flow-ci`,
-with the global placer's routability iterations off. They took most of trial 18's global placement
-(986 s in its flow, against 348 s without them on the same floorplan, on 8 threads beside a detailed
-route), and they move cells, not the netlist, floorplan or pins that CI's placed checks read; the
-trials and `make signoff` keep them. From a clean clone of commit 78ce7b6 with an empty HOME, `.ci/run`
-passed in 22 min 50 s on 15 cores with nothing else running (this commit differs from it only in
-this paragraph), and at commit 5a3e451 in 23 min 57 s beside trial 19's global route stage. Earlier clean-clone
-runs took 21 min 40 s (commit c8c0a36) and 22 min 22 s. The CI of the landed commit 7f5ea1e, with
-the routability iterations, took 1,815 s. The netlist simulations run in `make routed-checks`.
+with the global placer's routability iterations off. They take most of the global placement, and they
+move cells, not the netlist, floorplan or pins that CI's placed checks read; the trials and `make
+signoff` keep them. From a clean clone of commit a7d1e91 with an empty HOME, `.ci/run` passed in
+23 min 53 s on 15 cores beside trial 20's global route stage and trial 21's placement. The netlist
+simulations run in `make routed-checks`.
 
-`build/` holds every result and can be a
-link to a cache folder; `make` rebuilds it from the committed files.
+`build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
+committed files.
 
 ## Documents
 
