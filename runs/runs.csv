@@ -71,3 +71,5 @@ trial19,f5f2574,5_1_grt,-2.9,-2.9,6.7,0,,,
 trial20,a8fb597,3_5_place_dp,-236.0,-2992.3,-8.2,,,,116679
 trial20,a8fb597,4_1_cts,-20.0,-60.4,8.9,,,,
 trial20,a8fb597,5_1_grt,-36.5,-54.6,-15.7,0,,,
+trial21,a7d1e91,3_5_place_dp,-118.1,-1664.3,-7.8,,,,116679
+trial21,a7d1e91,4_1_cts,-27.1,-88.8,7.1,,,,

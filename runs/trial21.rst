@@ -1,0 +1,52 @@
+Trial 21: the frozen RTL from synthesis
+=======================================
+
+Trial 21 runs commit a7d1e91, the RTL frozen in ``runs/rtl_freeze.rst``, with the flow of trial 20.
+Its only change from trial 20 is the lanes' clock enable, which takes the RX FIFO head's valid in
+place of the steering's pop (design review row 37). It runs in its own worktree on 8 threads.
+
+=====================================  ==============================  ==============================
+Figure (SS setup, FF hold)             Trial 20 (RTL of a8fb597)       Trial 21 (RTL of a7d1e91)
+=====================================  ==============================  ==============================
+Cells after synthesis                  116,679 (13,027.1 µm²)          116,679 (13,027.1 µm²)
+After detailed placement, setup        -236.0 ps, TNS -2.99 ns         -118.1 ps, TNS -1.66 ns
+After detailed placement, hold         -8.2 ps                         -7.8 ps
+Tree stage end, setup                  -20.0 ps, TNS -60.4 ps          -27.1 ps, TNS -88.8 ps
+Tree stage end, hold (SS, FF)          10.5 ps, 8.9 ps                 8.9 ps, 7.1 ps
+=====================================  ==============================  ==============================
+
+Synthesis to detailed placement took 36 min and the tree stage 55 min, beside trial 20's global route
+stage, a clean-clone CI run and the RTL's assertion runs. With the pop out of the enable, the placed
+worst path moved from lane 2's ``wake`` (trial 20, -236.0 ps) to lane 0's receive bank clock gate
+enable (-118.1 ps). The tree stage ended on the bank clock gate enables of lanes 2 and 0 (-27.1 ps
+to -2.8 ps), the group that trial 19's global route stage also ended on, whose gates take their clock
+with the bank advance, and on lane 2's ``wake`` (-9.4 ps) through another term of the enable. That
+path runs from lane 3's ``final_done`` into the sequencer's segment end and abort level
+(``aborting_next``) and across the die into every lane's ``wake_next``.
+
+Buffer chains
+-------------
+
+The tree stage's report of that ``wake`` path shows 20 BUFx2 wire buffers in series on the 83 µm
+(Manhattan) net from the enable's NOR5xp2 at (244.1, 113.1) to the ``wake`` register at (305.7,
+92.6), about 4 µm apart, each with 1.0 to 1.6 fF of load and 17 to 20 ps of delay, 360 ps in all::
+
+    u_lane[2].u_lane/_17948_/Y (NOR5xp2_ASAP7_75t_SL)      52.3  1229.6
+    u_lane[2].u_lane/wire4768/Y (BUFx2_ASAP7_75t_SL)       28.5  1258.0
+    ...                                                   (18 more BUFx2, 17.3 to 18.7 ps each)
+    u_lane[2].u_lane/wire4749/Y (BUFx2_ASAP7_75t_SL)       18.2  1605.6
+
+Trial 20's placed report shows the same pattern on the same net (14 BUFx2). In trial 21's tree
+stage database (``openroad`` on ``4_cts.odb``, a script outside the repository) 15,212 instances are
+wire buffers from design repair, 4,493 of them BUFx2, and 8,671 of them drive exactly one other wire
+buffer, so chains of this kind are common. The placement stage's design repair inserted 17,736 buffers
+in 5,112 nets for 6,094 slew violations. Why the repair places repeaters at a few micrometres, where
+the fitted layer values give about 20 ps for the whole 83 µm wire, has not been analysed, and no
+change has been made for it.
+
+Not run
+-------
+
+The global route stage started at 00:33 and had not ended when the session closed, which stops it.
+Trial 21's databases up to the tree stage (``4_cts.odb``) are kept in its build folder. Nothing of this trial is
+routed or signed off.

@@ -23,10 +23,12 @@ being unloaded, the TX error of the segment on the link, the start behind a held
 beat on a configuration copy that changes, and a ring frame cut by a reset), each with a bench case that
 fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
 RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
-mends from synthesis to the end of the global route stage, and trial 21 runs commit a7d1e91 from
-synthesis. Neither has been routed, so no routed database or sign-off run of this RTL exists yet.
+mends from synthesis to the end of the global route stage, where only two lane clock enables failed
+(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and has reached the end of its tree
+stage (-27.1 ps, at the bank clock gate enables). Neither has been routed, so no routed database or
+sign-off run of this RTL exists yet.
 
-The last whole `signoff` run is trial 18b's (`build/signoff-t18b`, `runs/signoff.csv`), on the RTL of
+The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
 commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
 checks passed, among them routing, LVS, DRC, IR drop, power, bench, coverage, mutants, gate-level
 simulation, equivalence and the die area goal. The table gives its figures where no later run has
@@ -39,6 +41,10 @@ records (`runs/closure_attempts.rst`):
 - the `clk` register skew and insertion, a target of the project (124.1 ps and 553.4 ps against
   40 ps and 350 ps in trial 18b);
 - the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below).
+
+Also open, in the flow: the placement stage's design repair builds chains of small wire buffers, up to
+20 BUFx2 about 4 µm apart on one 83 µm net. Trial 21's tree stage database holds 15,212 wire buffers,
+8,671 of which drive one other, and the cause has not been analysed (`runs/trial21.rst`).
 
 The sustained throughput misses because a segment's load does not overlap the merges of the segment
 before it. A segment's first beat waits until the previous one has finished its last merge, and the
@@ -53,7 +59,7 @@ four lanes, as the specification's Size section sets out.
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns | `signoff` slack, trial18b whole run |
 | Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial20 and trial19, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | trial 21 (commit a7d1e91): -27.1 ps after the tree stage; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial21, trial20 and trial19, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
 | Detailed route markers | 0 | 0, no open or short, no wire above M7 | `signoff` routing, trial18b whole run |
 | LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
