@@ -69,8 +69,8 @@ four lanes, as the specification's Size section sets out.
 | Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps; none over on trial 18r, worst 44.3 ps | `signoff` clocks, trial18b whole run; trial18r timing checks |
 | Port register skew | 5% of the period | passes | `signoff` clocks, trial18b whole run |
 | Power, workload at TT | | 129.9 mW, 79.4 mW of it in the banks | `signoff` power, trial18b whole run |
-| Sustained throughput over the whole run (workload) | at least 3.5 pairs per cycle | 3.40, missed | `signoff` bench at commit a7d1e91 |
-| Throughput over the step phases (workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench at commit a7d1e91 |
+| Sustained throughput over the whole run (the workload of the specification's Verification plan) | at least 3.5 pairs per cycle | 3.40, missed: each segment's load of 384 DMA beats does not overlap the previous segment's merges | `signoff` bench at commit a7d1e91 |
+| Throughput over the step phases (the same workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench at commit a7d1e91 |
 | Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench at commit a7d1e91 |
 | Bench runs on both netlists | all pass | pass on trial 18b's netlists (RTL of commit c8ade89) | `signoff` gatesim, trial18b whole run |
 | Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage at commit a7d1e91 |
