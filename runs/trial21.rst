@@ -40,9 +40,15 @@ Trial 20's placed report shows the same pattern on the same net (14 BUFx2). In t
 stage database (``openroad`` on ``4_cts.odb``, a script outside the repository) 15,212 instances are
 wire buffers from design repair, 4,493 of them BUFx2, and 8,671 of them drive exactly one other wire
 buffer, so chains of this kind are common. The placement stage's design repair inserted 17,736 buffers
-in 5,112 nets for 6,094 slew violations. Why the repair places repeaters at a few micrometres, where
-the fitted layer values give about 20 ps for the whole 83 µm wire, has not been analysed, and no
-change has been made for it.
+in 5,112 nets for 6,094 slew violations.
+
+Walking each chain from its first wire buffer (same database and kind of script) gives 5,524 chains:
+1,686 of one buffer, 1,966 of two, 923 of three, 355 of four and 594 of five or more (69 of ten or
+more). The chains of five or more hang almost all on weak drivers: OAI211xp5 (322), NAND2xp5 (102),
+OAI221xp5 (75), NOR4xp25 (24) and O2A1O1Ixp5 (25). So the repair spaces repeaters closely on nets
+whose driver is weak, where sizing the driver, as the placement hook already does for the bank
+inputs, would serve. Whether the repair spaces the repeaters by the original driver's strength has
+not been checked in its source or by a run, and no change has been made for it.
 
 Not run
 -------
