@@ -48,7 +48,26 @@ more). The chains of five or more hang almost all on weak drivers: OAI211xp5 (32
 OAI221xp5 (75), NOR4xp25 (24) and O2A1O1Ixp5 (25). So the repair spaces repeaters closely on nets
 whose driver is weak, where sizing the driver, as the placement hook already does for the bank
 inputs, would serve. Whether the repair spaces the repeaters by the original driver's strength has
-not been checked in its source or by a run, and no change has been made for it.
+not been checked in its source.
+
+A probe on trial 21's global placement (``3_3_place_gp.odb``, the placement hook and the fitted values,
+then ``repair_design -cap_margin 25 -slew_margin 25``, a script outside the repository) compared the
+repair as it is with the repair after sizing up every driver whose output slew was over 150 ps at SS
+(7,829 drivers, within family and threshold voltage). No timing repair followed in either.
+
+==============================  ==============  ==============================
+Probe figure (SS)               Repair only     Weak drivers sized first
+==============================  ==============  ==============================
+Slew violations found           6,094           2,964
+Buffers inserted                16,622          11,840
+Wire buffers in the database    14,154          9,577
+Chains of five or more          541             435
+Worst setup slack, TNS          -570.1 ps,      -531.5 ps, -490.9 ns
+                                -663.1 ns
+==============================  ==============  ==============================
+
+Sizing removes about a third of the buffers but leaves most long chains, and its area was not
+measured, so it is a lead and not yet a flow change.
 
 Not run
 -------
