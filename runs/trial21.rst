@@ -72,6 +72,9 @@ measured, so it is a lead and not yet a flow change.
 Not run
 -------
 
-The global route stage started at 00:33 and had not ended when the session closed, which stops it.
-Trial 21's databases up to the tree stage (``4_cts.odb``) are kept in its build folder. Nothing of this trial is
+The global route stage started at 00:33 with no overflow after its global route. Its first repair
+(20 ps margin) started at -96.6 ps over 2,539 endpoints and ended at -32.6 ps on lane 0's receive bank
+clock gate enable, the group that trial 19's stage also ended on, and its hold repair was running
+when the session closed, which stops it. Trial 21's databases up to the tree stage (``4_cts.odb``)
+are kept in its build folder. Nothing of this trial is
 routed or signed off.

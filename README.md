@@ -24,9 +24,10 @@ beat on a configuration copy that changes, and a ring frame cut by a reset), eac
 fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
 RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
 mends from synthesis to the end of the global route stage, where only two lane clock enables failed
-(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and has reached the end of its tree
-stage (-27.1 ps, at the bank clock gate enables). Neither has been routed, so no routed database or
-sign-off run of this RTL exists yet.
+(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91. Its tree stage ended at -27.1 ps at
+the bank clock gate enables, and its global route stage's first repair ended at -32.6 ps on the same
+group, with the stage cut off by the end of its session. Neither trial has been routed, so no routed
+database or sign-off run of this RTL exists yet.
 
 The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
 commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
