@@ -73,4 +73,4 @@ trial20,a8fb597,4_1_cts,-20.0,-60.4,8.9,,,,
 trial20,a8fb597,5_1_grt,-36.5,-54.6,-15.7,0,,,
 trial21,a7d1e91,3_5_place_dp,-118.1,-1664.3,-7.8,,,,116679
 trial21,a7d1e91,4_1_cts,-27.1,-88.8,7.1,,,,
-trial21,a7d1e91,5_1_grt (first repair only; stage cut off),-32.6,,,0,,,
+trial21,a7d1e91,5_1_grt,3.6,0.0,9.5,0,,,

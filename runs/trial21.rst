@@ -72,9 +72,18 @@ measured, so it is a lead and not yet a flow change.
 Not run
 -------
 
-The global route stage started at 00:33 with no overflow after its global route. Its first repair
-(20 ps margin) started at -96.6 ps over 2,539 endpoints and ended at -32.6 ps on lane 0's receive bank
-clock gate enable, the group that trial 19's stage also ended on, and its hold repair was running
-when the session closed, which stops it. Trial 21's databases up to the tree stage (``4_cts.odb``)
-are kept in its build folder. Nothing of this trial is
-routed or signed off.
+The global route stage ran from 00:33 to 01:50 with no overflow. Its first repair (20 ps margin)
+started at -96.6 ps over 2,539 endpoints and ended at -32.6 ps on lane 0's receive bank clock gate
+enable, the group that trial 19's stage also ended on. After the hold repair and legalization the
+stage read -33.9 ps (TNS -192.2 ps), and its second repair brought the stage end to:
+
+=====================================  ==============================  ==============================
+Global route stage end (SS setup)      Trial 20                        Trial 21
+=====================================  ==============================  ==============================
+Setup at SS                            -36.5 ps, TNS -54.6 ps          +3.6 ps, TNS 0
+Hold at SS and FF                      10.2 ps, -15.7 ps               10.3 ps, 9.5 ps
+Overflow                               none                            none
+=====================================  ==============================  ==============================
+
+Trial 21's global route database (``5_1_grt.odb``) is kept in its build folder. It has not been routed,
+and no sign-off check has run on it.

@@ -24,10 +24,9 @@ beat on a configuration copy that changes, and a ring frame cut by a reset), eac
 fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
 RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
 mends from synthesis to the end of the global route stage, where only two lane clock enables failed
-(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91. Its tree stage ended at -27.1 ps at
-the bank clock gate enables, and its global route stage's first repair ended at -32.6 ps on the same
-group, with the stage cut off by the end of its session. Neither trial has been routed, so no routed
-database or sign-off run of this RTL exists yet.
+(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and ended its global route stage with
+setup met (+3.6 ps at SS), hold met at SS and FF and no overflow. Neither trial has been routed, so no
+routed database or sign-off run of this RTL exists yet.
 
 The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
 commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
@@ -63,7 +62,7 @@ four lanes, as the specification's Size section sets out.
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns | `signoff` slack, trial18b whole run |
 | Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 21 (commit a7d1e91): -27.1 ps after the tree stage; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial21, trial20 and trial19, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial21, trial20 and trial19, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
 | Detailed route markers | 0 | 0, no open or short, no wire above M7 | `signoff` routing, trial18b whole run |
 | LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
