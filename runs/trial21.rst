@@ -69,6 +69,19 @@ Worst setup slack, TNS          -570.1 ps,      -531.5 ps, -490.9 ns
 Sizing removes about a third of the buffers but leaves most long chains, and its area was not
 measured, so it is a lead and not yet a flow change.
 
+The cause lies in how the repair splits a wire. In the resizer's public source
+(``RepairDesign::repairNetWire``, read in a recent version of OpenROAD; the installed build's source
+is not on this machine) the length of each wire segment between repeaters comes from a quadratic in
+the Elmore slew whose driver term is the resistance of the net's original driver, and after each
+repeater is placed the loop goes on backing up the wire with that same resistance. A weak driver
+(OAI211xp5 has no larger size) therefore spaces every repeater on its net as if the weak driver
+drove that segment, a few micrometres apart, although each segment is in fact driven by the
+repeater before it. Sizing cannot reach drivers that are already the largest of their family, which
+is why the probe left most chains. The remedy that follows from this is one strong buffer placed
+beside such a driver before the repair, so that the net that the repair sees has a strong driver;
+its probe (``BUFx4f`` beside each remaining driver whose output slew is over 150 ps on a net of
+20 µm or more) has not been run yet.
+
 Not run
 -------
 

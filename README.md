@@ -46,8 +46,11 @@ Also open, in the flow: the placement stage's design repair builds chains of sma
 20 BUFx2 about 4 µm apart on one 83 µm net. Trial 21's tree stage database holds 15,212 wire buffers,
 8,671 of which drive one other. Of its 594 chains of five or more, 548 hang on weak drivers
 (OAI211xp5, NAND2xp5, OAI221xp5, NOR4xp25 and O2A1O1Ixp5). In a probe, sizing those drivers
-before the repair cut its buffers from 16,622 to 11,840 but left 435 of 541 long chains, so the cause
-is not settled and the flow is unchanged (`runs/trial21.rst`).
+before the repair cut its buffers from 16,622 to 11,840 but left 435 of 541 long chains. The resizer's
+public source shows why: it spaces the repeaters along a wire by the resistance of the net's original
+driver, not of the repeater that drives each segment, and OAI211xp5 has no larger size. A strong
+buffer beside such drivers before the repair follows from that; it has not been tried yet, and the
+flow is unchanged (`runs/trial21.rst`).
 
 The sustained throughput misses because a segment's load does not overlap the merges of the segment
 before it. A segment's first beat waits until the previous one has finished its last merge, and the
