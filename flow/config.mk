@@ -91,6 +91,8 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# pass snapshots of the detailed route, with ROUTE_SNAPSHOTS=1 in the environment
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route.tcl
 # the technology LEF has no antenna rules and the platform no diode, so antenna repair only loops
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

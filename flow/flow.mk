@@ -63,6 +63,15 @@ flow-placed-timing:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/placed_timing.tcl RUN_LOG_NAME_STEM=placed_timing \
 		TIMING_ODB=$(or $(TIMING_ODB),3_3_place_gp.odb)
 
+# wire buffers of design repair and their chains in one stage's database (CHAIN_STAGE)
+CHAIN_STAGE ?= 3_4_place_resized
+.PHONY: wire-chains
+wire-chains:
+	CHAIN_ODB=$(CHAIN_STAGE).odb CHAIN_SDC=$(if $(filter 3_%,$(CHAIN_STAGE)),2_floorplan.sdc,$(CHAIN_STAGE).sdc) \
+		$(ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/wire_chains.tcl \
+		RUN_LOG_NAME_STEM=wire_chains_$(CHAIN_STAGE)
+	grep -E '^CHAIN|^worst slack|^tns|^Design area' $(FLOW_LOGS)/wire_chains_$(CHAIN_STAGE).log
+
 # checks of the placed design
 # Global placement leaves cells off their rows, some of them in the notch. On a database from before
 # detailed placement the constraint checks hold only the banks to legality and the grid to the
@@ -131,6 +140,17 @@ flow-final: flow-place
 
 # routing runs on more threads than the stages before it, at a fixed count
 ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS))
+
+# detailed route resumed from a pass snapshot, then fill
+# A route run with ROUTE_SNAPSHOTS=1 writes route_snapshots/drt_iterN.odb after each pass
+# (flow/detail_route.tcl). This resumes from ROUTE_SNAPSHOT, by default the newest snapshot.
+ROUTE_SNAPSHOT ?= $(notdir $(shell ls -t $(FLOW_RESULTS)/route_snapshots/drt_iter*.odb 2>/dev/null | head -1))
+.PHONY: flow-route-resume
+flow-route-resume:
+	test -n "$(ROUTE_SNAPSHOT)" && test -f $(FLOW_RESULTS)/route_snapshots/$(ROUTE_SNAPSHOT)
+	ROUTE_SNAPSHOTS=1 ROUTE_SNAPSHOT=$(ROUTE_SNAPSHOT) $(ORFS_ROUTE) run \
+		RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # packet engine pin order, generated from the routed database and committed beside its generator
 PIN_ORDER_DB ?= $(FLOW_RESULTS)/6_final.odb
