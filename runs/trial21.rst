@@ -79,11 +79,10 @@ drove that segment, a few micrometres apart, although each segment is in fact dr
 repeater before it. Sizing cannot reach drivers that are already the largest of their family, which
 is why the probe left most chains. The remedy that follows from this is one strong buffer placed
 beside such a driver before the repair, so that the net that the repair sees has a strong driver;
-its probe (``BUFx4f`` beside each remaining driver whose output slew is over 150 ps on a net of
-20 µm or more) has not been run yet.
+trial 22 (``runs/trial22.rst``) puts it into the placement hook.
 
-Not run
--------
+Global route stage
+------------------
 
 The global route stage ran from 00:33 to 01:50 with no overflow. Its first repair (20 ps margin)
 started at -96.6 ps over 2,539 endpoints and ended at -32.6 ps on lane 0's receive bank clock gate
@@ -98,5 +97,16 @@ Hold at SS and FF                      10.2 ps, -15.7 ps               10.3 ps, 
 Overflow                               none                            none
 =====================================  ==============================  ==============================
 
-Trial 21's global route database (``5_1_grt.odb``) is kept in its build folder. It has not been routed,
-and no sign-off check has run on it.
+Trial 21's databases were lost with the machine that held them, before the detailed route had run.
+No sign-off check ran on them.
+
+Second start
+------------
+
+Trial 21 ran again from synthesis on a new machine, at commit 8dde2ee, whose design and flow inputs
+are those of commit a7d1e91, in its own worktree on 8 threads. It repeated the first start exactly as
+far as it went: 116,679 cells after synthesis, 6,094 slew violations and 17,736 buffers in the
+placement repair, and -118.1 ps (TNS -1.66 ns) at SS and -7.8 ps of hold at FF after detailed
+placement. The resize stage's database holds 604 chains of five or more wire buffers (``make
+wire-chains``; the first start counted 594 on its tree stage database with an earlier script outside
+the repository). It was stopped in its tree stage, since trial 22's placement on the same global placement was far better.

@@ -1,0 +1,60 @@
+Trial 22: weak drivers of long nets buffered before the placement repair
+========================================================================
+
+Trial 22 runs commit a7d1e91's RTL with the flow of commit b10945e, whose only change from trial 21
+is in the placement stage's design repair hook (``flow/resize.tcl``): before ``repair_design``, each
+driver whose net reaches more than 150 ps of slew at SS on a net of 20 µm or more is sized up within
+its family and threshold voltage, and one still over at its largest size keeps its size and gets a
+``BUFx4f`` of its threshold voltage beside it, which takes over the net's loads. The cause that this
+answers is in ``runs/trial21.rst`` (Buffer chains): the repair spaces the repeaters of a wire by the
+resistance of the net's original driver.
+
+Trial 22 starts from the global placement of trial 21's second start (``3_3_place_gp.odb``, copied
+with the stages before it into ``build/flow-t22``), so that the two trials differ only from the
+resize stage on. It runs in its own worktree on 7 threads.
+
+Placement
+---------
+
+The hook found 9,495 nets over the limit, took 23,200 sizing steps and buffered 4,052 drivers; the
+whole resize stage took 10 min 37 s against trial 21's 3 min 20 s, most of it in the hook's net
+walks. The figures below come from the stages' logs, their timing reports (``3_5_placed_timing.rpt``)
+and ``make wire-chains`` on each stage's database:
+
+=====================================  ==============================  ==============================
+Figure (SS setup, FF hold)             Trial 21 (second start)         Trial 22
+=====================================  ==============================  ==============================
+Repair: slew violations found          6,094                           759
+Repair: buffers inserted               17,736 in 5,112 nets            3,533 in 756 nets (and 4,052
+                                                                       in the hook)
+Instances after the resize stage       143,016                         132,865
+Resize stage end, setup                -441.0 ps, TNS -515.65 ns       -303.4 ps, TNS -153.28 ns
+Wire buffers (detailed placement)      15,223                          1,511
+Chains of five or more wire buffers    604                             16
+After detailed placement, setup        -118.1 ps, TNS -1.66 ns         -5.7 ps, TNS -15.6 ps
+After detailed placement, hold         -7.8 ps                         -8.1 ps
+Standard cell area (detailed           44,709 µm²                      43,740 µm²
+placement)
+Setup repair in the stage              4,201 endpoints, 1,277 resized  2,693 endpoints, 347 resized
+=====================================  ==============================  ==============================
+
+Of the 16 chains of five or more that remain, seven hang on cells (NAND2x1 three, O2A1O1Ixp5 two,
+scan flops two) and nine on input ports, which the hook leaves to the port buffering.
+
+Tree stage
+----------
+
+The tree stage took 33 min 20 s at 2.9 GB, beside a clean-clone CI run. Its repair (``repair_timing``
+in the stage's hook, 12 min 1 s) started at -249.2 ps over 2,497 endpoints, led by the bank clock gate
+enables (lane 1's receive bank first), the group that trial 21's stage also ended on. The stage ended
+at:
+
+=====================================  ==============================  ==============================
+Tree stage end                         Trial 21 (first start)          Trial 22
+=====================================  ==============================  ==============================
+Setup at SS                            -27.1 ps, TNS -88.8 ps          -15.7 ps, TNS -73.3 ps
+Hold at SS and FF                      8.9 ps, 7.1 ps                  9.6 ps, -0.6 ps
+=====================================  ==============================  ==============================
+
+The hold repair inserted 64 hold buffers and stopped short of its 10 ps margin
+(``RSZ-0064``) at -0.38 ps on the scan input of ``u_steer/last_index[127]``, a shift path.
