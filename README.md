@@ -25,8 +25,10 @@ fails on the earlier RTL, and it keeps the steering's pop decision out of the la
 RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
 mends from synthesis to the end of the global route stage, where only two lane clock enables failed
 (-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and ended its global route stage with
-setup met (+3.6 ps at SS), hold met at SS and FF and no overflow. Neither trial has been routed, so no
-routed database or sign-off run of this RTL exists yet.
+setup met (+3.6 ps at SS), hold met at SS and FF and no overflow; its databases were lost with the
+machine before its detailed route. Trial 22 (`runs/trial22.rst`) runs the same RTL with the
+placement repair change below: it placed at -5.7 ps and ended its tree stage at -15.7 ps at SS; its
+global route stage runs. No routed database or sign-off run of this RTL exists yet.
 
 The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
 commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
@@ -42,15 +44,16 @@ records (`runs/closure_attempts.rst`):
   40 ps and 350 ps in trial 18b);
 - the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below).
 
-Also open, in the flow: the placement stage's design repair builds chains of small wire buffers, up to
-20 BUFx2 about 4 µm apart on one 83 µm net. Trial 21's tree stage database holds 15,212 wire buffers,
-8,671 of which drive one other. Of its 594 chains of five or more, 548 hang on weak drivers
-(OAI211xp5, NAND2xp5, OAI221xp5, NOR4xp25 and O2A1O1Ixp5). In a probe, sizing those drivers
-before the repair cut its buffers from 16,622 to 11,840 but left 435 of 541 long chains. The resizer's
+Changed in the flow for trial 22: the placement stage's design repair had built chains of small wire
+buffers, up to 20 BUFx2 about 4 µm apart on one 83 µm net, 604 chains of five or more in trial 21,
+nearly all on weak drivers (OAI211xp5, NAND2xp5, OAI221xp5, NOR4xp25, O2A1O1Ixp5). The resizer's
 public source shows why: it spaces the repeaters along a wire by the resistance of the net's original
-driver, not of the repeater that drives each segment, and OAI211xp5 has no larger size. A strong
-buffer beside such drivers before the repair follows from that; it has not been tried yet, and the
-flow is unchanged (`runs/trial21.rst`).
+driver, not of the repeater that drives each segment. The placement hook (`flow/resize.tcl`) now
+sizes each driver whose long net is over 150 ps at SS and, where its largest size is still over,
+puts a BUFx4f beside it before the repair. On the same global placement, trial 22's repair inserts
+3,533 buffers where trial 21's inserted 17,736, 16 chains of five or more remain, and setup after
+detailed placement is -5.7 ps (TNS -15.6 ps) against -118.1 ps (TNS -1.66 ns)
+(`runs/trial22.rst`, `make wire-chains`).
 
 The sustained throughput misses because a segment's load does not overlap the merges of the segment
 before it. A segment's first beat waits until the previous one has finished its last merge, and the
@@ -127,6 +130,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make grid-drop DROP_STAGE=4_cts` | The project's static drop analysis of both supplies on a placed or routed database, to compare grids (sign-off's ir check measures the block) |
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it |
+| `ROUTE_SNAPSHOTS=1 make flow-step STEP=do-5_2_route`, `make flow-route-resume` | The detailed route with its database written after each pass (`route_snapshots/drt_iterN.odb`), and the route resumed from the newest such snapshot, then fill (`flow/detail_route.tcl`, `flow/route_resume.tcl`) |
+| `make wire-chains CHAIN_STAGE=3_5_place_dp` | The placement repair's wire buffers and their chains in one stage's database, with its setup slack and area |
 | `make signoff` | The flow to the GDS, the hand-off views, the full `signoff` run and the routed checks |
 | `make routed-checks` | The project's checks of the detailed placement, the netlists (scan shift on the placed and the final netlist, four-state reset of the synthesized and the final netlist) and the routed database, with their bad cases |
 | `make views` | GDS, LEF abstract on the L, netlist, pin order, SPEF and Liberty at SS, TT and FF, and SDC of both modes in `build/views`; `make views-commit` copies the abstract and models to `views/`, which sign-off compares with the rebuilt ones |
@@ -137,8 +142,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 `.ci/run` installs what it needs and runs `make ci`. CI places in its own folder, `build/flow-ci`,
 with the global placer's routability iterations off. They take most of the global placement, and they
 move cells, not the netlist, floorplan or pins that CI's placed checks read; the trials and `make
-signoff` keep them. From a clean clone of commit a7d1e91 with an empty HOME, `.ci/run` passed in
-23 min 53 s on 15 cores beside trial 20's global route stage and trial 21's placement. The netlist
+signoff` keep them. From a clean clone of commit b10945e with an empty HOME, `.ci/run` passed in
+22 min 49 s on 15 cores beside trial 22's tree stage. The netlist
 simulations run in `make routed-checks`.
 
 `build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
