@@ -307,8 +307,16 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        (TNS -177.8 ps) after the tree stage, and the global route stage's first repair starting at
        -114.1 ps over 650 endpoints, the stage ending at -2.9 ps (TNS -2.9 ps) with no overflow
        (trial 19). Not yet routed.
+   * - Weak drivers of long nets sized, or given a ``BUFx4f``, before the placement repair, so that
+       the repair no longer spaces its repeaters for a weak driver
+     - b10945e
+     - trial 22
+     - Stage estimates on trial 21's global placement, against trial 21's second start
+     - After detailed placement -5.7 ps (TNS -15.6 ps) against -118.1 ps (TNS -1.66 ns); after the
+       tree stage -15.7 ps (TNS -73.3 ps) against trial 21's -27.1 ps (TNS -88.8 ps), hold -0.6 ps
+       at FF on one scan input against 7.1 ps (trial 22). Not yet routed.
 
-Thirteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
+Fourteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
 every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before
 trial 19 is optimistic against the extraction.
 
@@ -362,6 +370,12 @@ of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
      - trial 19
      - Not yet routed
      - No result yet
+   * - Weak drivers of long nets sized, or given a ``BUFx4f``, before the placement repair
+     - b10945e
+     - trial 22
+     - The placement repair's own count on trial 21's global placement
+     - 759 slew violations found and 3,533 buffers inserted, against 6,094 and 17,736 (trial 22). Not
+       yet routed, so no sign-off result
 
 Four attempts have a result. With the 25% margins of commit cdbe4d8, trial 16's routed database has
 70 pins over at SS, against trial 11's 1,607, and trial 18r's repair stage made trial 18b's 88 into

@@ -74,3 +74,6 @@ trial20,a8fb597,5_1_grt,-36.5,-54.6,-15.7,0,,,
 trial21,a7d1e91,3_5_place_dp,-118.1,-1664.3,-7.8,,,,116679
 trial21,a7d1e91,4_1_cts,-27.1,-88.8,7.1,,,,
 trial21,a7d1e91,5_1_grt,3.6,0.0,9.5,0,,,
+trial22,b10945e,3_5_place_dp,-5.7,-15.6,-8.1,,,,116679
+trial22,b10945e,4_1_cts,-15.7,-73.3,-0.6,,,,
+trial22,b10945e,5_1_grt,3.1,0.0,10.0,0,,,

@@ -58,3 +58,42 @@ Hold at SS and FF                      8.9 ps, 7.1 ps                  9.6 ps, -
 
 The hold repair inserted 64 hold buffers and stopped short of its 10 ps margin
 (``RSZ-0064``) at -0.38 ps on the scan input of ``u_steer/last_index[127]``, a shift path.
+
+The tree stage's worst setup paths at SS end at the DMA input's ``head_beat`` registers: from lane
+2's ``holds_result`` through the steering and the partitioner's ready terms into the DMA input's
+beat select, launched at 608.2 ps of clock delay and captured at 530.2 ps (``4_cts_timing.rpt``).
+Each such path passes a hold delay cell (``HB4xp67``, 139 ps at SS) in front of its register's data
+pin. The hold path that the cell serves is the DMA input's own ``pin_data`` to ``head_beat`` step
+(``report_checks -through`` the cell at FF on ``4_cts.odb`` with placement parasitics, a script
+outside the repository): ``pin_data[84]`` takes its clock at 407.0 ps and ``head_beat[84]`` at
+563.7 ps, so the hold delay pays for 156.7 ps of skew between two registers of one unit, and the
+setup path that shares the register's input pays for it too. This is the ``clk`` skew that the
+project's own target of 40 ps measures.
+
+Global route stage
+------------------
+
+The global route stage ran from 04:25 to 05:11 (45 min 30 s, 4.8 GB at its peak) on 7 threads, alone
+on the machine but for a clean-clone CI run. Its first start went through the flow's file targets,
+which found the worktree's sources newer than the copied results and began synthesis again; it was
+stopped in global placement, the copied results of the stages before global placement were put back
+from trial 21, and the stage then ran from the tree stage's database (``STEP=do-5_1_grt``). Global
+routing ended with no overflow and 1,896,279 µm of wire. The first repair (20 ps margin) started at
+-71.1 ps over 2,571 endpoints, held at -27.9 ps on the DMA input's ``head_beat`` registers for much
+of its run and ended at -17.0 ps on lane 1's receive bank clock gate enable. Its hold part then
+inserted 607 hold buffers for 1,146 endpoints (the whole repair took 23 min 49 s), and after
+legalization the second repair ended the stage at:
+
+=====================================  ==============================  ==============================
+Global route stage end                 Trial 21 (first start)          Trial 22
+=====================================  ==============================  ==============================
+First repair start                     -96.6 ps, 2,539 endpoints       -71.1 ps, 2,571 endpoints
+First repair end                       -32.6 ps                        -17.0 ps
+Setup at SS                            +3.6 ps, TNS 0                  +3.1 ps, TNS 0
+Hold at SS and FF                      10.3 ps, 9.5 ps                 11.4 ps, 10.0 ps
+Overflow                               none                            none
+=====================================  ==============================  ==============================
+
+The figures come from the stage's log and its timing reports (``5_1_grt_legalized_timing.rpt``,
+``5_1_grt_timing.rpt``). The detailed route started at 05:11 on 12 threads with a snapshot after
+each pass (``ROUTE_SNAPSHOTS=1``, ``flow/detail_route.tcl``).

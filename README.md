@@ -27,8 +27,10 @@ mends from synthesis to the end of the global route stage, where only two lane c
 (-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and ended its global route stage with
 setup met (+3.6 ps at SS), hold met at SS and FF and no overflow; its databases were lost with the
 machine before its detailed route. Trial 22 (`runs/trial22.rst`) runs the same RTL with the
-placement repair change below: it placed at -5.7 ps and ended its tree stage at -15.7 ps at SS; its
-global route stage runs. No routed database or sign-off run of this RTL exists yet.
+placement repair change below: it placed at -5.7 ps, ended its tree stage at -15.7 ps and its global
+route stage with setup met (+3.1 ps at SS, TNS 0), hold met at SS and FF (11.4 ps, 10.0 ps) and no
+overflow. Its detailed route runs with a snapshot after each pass. No routed database or sign-off run
+of this RTL exists yet.
 
 The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
 commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
@@ -68,7 +70,7 @@ four lanes, as the specification's Size section sets out.
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns | `signoff` slack, trial18b whole run |
 | Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial21, trial20 and trial19, flow reports |
+| Slow-corner setup after the clock tree and after global routing | | trial 22 (RTL of commit a7d1e91, flow of b10945e): -15.7 ps and +3.1 ps; trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial22, trial21, trial20 and trial19, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
 | Detailed route markers | 0 | 0, no open or short, no wire above M7 | `signoff` routing, trial18b whole run |
 | LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
