@@ -127,9 +127,16 @@ flow-clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports
 
 # one stage again from the saved database before it, e.g. STEP=do-cts
+# Steps up to placement run with the hold delay cells barred, as flow-place runs them; without the bar
+# the placement repair takes them as wire buffers (trial 22's first start, runs/trial22.rst). A list
+# that mixes such steps with later ones is refused, since one bar can't serve both.
+FLOW_STEP_PLACE = $(filter do-1% do-2% do-3% do-synth do-yosys% do-floorplan do-place,$(STEP))
 .PHONY: flow-step
 flow-step:
-	$(ORFS) $(STEP)
+	@test -n "$(STEP)" || { echo "flow-step: STEP is empty"; exit 1; }
+	@if [ -n "$(FLOW_STEP_PLACE)" ] && [ -n "$(filter-out $(FLOW_STEP_PLACE),$(STEP))" ]; then \
+		echo "flow-step: STEP mixes placement steps ($(FLOW_STEP_PLACE)) with later ones"; exit 1; fi
+	$(if $(FLOW_STEP_PLACE),$(ORFS_PLACE),$(ORFS)) $(STEP)
 
 # the whole flow to the GDS, placement with the hold delay cells barred
 .PHONY: flow-final
