@@ -314,7 +314,11 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
      - Stage estimates on trial 21's global placement, against trial 21's second start
      - After detailed placement -5.7 ps (TNS -15.6 ps) against -118.1 ps (TNS -1.66 ns); after the
        tree stage -15.7 ps (TNS -73.3 ps) against trial 21's -27.1 ps (TNS -88.8 ps), hold -0.6 ps
-       at FF on one scan input against 7.1 ps (trial 22). Not yet routed.
+       at FF on one scan input against 7.1 ps (trial 22, first start, whose placement repair had
+       the hold delay cells free). The second start, from synthesis with the flow's own targets:
+       -6.9 ps (TNS -32.1 ps) after detailed placement, -6.5 ps (TNS -395.9 ps) after the tree
+       stage, and +20.2 ps (TNS 0) at the end of the global route stage, hold 2.6 ps at FF, no
+       overflow (trial 22).
 
 Fourteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
 every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before
@@ -374,8 +378,9 @@ of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
      - b10945e
      - trial 22
      - The placement repair's own count on trial 21's global placement
-     - 759 slew violations found and 3,533 buffers inserted, against 6,094 and 17,736 (trial 22). Not
-       yet routed, so no sign-off result
+     - 759 slew violations found and 3,654 buffers inserted, against 6,094 and 17,736 (trial 22,
+       second start; the first start's 3,533 included 84 hold delay cells, which the flow bars up to
+       placement)
 
 Four attempts have a result. With the 25% margins of commit cdbe4d8, trial 16's routed database has
 70 pins over at SS, against trial 11's 1,607, and trial 18r's repair stage made trial 18b's 88 into

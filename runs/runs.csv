@@ -77,3 +77,6 @@ trial21,a7d1e91,5_1_grt,3.6,0.0,9.5,0,,,
 trial22,b10945e,3_5_place_dp,-5.7,-15.6,-8.1,,,,116679
 trial22,b10945e,4_1_cts,-15.7,-73.3,-0.6,,,,
 trial22,b10945e,5_1_grt,3.1,0.0,10.0,0,,,
+trial22-2,b6b7332,3_5_place_dp,-6.9,-32.1,-8.2,,,,116679
+trial22-2,b6b7332,4_1_cts,-6.5,-395.9,6.2,,,,
+trial22-2,b6b7332,5_1_grt,20.2,0.0,2.6,0,,,

@@ -97,3 +97,71 @@ Overflow                               none                            none
 The figures come from the stage's log and its timing reports (``5_1_grt_legalized_timing.rpt``,
 ``5_1_grt_timing.rpt``). The detailed route started at 05:11 on 12 threads with a snapshot after
 each pass (``ROUTE_SNAPSHOTS=1``, ``flow/detail_route.tcl``).
+
+The route was lost with the machine after its second pass (pass 0: 59,981 violations in 33 min 30 s
+at 39.1 GB; pass 1: 10,165), before any snapshot could be kept beyond the machine.
+
+Second start
+------------
+
+Trial 22 ran again from synthesis on a new machine, at commit b6b7332 (the design and flow inputs of
+commit b10945e), in its own worktree (``build/flow-t22``), through ``make flow-gp`` on 8 threads and
+``make flow-place`` on 7, then the tree and global route stages through ``make flow-step`` on 7
+threads and the detailed route on 14 (``/var/cache`` script outside the repository that chains these
+targets).
+
+Synthesis (116,679 cells) and the placement hook (9,495 nets over the limit, 23,200 sizing steps,
+4,052 drivers given a ``BUFx4f``) repeated the first start, but the placement repair did not: it
+inserted 3,654 buffers in 756 nets, against 3,533 in the same nets. The cause is in the first start's
+invocation, not in the tools. The first start ran its resize stage through ``make flow-step``, which
+passed the platform's list of barred cells without the hold delay cells, while ``make flow-place``
+bars them up to placement; its repair therefore took 84 ``HB*`` cells as wire buffers. A rerun of the
+resize stage on this start's global placement through ``make flow-step`` (in ``build/flow-t22hb``)
+inserted 3,533 buffers and left 84 ``HB*`` cells in ``3_4_place_resized.odb``, against none through
+``make flow-place``. Commit d8be361 makes ``flow-step`` bar them for the steps up to placement, so the
+two targets now agree. The first start's figures above are therefore those of a placement repair with
+the hold delay cells free, and this start's are the flow's own:
+
+=====================================  ==============================  ==============================
+Figure (SS setup, FF hold)             First start                     Second start
+=====================================  ==============================  ==============================
+Repair: buffers inserted               3,533 in 756 nets (84 ``HB*``)  3,654 in 756 nets (no ``HB*``)
+After detailed placement, setup        -5.7 ps, TNS -15.6 ps           -6.9 ps, TNS -32.1 ps
+After detailed placement, hold         -8.1 ps                         -8.2 ps
+Setup repair in the stage              2,693 endpoints                 2,730 endpoints
+Wire buffers (detailed placement)      1,511                           1,698
+Chains of five or more wire buffers    16                              18
+Tree stage, repair start               -249.2 ps, 2,497 endpoints      -231.3 ps, 2,318 endpoints
+Tree stage end, setup at SS            -15.7 ps, TNS -73.3 ps          -6.5 ps, TNS -395.9 ps
+Tree stage end, hold at SS and FF      9.6 ps, -0.6 ps                 10.5 ps, 6.2 ps
+Tree stage, hold buffers               64                              2,452
+=====================================  ==============================  ==============================
+
+The tree stage took 25 min 2 s at 2.8 GB. Its repair ended on lane 1's receive bank clock gate
+enable, the group that led it from the start. Its hold repair started at -79.4 ps (TNS -40.0 ns) on
+the DMA input's port register ``pin_data[3]`` and inserted 2,452 hold buffers, 1.0% of the area.
+``make clock-skew`` on the tree stage's database
+(placement parasitics, SS) reads a ``clk`` register skew of 112.4 ps and an insertion of 596.6 ps
+(``ring_clk`` 62.2 ps and 295.7 ps), against the project's targets of 40 ps and 350 ps.
+
+The global route stage took 55 min 55 s at 4.8 GB. Global routing ended with no overflow and
+1,902,901 µm of wire. The first repair (20 ps margin) started at -117.2 ps over 2,499 endpoints, led by
+lane 0's kept write data, and ended at +4.6 ps with 10 endpoints inside the margin, at lane 0's receive
+bank clock gate enable. The hold part found 1,233 endpoints under its margin and inserted 11 hold
+buffers; it stopped short of the margin (``RSZ-0064``) at 3.0 ps on the DMA input's ``loading``
+register, the port register whose setup and hold meet (``runs/trial20.rst``). After legalization the
+second repair ended the stage at:
+
+=====================================  ==============================  ==============================
+Global route stage end                 First start                     Second start
+=====================================  ==============================  ==============================
+First repair start                     -71.1 ps, 2,571 endpoints       -117.2 ps, 2,499 endpoints
+First repair end                       -17.0 ps                        +4.6 ps
+Hold buffers in the stage              607                             12
+Setup at SS                            +3.1 ps, TNS 0                  +20.2 ps, TNS 0
+Hold at SS and FF                      11.4 ps, 10.0 ps                11.1 ps, 2.6 ps
+Overflow                               none                            none
+=====================================  ==============================  ==============================
+
+The figures come from the stage's log (``5_1_grt.log``). The detailed route started at 09:04 on 14
+threads with a snapshot after each pass.
