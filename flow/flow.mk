@@ -266,6 +266,25 @@ flow-eco:
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) do-finish do-gds
 
+# instances moved off a marker that the detailed route's passes left, then their nets routed again
+# (ECO_MOVES: instance names), fill, report and GDS; the stage reads the unfilled route database and
+# writes 5_4_eco.odb, so it can be run again from the same input (flow/eco_move.tcl)
+.PHONY: flow-eco-move
+flow-eco-move:
+	test -f $(FLOW_RESULTS)/5_2_route.odb && test -f $(FLOW_RESULTS)/5_route.sdc
+	test -n "$(ECO_MOVES)"
+	rm -f $(FLOW_RESULTS)/5_4_eco_repaired.odb $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
+	ECO_MOVES="$(ECO_MOVES)" $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_move.tcl RUN_LOG_NAME_STEM=5_4_eco_move
+	test -f $(FLOW_RESULTS)/5_4_eco_repaired.odb
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_4_eco_grt
+	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
+	/usr/bin/time -v -o $(FLOW_LOGS)/5_4_eco_route.time \
+		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	test -f $(FLOW_RESULTS)/5_4_eco.odb
+	grep -H -e "Maximum resident" -e "Elapsed (wall" $(FLOW_LOGS)/5_4_eco_route.time
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS_ROUTE) do-finish do-gds
+
 # M8 bridges of the grid on a database routed before they joined the grid stage, then finish and GDS
 # again; the unbridged route database is kept as 5_route_unbridged.odb, and the bridged one is also
 # the filled route database that the repair stage (flow-eco) reads

@@ -165,3 +165,35 @@ Overflow                               none                            none
 
 The figures come from the stage's log (``5_1_grt.log``). The detailed route started at 09:04 on 14
 threads with a snapshot after each pass.
+
+Detailed route (second start)
+-----------------------------
+
+The detailed route ran from 09:04 to 11:05 (2 h 0 min 31 s, 42.3 GB at its peak, 41.3 GB in the
+router) on 14 threads, alone on the machine, with a snapshot after each pass in
+``route_snapshots/``. The violations after each pass went 61,367, 11,232, 8,589, 236, 39, 12, 8, 8,
+then 1 after pass 8 and in each of the router's later passes up to its last (pass 63; the router
+skips passes whose workers hold no marker). The route has 1,673,202 µm of wire and 1,697,632 vias.
+The first start's first two passes had counted 59,981 and 10,165 on its own placement.
+
+The marker that stays (``5_route_drc.rpt``) is one M1 spacing violation of 17 by 1 nm at
+(189.091, 231.866) µm in lane 3's adder, between net ``_0943_`` and net ``_0961_``. It lies on the
+edge between two abutting cells of one row: ``_3208_`` (``MAJIxp5``), whose output drives ``_0943_``,
+and ``_3226_`` (``NAND5xp2``), which takes ``_0943_`` on its ``D`` pin and drives ``_0961_``. No pass
+moved it, so it comes from the two cells' pins meeting, not from the wires between them. Fill, the
+final report and the GDS followed (13 min), and the routed database went to sign-off with the marker
+(below).
+
+Marker ECO
+~~~~~~~~~~
+
+``make flow-eco-move ECO_MOVES='u_lane[3].u_lane/u_add/_3226_'`` (``flow/eco_move.tcl``) moves each
+named instance to the nearest free place in its row, at least one site away, removes the wires of its
+signal nets, and hands them to the repair stage's global and detailed route (``flow/eco_grt.tcl``,
+``flow/eco_route.tcl``), then fill, report and GDS. Run on a copy of the route results
+(``build/flow-t22e``), it moved ``_3226_`` one site (0.054 µm) to the right, took the wires off its
+six nets, and routed them globally with no overflow. Its detailed route was stopped by hand 14 min
+in, at 10% of its first pass: that pass's workers cover the whole die (3 min 34 s for the first
+10%, 26.4 GB in the router and 30.6 GB resident), and with the whole sign-off run beside it the
+machine had 1.9 GB left. The stage has not been run to its end, so whether the move clears the marker
+is not known.

@@ -131,7 +131,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-bridges` | The grid's M8 bridges on a database routed before the grid stage drew them (since commit fa9c138 it does), then fill, report and GDS again; it made trial 18b from trial 18's route at commit b9369d5, and a new layout does not need it |
 | `make grid-drop DROP_STAGE=4_cts` | The project's static drop analysis of both supplies on a placed or routed database, to compare grids (sign-off's ir check measures the block) |
 | `make feed-points` | The M9 feed points of each rail for the drop analysis (`signoff/ixia_rse.feeds.toml`), from the floorplan |
-| `make flow-step STEP=do-cts` | One stage again from the saved database before it |
+| `make flow-step STEP=do-cts` | One stage again from the saved database before it; steps up to placement run with the hold delay cells barred, as `make flow-place` runs them, and a list that mixes them with later steps is refused |
 | `ROUTE_SNAPSHOTS=1 make flow-step STEP=do-5_2_route`, `make flow-route-resume` | The detailed route with its database written after each pass (`route_snapshots/drt_iterN.odb`), and the route resumed from the newest such snapshot, then fill (`flow/detail_route.tcl`, `flow/route_resume.tcl`) |
 | `make wire-chains CHAIN_STAGE=3_5_place_dp` | The placement repair's wire buffers and their chains in one stage's database, with its setup slack and area |
 | `make signoff` | The flow to the GDS, the hand-off views, the full `signoff` run and the routed checks |
@@ -144,8 +144,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 `.ci/run` installs what it needs and runs `make ci`. CI places in its own folder, `build/flow-ci`,
 with the global placer's routability iterations off. They take most of the global placement, and they
 move cells, not the netlist, floorplan or pins that CI's placed checks read; the trials and `make
-signoff` keep them. From a clean clone of commit b10945e with an empty HOME, `.ci/run` passed in
-22 min 49 s on 15 cores beside trial 22's tree stage. The netlist
+signoff` keep them. From a clean clone of commit b6b7332 with an empty HOME, `.ci/run` passed in
+19 min 17 s on 15 cores beside trial 22's global route stage. The netlist
 simulations run in `make routed-checks`.
 
 `build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
