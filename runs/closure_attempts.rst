@@ -318,9 +318,12 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        the hold delay cells free). The second start, from synthesis with the flow's own targets:
        -6.9 ps (TNS -32.1 ps) after detailed placement, -6.5 ps (TNS -395.9 ps) after the tree
        stage, and +20.2 ps (TNS 0) at the end of the global route stage, hold 2.6 ps at FF, no
-       overflow (trial 22).
+       overflow; routed and signed off at -43.9 ps on one endpoint (TNS -43.9 ps), against trial
+       18b's -109.6 ps at 208, with hold misses only on scan inputs (-25.2 ps at SS, -5.3 ps at FF)
+       and no repair after routing (trial 22).
 
-Fourteen attempts have a result. The best routed figure is trial 16's, from sign-off. Up to trial 18
+Fourteen attempts have a result. The best routed figure is trial 22's, from sign-off (-43.9 ps on one
+endpoint). Up to trial 18
 every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before
 trial 19 is optimistic against the extraction.
 
@@ -380,11 +383,12 @@ of 75 to 105 µm ``pack_data`` nets that extract at twice their estimate.
      - The placement repair's own count on trial 21's global placement
      - 759 slew violations found and 3,654 buffers inserted, against 6,094 and 17,736 (trial 22,
        second start; the first start's 3,533 included 84 hold delay cells, which the flow bars up to
-       placement)
+       placement). Routed and signed off: 10 slew pins over at SS (worst 370.2 ps), 9 at TT, 10 at FF,
+       no capacitance pin over, against trial 18b's 88, 17, 13 and 3 (trial 22)
 
-Four attempts have a result. With the 25% margins of commit cdbe4d8, trial 16's routed database has
+Five attempts have a result. With the 25% margins of commit cdbe4d8, trial 16's routed database has
 70 pins over at SS, against trial 11's 1,607, and trial 18r's repair stage made trial 18b's 88 into
-434.
+434. Trial 22, with the placement hook, routed with 10 pins over at SS and no capacitance pin over.
 
 Clocks
 ------

@@ -197,3 +197,54 @@ in, at 10% of its first pass: that pass's workers cover the whole die (3 min 34 
 10%, 26.4 GB in the router and 30.6 GB resident), and with the whole sign-off run beside it the
 machine had 1.9 GB left. The stage has not been run to its end, so whether the move clears the marker
 is not known.
+
+Sign-off (second start)
+-----------------------
+
+The whole ``signoff --record`` run on the routed database (``build/signoff-t22``, ``-D
+results=build/flow-t22/results/asap7/ixia_rse/base``, 10 cores) ran from 11:22 to 12:35 at commit
+dba2b70 and read SIGNOFF FAIL: 23 checks passed, ``goals`` was open on its pending row, and
+``routing``, ``slack``, ``clocks``, ``electrical`` and ``rebuilt`` failed. Its figures are in
+``runs/signoff.csv``.
+
+=====================================  =====================================================
+Check                                  Result
+=====================================  =====================================================
+slack                                  setup at SS -43.9 ps at 1 of 39,388 endpoints; hold
+                                       -25.2 ps (SS), -12.7 ps (TT) at 1 endpoint and -5.3 ps
+                                       (FF) at 13, all on scan inputs, in both modes; setup at
+                                       TT +182.1 ps and at FF +260.1 ps
+electrical                             10 slew pins over 320 ps at SS (worst 370.2 ps), 9 at
+                                       TT (worst 340.5 ps), 10 at FF (worst 356.7 ps); no
+                                       capacitance pin over, so its pending row was stale
+clocks                                 every item passes (clock pin slew at TT worst 46.4 ps,
+                                       port register skew 30.4 ps on ``clk`` and 45.5 ps on
+                                       ``ring_clk``); the check failed on its stale pending row
+routing                                1 marker, the M1 spacing marker of the detailed route
+rebuilt                                no ``build/views`` yet: the views were built after the
+                                       run started (below)
+drc, lvs, ir, power                    pass; IR drop 1.65% (VDD) and 1.72% (VSS), 129.1 mW
+bench, coverage, mutants, gatesim      pass; 3.67 pairs per cycle over the step phases, 99.47%
+                                       and 99.06%, 28 of 30 and 20 of 20
+goals                                  die area 105,522 µm² passes; 3.40 pairs per cycle over
+                                       the whole run misses 3.5 (pending row)
+=====================================  =====================================================
+
+The setup path runs from lane 3's step range register ``rank_shift[15]`` through a hold delay cell
+(``hold12109``, ``HB4xp67``, 128 ps at SS) on its output, shared logic outside the lanes and a
+``NAND2x1`` in lane 2 whose output net reaches 287 ps of slew, into lane 2's ``kept_reg_data[224]``
+(``timing/func/SS/setup.rpt``). The TT and FF slew misses are at the inputs of lane 2's lane clock
+leaf buffers ``clkbuf_leaf_37`` and ``clkbuf_leaf_38``; the SS worst is at lane 1's ``res_data[183]``
+scan input behind the hold buffer ``hold14183``.
+
+The project's routed checks on the same database: ``make cell-audit`` passes (130,130 cells, no
+off-list instance, SLVT 25.37%, 5,521 hold buffers at 3.40% of the cell area); ``make bank-hold``
+passes (4,752 bank inputs, worst hold 33.4 ps, clock advance 65.7 ps or more, no hold buffer on a
+bank input); ``make ready-timing`` passes (+35.5 ps over 790 endpoints); ``make scan-shift-final``
+passes (16 chains, 17,300 flops); ``make reset4-final`` passes; ``make clock-skew`` misses the
+project's targets (``clk`` 163.0 ps of skew and 668.2 ps of insertion, ``ring_clk`` 67.3 ps and
+313.9 ps, against 40 ps and 350 ps). ``make views`` then built the views from the routed database,
+``views-check`` and its bad cases passed, and ``make views-commit`` committed them with the pin order.
+
+A test on the platform's ``gcd`` outside the repository routed it with and without the snapshot hook
+(``ROUTE_SNAPSHOTS=1``, 2 threads): the two routed databases wrote byte-identical DEF.

@@ -9,10 +9,10 @@ banks, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed and filled database of run trial18b (trial 18's route of commit c8ade89's
-RTL with the grid's M8 bridges, `make layout-image`): the L-shaped core with the packet engine's
-notch at the upper right, lanes 0 to 2 along the bottom and lane 3 at the top, each a tile of four
-banks with its logic in the channel between them, and the repacker's two banks at the left.
+The picture is the routed and filled database of run trial22 (trial 22's second start, the RTL of
+commit a7d1e91, `make layout-image`): the L-shaped core with the packet engine's notch at the upper
+right, lanes 0 to 2 along the bottom and lane 3 at the top, each a tile of four banks with its logic
+in the channel between them, and the repacker's two banks at the left.
 
 ## Status
 
@@ -22,28 +22,45 @@ The RTL is that of commit a7d1e91. It mends five faults at the ports (the output
 being unloaded, the TX error of the segment on the link, the start behind a held TX segment, the first
 beat on a configuration copy that changes, and a ring frame cut by a reset), each with a bench case that
 fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
-RTL freeze is declared again in `runs/rtl_freeze.rst`. Trial 20 (`runs/trial20.rst`) ran the port
-mends from synthesis to the end of the global route stage, where only two lane clock enables failed
-(-36.5 ps). Trial 21 (`runs/trial21.rst`) runs commit a7d1e91 and ended its global route stage with
-setup met (+3.6 ps at SS), hold met at SS and FF and no overflow; its databases were lost with the
-machine before its detailed route. Trial 22 (`runs/trial22.rst`) runs the same RTL with the
-placement repair change below: it placed at -5.7 ps, ended its tree stage at -15.7 ps and its global
-route stage with setup met (+3.1 ps at SS, TNS 0), hold met at SS and FF (11.4 ps, 10.0 ps) and no
-overflow. Its detailed route runs with a snapshot after each pass. No routed database or sign-off run
-of this RTL exists yet.
+RTL freeze is declared again in `runs/rtl_freeze.rst`.
 
-The last whole `signoff` run is trial 18b's (`runs/trial18.rst`, `runs/signoff.csv`), on the RTL of
-commit c8ade89, before the port mends and the flow's parasitics fix. It read SIGNOFF FAIL with 24
-checks passed, among them routing, LVS, DRC, IR drop, power, bench, coverage, mutants, gate-level
-simulation, equivalence and the die area goal. The table gives its figures where no later run has
-one, and names the run of each figure.
+Trial 22 (`runs/trial22.rst`, second start) is the first routed layout of this RTL. It ran from
+synthesis with the flow of commit b10945e (the placement hook that sizes or buffers weak drivers of
+long nets before the placement repair): -6.9 ps after placement, -6.5 ps after the tree stage, and
++20.2 ps (TNS 0) with no overflow at the end of the global route stage. The detailed route took
+2 h 0 min on 14 threads and ended with one M1 spacing marker between two abutting cells in lane 3's
+adder, which no pass cleared. Its whole `signoff --record` run (`build/signoff-t22`, at commit
+dba2b70 with the figures in `runs/signoff.csv`) reads SIGNOFF FAIL, with 23 checks passed:
 
-Open, each with a row in `signoff/pending` keyed at its failing items and with its cause in the run
-records (`runs/closure_attempts.rst`):
+- **Pass:** LVS, DRC, IR drop (1.72%), power (129.1 mW), placement, grid, macros, parasitics,
+  corners, bench (3.67 pairs per cycle over the step phases), coverage (99.47% and 99.06%), mutants (28 of
+  30, 20 of 20), gate-level simulation of both netlists, equivalence, RTL match, structure, crossings,
+  constraints, exceptions, sdc, size, lock and design; `clocks` passes on every item (port register
+  skew 30.4 ps on `clk` and 45.5 ps on `ring_clk`, clock pin slew 46.4 ps at TT) and fails only on its stale pending row, since removed.
+- **Setup at SS:** -43.9 ps at one of 39,388 endpoints (TNS -43.9 ps), against trial 18b's -109.6 ps at
+  208. The path runs from lane 3's step range (`rank_shift[15]`) into lane 2's kept write data,
+  through a hold delay cell (`HB4xp67`, 128 ps) that the tree stage put on the start register's
+  output and a net into lane 2 at 287 ps of slew.
+- **Hold:** -25.2 ps at SS and -12.7 ps at TT on one scan path from the `scan_in[0]` port to lane 0's
+  `res_data[71]`, and -5.3 ps at FF on 13 scan hops (the partitioner's `dfar_data`), in both modes.
+- **Slew:** 10 pins over 320 ps at SS (worst 370.2 ps), 9 at TT and 10 at FF, the TT and FF worst at
+  the inputs of lane 2's lane clock leaf buffers. No capacitance pin is over.
+- **Routing:** one marker, the M1 spacing marker that the detailed route left.
+- `rebuilt` failed because the run started before `make views` had built the views from the same
+  database. They were built and committed after it (`make views`, `views-check` and its bad cases
+  pass), so the next run compares them.
 
-- routed setup, hold on scan paths, slew, capacitance and one clock pin, from trial 18b;
-- the `clk` register skew and insertion, a target of the project (124.1 ps and 553.4 ps against
-  40 ps and 350 ps in trial 18b);
+None of these has had a repair after routing. The marker ECO stage (`make flow-eco-move`) moved one of
+the two cells by a site and routed its six nets globally, but its detailed route was stopped at 10% of
+its first pass for memory (`runs/trial22.rst`, Marker ECO).
+
+Open, each with a row in `signoff/pending` keyed at its failing items:
+
+- routed setup at SS, hold on scan paths at every corner, and slew at every corner, from trial 22;
+- the M1 spacing marker in lane 3's adder;
+- the `clk` register skew and insertion, a target of the project: 163.0 ps and 668.2 ps against
+  40 ps and 350 ps in trial 22, and `ring_clk` 67.3 ps of skew (`make clock-skew` on the routed and
+  extracted database at SS);
 - the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below).
 
 Changed in the flow for trial 22: the placement stage's design repair had built chains of small wire
@@ -53,8 +70,8 @@ public source shows why: it spaces the repeaters along a wire by the resistance 
 driver, not of the repeater that drives each segment. The placement hook (`flow/resize.tcl`) now
 sizes each driver whose long net is over 150 ps at SS and, where its largest size is still over,
 puts a BUFx4f beside it before the repair. On the same global placement, trial 22's repair inserts
-3,533 buffers where trial 21's inserted 17,736, 16 chains of five or more remain, and setup after
-detailed placement is -5.7 ps (TNS -15.6 ps) against -118.1 ps (TNS -1.66 ns)
+3,654 buffers where trial 21's inserted 17,736, 18 chains of five or more remain, and setup after
+detailed placement is -6.9 ps (TNS -32.1 ps) against -118.1 ps (TNS -1.66 ns)
 (`runs/trial22.rst`, `make wire-chains`).
 
 The sustained throughput misses because a segment's load does not overlap the merges of the segment
@@ -68,36 +85,36 @@ four lanes, as the specification's Size section sets out.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slow-corner setup at 1,111 ps | 0 ps | -109.6 ps, 208 endpoints, TNS -3.48 ns | `signoff` slack, trial18b whole run |
-| Hold, every mode and corner | 0 ps | scan paths only: -0.6 ps at SS and TT (1 endpoint), -10.1 ps at FF (6); shift-mode `rst_n` passes | `signoff` slack, trial18b whole run |
-| Slow-corner setup after the clock tree and after global routing | | trial 22 (RTL of commit a7d1e91, flow of b10945e): -15.7 ps and +3.1 ps; trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 20 (port mends, commit a8fb597): -20.0 ps and -36.5 ps, only at two lane clock enables, whose path commit a7d1e91 removes; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial22, trial21, trial20 and trial19, flow reports |
-| Paths from `dma_out_ready` at SS | 0 ps | +7.9 ps, 790 endpoints | `make ready-timing`, trial18b routed |
-| Detailed route markers | 0 | 0, no open or short, no wire above M7 | `signoff` routing, trial18b whole run |
-| LVS (GDS trace) | clean | clean | `signoff` lvs, trial18b whole run |
-| DRC beyond a stock block | none | none | `signoff` drc, trial18b whole run |
-| Static IR drop per rail | 3% | 1.55% VDD, 1.95% VSS (trial 18 without the M8 bridges: 2.83%, 3.23%) | `signoff` ir, 32 feed points per rail, trial18b whole run and trial18 ir run |
-| Slew and capacitance | kit limits | 88 slew pins over at SS (worst 610.0 ps), 17 at TT, 13 at FF; 3 capacitance pins over (worst 28.0 fF against 23.04 fF) | `signoff` electrical, trial18b whole run |
-| Clock pin slew at TT | 60 ps | 1 of 17,308 pins over, 238.3 ps; none over on trial 18r, worst 44.3 ps | `signoff` clocks, trial18b whole run; trial18r timing checks |
-| Port register skew | 5% of the period | passes | `signoff` clocks, trial18b whole run |
-| Power, workload at TT | | 129.9 mW, 79.4 mW of it in the banks | `signoff` power, trial18b whole run |
-| Sustained throughput over the whole run (the workload of the specification's Verification plan) | at least 3.5 pairs per cycle | 3.40, missed: each segment's load of 384 DMA beats does not overlap the previous segment's merges | `signoff` bench at commit a7d1e91 |
-| Throughput over the step phases (the same workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench at commit a7d1e91 |
-| Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench at commit a7d1e91 |
-| Bench runs on both netlists | all pass | pass on trial 18b's netlists (RTL of commit c8ade89) | `signoff` gatesim, trial18b whole run |
-| Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage at commit a7d1e91 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants at commit a7d1e91 |
-| Standard cells | about 115,000 planned (see below) | 116,679 after synthesis of the port mends (commit a8fb597); 138,703 routed in trial 18b (`make cell-audit`) | trial20 synthesis; trial18b routed |
-| SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial18b whole run |
+| Slow-corner setup at 1,111 ps | 0 ps | -43.9 ps, 1 endpoint, TNS -43.9 ps | `signoff` slack, trial22 whole run |
+| Hold, every mode and corner | 0 ps | scan paths only, in both modes: -25.2 ps at SS and -12.7 ps at TT (1 endpoint, from `scan_in[0]`), -5.3 ps at FF (13) | `signoff` slack, trial22 whole run |
+| Slow-corner setup after the clock tree and after global routing | | trial 22 second start (RTL of commit a7d1e91, flow of b10945e): -6.5 ps and +20.2 ps; trial 22 first start, whose placement repair had the hold delay cells free: -15.7 ps and +3.1 ps; trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial22, trial21 and trial19, flow reports |
+| Paths from `dma_out_ready` at SS | 0 ps | +35.5 ps, 790 endpoints | `make ready-timing`, trial22 routed |
+| Detailed route markers | 0 | 1, an M1 spacing marker between two abutting cells in lane 3's adder; no open, no wire above M7 | `signoff` routing, trial22 whole run |
+| LVS (GDS trace) | clean | clean | `signoff` lvs, trial22 whole run |
+| DRC beyond a stock block | none | none, on the 214 of 1,066 windows that the check draws | `signoff` drc, trial22 whole run |
+| Static IR drop per rail | 3% | 1.65% VDD, 1.72% VSS | `signoff` ir, 32 feed points per rail, trial22 whole run |
+| Slew and capacitance | kit limits | 10 slew pins over at SS (worst 370.2 ps), 9 at TT, 10 at FF; no capacitance pin over | `signoff` electrical, trial22 whole run |
+| Clock pin slew at TT | 60 ps | 0 of 17,312 pins over, worst 46.4 ps | `signoff` clocks, trial22 whole run |
+| Port register skew | 5% of the period | passes: 30.4 ps on `clk`, 45.5 ps on `ring_clk` | `signoff` clocks, trial22 whole run |
+| Power, workload at TT | | 129.1 mW, 79.4 mW of it in the banks | `signoff` power, trial22 whole run |
+| Sustained throughput over the whole run (the workload of the specification's Verification plan) | at least 3.5 pairs per cycle | 3.40, missed: each segment's load of 384 DMA beats does not overlap the previous segment's merges | `signoff` bench, trial22 whole run |
+| Throughput over the step phases (the same workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench, trial22 whole run |
+| Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench, trial22 whole run |
+| Bench runs on both netlists | all pass | pass on trial 22's netlists | `signoff` gatesim, trial22 whole run |
+| Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage, trial22 whole run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants, trial22 whole run |
+| Standard cells | about 115,000 planned (see below) | 116,679 after synthesis, 130,130 routed (`make cell-audit`) | trial22 synthesis and routed database |
+| SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial22 whole run |
 | Starting utilization on the L | 53% | 53.0% | trial18 floorplan |
-| Die area (bounding box) | at most 106,000 µm² | 105,830 µm² (408.294 x 259.2 µm) | `signoff` goals, trial18b whole run |
-| Off-list instances | 0 | 0 | `make cell-audit`, trial18b routed |
-| SLVT share of instances | at most 32% | 26.02% | `make cell-audit`, trial18b routed |
-| Hold buffers | under 10% of cell area | 3.07% (5,132 instances) | `make cell-audit`, trial18b routed |
-| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 124.1 ps and 553.4 ps, `ring_clk` 13.5 ps and 253.6 ps | `make clock-skew`, trial18b routed |
-| Bank clock advance at FF | at least 45 ps | 75.2 ps or more; all 4,752 bank inputs meet hold (worst 48.7 ps) with no hold buffer | `make bank-hold`, trial18b routed |
+| Die area (bounding box) | at most 106,000 µm² | 105,522 µm² (407.106 x 259.2 µm) | `signoff` goals, trial22 whole run |
+| Off-list instances | 0 | 0 | `make cell-audit`, trial22 routed |
+| SLVT share of instances | at most 32% | 25.37% | `make cell-audit`, trial22 routed |
+| Hold buffers | under 10% of cell area | 3.40% (5,521 instances) | `make cell-audit`, trial22 routed |
+| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 163.0 ps and 668.2 ps, `ring_clk` 67.3 ps and 313.9 ps | `make clock-skew`, trial22 routed |
+| Bank clock advance at FF | at least 45 ps | 65.7 ps or more; all 4,752 bank inputs meet hold (worst 33.4 ps) with no hold buffer | `make bank-hold`, trial22 routed |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
-| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (17,296 flops) | `make scan-shift-final`, trial18b |
-| Four-state reset | no control output unknown | passes on the routed netlist of trial 18b | `make reset4-final`, trial18b |
+| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (17,300 flops) | `make scan-shift-final`, trial22 |
+| Four-state reset | no control output unknown | passes on the routed netlist of trial 22 | `make reset4-final`, trial22 |
 
 The requirements' figure of about 50,000 standard cells was an estimate. The frozen RTL at four lanes
 synthesizes to 115,184 cells in trial 11, and the specification now plans that size. Every unit is
@@ -144,8 +161,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 `.ci/run` installs what it needs and runs `make ci`. CI places in its own folder, `build/flow-ci`,
 with the global placer's routability iterations off. They take most of the global placement, and they
 move cells, not the netlist, floorplan or pins that CI's placed checks read; the trials and `make
-signoff` keep them. From a clean clone of commit b6b7332 with an empty HOME, `.ci/run` passed in
-19 min 17 s on 15 cores beside trial 22's global route stage. The netlist
+signoff` keep them. From a clean clone of commit 8783b70 with an empty HOME, `.ci/run` passed in
+19 min 3 s on 15 cores; the commits after it change records and documents only. The netlist
 simulations run in `make routed-checks`.
 
 `build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
