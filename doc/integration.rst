@@ -8,8 +8,8 @@ registers and behaviour are defined in the Ixia-RSE interface specification, and
 and estimates in the Ixia-RSE specification.
 
 The committed views (abstract, timing models and pin order) and the measured figures in these notes
-come from run trial16, the best routed trial, and its whole sign-off run, unless they name another
-run. The block is not signed off, and its open items are given under Open items.
+come from the routed database of run trial22 (second start), its whole sign-off run and the project's
+checks on that database. The block is not signed off, and its open items are given under Open items.
 
 Outline
 -------
@@ -22,13 +22,13 @@ of the bounding box, which is also the abstract's origin.
    :widths: 40 60
 
    * - Item
-     - Trial 18b
+     - Size
    * - Bounding box
-     - 408.294 x 259.2 µm (105,830 µm²)
+     - 407.106 x 259.2 µm (105,522 µm²)
    * - Notch
-     - x from 206.334 to 408.294, y from 133.92 to 259.2 (201.96 x 125.28 µm, 23.9% of the box)
+     - x from 205.74 to 407.106, y from 133.92 to 259.2 (201.366 x 125.28 µm, 23.9% of the box)
    * - Area of the L
-     - 80,528 µm²
+     - 80,295 µm²
    * - Core inset from the outline
      - 2.16 µm
 
@@ -49,37 +49,37 @@ Pins
      - Pins
      - Count
      - Layer
-     - Position in trial 18b
+     - Pin centres
    * - Left
      - DMA input
      - 263
      - M4
-     - y from 180.5 to 255.0
+     - y from 180.540 to 255.036
    * - Left
      - DMA output, with ``dma_out_ready``
      - 264
      - M4
-     - y from 4.1 to 129.8
+     - y from 4.140 to 129.756
    * - Notch, bottom edge
      - RX
      - 269
      - M5
-     - x from 208.3 to 406.3
+     - x from 207.756 to 405.084
    * - Notch, left edge
      - TX
      - 269
      - M4
-     - y from 135.9 to 257.2
+     - y from 135.900 to 257.196
    * - Bottom
      - Ring, clocks, resets and test
      - 56
      - M5
-     - x from 242.8 to 258.6
+     - x from 242.796 to 258.636
 
 On each notch edge the control pins stand at the inside corner, followed by data bit 0 and each next
 bit further away, in the packet engine's bit order. The pin-order file written by the flow from the
-block's database gives every RX and TX pin in that order with its edge, layer and offset from the
-inside corner. The packet engine's pins must follow it.
+block's database (``flow/pin_order.csv``) gives every RX and TX pin in that order with its direction,
+edge, layer, centre and offset from the inside corner. The packet engine's pins must follow it.
 
 Port timing
 -----------
@@ -138,8 +138,7 @@ A port delay is the share of the cycle used outside the block, so the ``func`` i
 is the latest arrival at the pin and the output delay of 560 ps the time the receiver needs after it.
 Every input is driven by a BUFx2_ASAP7_75t_R in both modes, and every output carries 5 fF in
 ``shift``. ``dma_out_ready`` is the one DMA input without a register at its pin, since it steers the
-output skid directly. In trial 18b its paths meet the budget at SS with 7.9 ps to spare (``make
-ready-timing``).
+output skid directly. Its paths meet the budget at SS with 35.5 ps to spare (``make ready-timing``).
 
 The scan ports have no functional budget, so in ``func`` each path through them is bounded by one core
 period. ``rst_n`` and ``ring_rst_n`` are bounded by one core period from the pin in ``func``, with no
@@ -168,8 +167,8 @@ Clocks and resets
      - The register ring, asynchronous to ``clk``
 
 Both clocks must run while either reset is asserted. The Liberty models hold the latency of the block's
-trees, which the NIC's tree must allow for. In trial 18b the insertion delay at SS is 553.4 ps on
-``clk`` and 253.6 ps on ``ring_clk`` (``make clock-skew``).
+trees, which the NIC's tree must allow for. The insertion delay at SS is 668.2 ps on ``clk`` and
+313.9 ps on ``ring_clk`` (``make clock-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -268,28 +267,26 @@ Supply
 ------
 
 The block's static drop analysis feeds each rail at points on its M9 straps, at the nodes of a 50 µm
-lattice over the L, each moved along x onto the nearest strap of that rail. Trial 18b has 32 points per
-rail. ``make feed-points`` writes the points from the floorplan's grid into the sign-off
-configuration (``signoff/ixia_rse.feeds.toml``). In trial 18b each rail has an M9 strap 1.6 µm wide
-every 5.4 µm, the two rails alternating every 2.7 µm, and M8 straps on every row rail, and the
-abstract carries the M9 straps as the supply pins. From trial 18b on, M8 bridges at every bank edge
-join the rows' straps to the banks' (Ixia-RSE specification, Power grid).
+lattice over the L, each moved along x onto the nearest strap of that rail. There are 32 points per
+rail. ``make feed-points`` writes the points from the floorplan's grid into the sign-off configuration
+(``signoff/ixia_rse.feeds.toml``). Each rail has an M9 strap 1.6 µm wide every 5.4 µm, the two rails
+alternating every 2.7 µm, and M8 straps on every row rail, and the abstract carries the M9 straps as
+the supply pins. M8 bridges at every bank edge join the rows' straps to the banks' (Ixia-RSE
+specification, Power grid).
 
 The analysis takes each feed point as an ideal source at the supply, and the block's drop limit of 3%
 (Ixia-RSE specification, IR drop) counts from those points. The NIC's grid must therefore connect to
 each rail's M9 straps at every one of these points, or more densely, and deliver the supply there while
 the block draws its current. A drop in the NIC's grid up to the feed points adds to the block's and
 belongs to the NIC's own budget. The specification's estimate of about 150 mW gives about 214 mA per
-rail, and trial 18b's workload power of 129.9 mW about 186 mA, or about 5.8 mA per feed point on
-average. With
-these points trial 18b's static drop is 1.55% on VDD and 1.95% on VSS, within the 3% limit (trial 16,
-before the M8 bridges: 2.62% and 3.61%).
+rail, and the measured workload power of 129.1 mW about 184 mA, or about 5.8 mA per feed point on
+average. With these points the static drop is 1.65% on VDD and 1.72% on VSS, within the 3% limit.
 
 Power
 -----
 
-The table gives the power of the whole sign-off run of trial 18b on the routed database, with the
-activity of the testbench's workload run (``test=workload``) in the ``func`` mode at TT.
+The table gives the power of the whole sign-off run on the routed database, with the activity of the
+testbench's workload run (``test=workload``) in the ``func`` mode at TT.
 
 .. list-table::
    :header-rows: 1
@@ -302,11 +299,11 @@ activity of the testbench's workload run (``test=workload``) in the ``func`` mod
    * - Registers
      - 21.4 mW
    * - Combinational cells
-     - 16.2 mW
+     - 15.2 mW
    * - Clock tree
-     - 12.9 mW
+     - 13.2 mW
    * - Total, estimate
-     - 129.9 mW
+     - 129.1 mW
 
 The bank figure rests on the typical-only view of the SRAM macro, so it and the total are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out. The drop
@@ -348,8 +345,8 @@ derate and no clock uncertainty. The kit's extraction rules hold one RC corner, 
 the corners hold the same parasitics. The banks are empty cells in the GDS, because the kit ships no
 layout for ``fakeram7_64x256``.
 
-The views of trial 18b were built from its routed database, which has had no repair after routing
-(slow-corner setup -109.6 ps inside the block), so their timing is not final.
+The views were built from a routed database that has had no repair after routing (slow-corner setup
+-43.9 ps at one endpoint inside the block), so their timing is not final.
 
 Host programming
 ----------------
@@ -385,26 +382,29 @@ chains are stitched in the block, and the netlist gives their order.
 Open items
 ----------
 
-The following items of the sign-off's list of open items bear on integration. Their figures are those
-of trial 18b's whole sign-off run and its routed checks.
+The following items of the sign-off's list of open items bear on integration.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
    * - Item
-     - State in trial 18b
+     - State
    * - Setup and hold
-     - Slow-corner setup -109.6 ps at 208 endpoints (TNS -3.48 ns); hold -10.1 ps at FF on 6 scan
-       paths and -0.6 ps at SS on one, on a routed database without repair after routing
+     - Slow-corner setup -43.9 ps at one endpoint. Hold misses only on scan inputs, in both modes. It
+       is -25.2 ps at SS and -12.7 ps at TT on the path from ``scan_in[0]`` to lane 0's
+       ``res_data[71]`` scan input, and -5.3 ps at FF on 13 scan hops in the partitioner. The routed
+       database has had no repair after routing.
    * - Clock tree
-     - ``clk`` register skew 124.1 ps and insertion 553.4 ps at SS against 40 ps and 350 ps, and one
-       clock pin of 17,308 over 60 ps at TT (238.3 ps); port register skew passes
+     - ``clk`` register skew 163.0 ps and insertion 668.2 ps at SS against 40 ps and 350 ps
+       (``ring_clk`` 67.3 ps and 313.9 ps). Clock pin slew and port register skew pass.
    * - Slew
-     - 88 pins over the slew limit at SS (worst 610.0 ps, on ``test_mode``'s gates), 17 at TT and 13
-       at FF; 3 pins over the capacitance limit (worst 28.0 fF)
+     - 10 pins over the slew limit at SS (worst 370.2 ps), 9 at TT and 10 at FF. No pin is over the
+       capacitance limit.
+   * - Routing
+     - One M1 spacing marker between two abutting cells in lane 3's adder.
 
-The static drop passes on trial 18b (1.55% on VDD and 1.95% on VSS with the feed points above), and
-so do the die area (105,830 µm²), routing, LVS and DRC. The rule for a core reset in mid-segment has not been simulated
+The static drop passes (1.65% on VDD and 1.72% on VSS with the feed points above), and so do the die
+area (105,522 µm²), LVS and DRC. The rule for a core reset in mid-segment has not been simulated
 with two engines, since the testbench emulates the partner. The partner's side of it, ``rx_error`` on a
 step's last beat, is covered by the testbench's errors run.

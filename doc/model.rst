@@ -325,17 +325,8 @@ port-visible result.
 
 * A beat overlaps a lane when it holds a pair in the lane's range. A beat whose pairs surround a lane
   without one inside would take at most one word there, which never reaches the limit.
-* The kept packer of a source lane starts its first word at the source's first kept pair of the step
-  and does not restart at a child lane boundary. The overflow case of step 1 puts the overflowing
-  lane's first pair at the start of its source, where both readings agree.
 * The result of a lane is packed from its first pair, so it never needs a 129th word, because two banks
   of 64 words hold at most 512 pairs.
-* Within an RX beat the pairs must rise strictly. A beat with equal or falling pairs is an rx_data
-  error.
-* ``rx_error`` on a last beat that is dropped for its step tag or its data still sets the partner
-  error. Only the STATUS bit depends on this, since the drop already sets the segment error.
-* A NaN that meets no equal index passes unchanged. The generator refuses a case in which a NaN other
-  than ``0x7FC00000`` passes a merge unmatched.
 * The ``tx_error`` of a step holds the errors of the load and of every earlier step. Errors of RX
   beats that arrive early may also reach it, depending on timing, so the golden vectors carry no
   expected ``tx_error``.
