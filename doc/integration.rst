@@ -391,9 +391,9 @@ The following items of the sign-off's list of open items bear on integration.
    * - Item
      - State
    * - Setup and hold
-     - Slow-corner setup -43.9 ps at one endpoint. Hold misses only on scan inputs, in both modes. It
-       is -25.2 ps at SS and -12.7 ps at TT on the path from ``scan_in[0]`` to lane 0's
-       ``res_data[71]`` scan input, and -5.3 ps at FF on 13 scan hops in the partitioner. The routed
+     - Slow-corner setup -43.9 ps at one endpoint. Hold misses in both modes, -25.2 ps at SS and
+       -12.7 ps at TT on the path from ``scan_in[0]`` to lane 0's ``res_data[71]`` scan input, and
+       -5.3 ps at FF at 13 endpoints (4 scan inputs and 9 register data inputs in lanes 0 and 2). The routed
        database has had no repair after routing.
    * - Clock tree
      - ``clk`` register skew 163.0 ps and insertion 668.2 ps at SS against 40 ps and 350 ps

@@ -319,8 +319,8 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        -6.9 ps (TNS -32.1 ps) after detailed placement, -6.5 ps (TNS -395.9 ps) after the tree
        stage, and +20.2 ps (TNS 0) at the end of the global route stage, hold 2.6 ps at FF, no
        overflow; routed and signed off at -43.9 ps on one endpoint (TNS -43.9 ps), against trial
-       18b's -109.6 ps at 208, with hold misses only on scan inputs (-25.2 ps at SS, -5.3 ps at FF)
-       and no repair after routing (trial 22).
+       18b's -109.6 ps at 208, with hold misses of -25.2 ps at SS on one scan input and -5.3 ps at
+       FF on 13 inputs, 4 of them scan inputs, and no repair after routing (trial 22).
 
 Fourteen attempts have a result. The best routed figure is trial 22's, from sign-off (-43.9 ps on one
 endpoint). Up to trial 18

@@ -212,7 +212,7 @@ Check                                  Result
 =====================================  =====================================================
 slack                                  setup at SS -43.9 ps at 1 of 39,388 endpoints; hold
                                        -25.2 ps (SS), -12.7 ps (TT) at 1 endpoint and -5.3 ps
-                                       (FF) at 13, all on scan inputs, in both modes; setup at
+                                       (FF) at 13, 4 scan and 9 data inputs, in both modes; setup at
                                        TT +182.1 ps and at FF +260.1 ps
 electrical                             10 slew pins over 320 ps at SS (worst 370.2 ps), 9 at
                                        TT (worst 340.5 ps), 10 at FF (worst 356.7 ps); no

@@ -42,7 +42,7 @@ dba2b70 with the figures in `runs/signoff.csv`) reads SIGNOFF FAIL, with 23 chec
   through a hold delay cell (`HB4xp67`, 128 ps) that the tree stage put on the start register's
   output and a net into lane 2 at 287 ps of slew.
 - **Hold:** -25.2 ps at SS and -12.7 ps at TT on one scan path from the `scan_in[0]` port to lane 0's
-  `res_data[71]`, and -5.3 ps at FF on 13 scan hops (the partitioner's `dfar_data`), in both modes.
+  `res_data[71]`, and -5.3 ps at FF at 13 endpoints, in both modes: 4 scan inputs (the partitioner's `dfar_data[0]` the worst) and 9 register data inputs in lanes 0 and 2.
 - **Slew:** 10 pins over 320 ps at SS (worst 370.2 ps), 9 at TT and 10 at FF, the TT and FF worst at
   the inputs of lane 2's lane clock leaf buffers. No capacitance pin is over.
 - **Routing:** one marker, the M1 spacing marker that the detailed route left.
@@ -56,7 +56,7 @@ its first pass for memory (`runs/trial22.rst`, Marker ECO).
 
 Open, each with a row in `signoff/pending` keyed at its failing items:
 
-- routed setup at SS, hold on scan paths at every corner, and slew at every corner, from trial 22;
+- routed setup at SS, hold at every corner, and slew at every corner, from trial 22;
 - the M1 spacing marker in lane 3's adder;
 - the `clk` register skew and insertion, a target of the project: 163.0 ps and 668.2 ps against
   40 ps and 350 ps in trial 22, and `ring_clk` 67.3 ps of skew (`make clock-skew` on the routed and
@@ -86,7 +86,7 @@ four lanes, as the specification's Size section sets out.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Slow-corner setup at 1,111 ps | 0 ps | -43.9 ps, 1 endpoint, TNS -43.9 ps | `signoff` slack, trial22 whole run |
-| Hold, every mode and corner | 0 ps | scan paths only, in both modes: -25.2 ps at SS and -12.7 ps at TT (1 endpoint, from `scan_in[0]`), -5.3 ps at FF (13) | `signoff` slack, trial22 whole run |
+| Hold, every mode and corner | 0 ps | in both modes: -25.2 ps at SS and -12.7 ps at TT (1 endpoint, from `scan_in[0]`), -5.3 ps at FF (13: 4 scan inputs, 9 data inputs) | `signoff` slack, trial22 whole run |
 | Slow-corner setup after the clock tree and after global routing | | trial 22 second start (RTL of commit a7d1e91, flow of b10945e): -6.5 ps and +20.2 ps; trial 22 first start, whose placement repair had the hold delay cells free: -15.7 ps and +3.1 ps; trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial22, trial21 and trial19, flow reports |
 | Paths from `dma_out_ready` at SS | 0 ps | +35.5 ps, 790 endpoints | `make ready-timing`, trial22 routed |
 | Detailed route markers | 0 | 1, an M1 spacing marker between two abutting cells in lane 3's adder; no open, no wire above M7 | `signoff` routing, trial22 whole run |
