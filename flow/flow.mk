@@ -8,7 +8,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/ixia_rse/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/ixia_rse/base
 FLOW_LIB = $(CURDIR)/build/flow/lib
 FLOW_THREADS = 8
-ROUTE_THREADS = 12
+ROUTE_THREADS = 14
 
 # the platform sets its own list after reading flow/config.mk, so this one goes on make's command line
 FLOW_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* SDF* ICG*
@@ -138,15 +138,30 @@ flow-step:
 		echo "flow-step: STEP mixes placement steps ($(FLOW_STEP_PLACE)) with later ones"; exit 1; fi
 	$(if $(FLOW_STEP_PLACE),$(ORFS_PLACE),$(ORFS)) $(STEP)
 
-# the whole flow to the GDS, placement with the hold delay cells barred
-.PHONY: flow-final
-flow-final: flow-place
-	$(ORFS) cts
-	$(ORFS_ROUTE) finish
-	$(ORFS_ROUTE) gds
-
 # routing runs on more threads than the stages before it, at a fixed count
 ORFS_ROUTE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(ROUTE_THREADS),$(ORFS))
+
+# the whole flow to the GDS, placement with the hold delay cells barred, and the ECO on the routed
+# database
+# Each stage runs at the thread count that built trial 22, whose routed database the ECO script
+# names. The ECO stops on a name that the database does not hold. FLOW_ECO_EDITS= and
+# FLOW_ECO_MOVES= leave it out, for a variant.
+PLACE_THREADS = 7
+FLOW_ECO_EDITS ?= eco/trial22.tcl
+FLOW_ECO_MOVES ?= u_lane[3].u_lane/u_add/_3226_
+ORFS_PLACE_STAGE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(PLACE_THREADS),$(ORFS_PLACE))
+ORFS_TREE_STAGE = $(subst NUM_CORES=$(FLOW_THREADS),NUM_CORES=$(PLACE_THREADS),$(ORFS))
+
+.PHONY: flow-final
+flow-final: flow-floorplan
+	$(ORFS_PLACE) $(FLOW_RESULTS)/3_3_place_gp.odb
+	$(ORFS_PLACE_STAGE) place
+	$(ORFS_TREE_STAGE) do-cts
+	$(ORFS_TREE_STAGE) do-5_1_grt
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(FLOW_ECO_EDITS)$(FLOW_ECO_MOVES),\
+		$(MAKE) --no-print-directory flow-eco-edit ECO_EDITS="$(FLOW_ECO_EDITS)" ECO_MOVES="$(FLOW_ECO_MOVES)",\
+		$(ORFS_ROUTE) do-finish do-gds)
 
 # detailed route resumed from a pass snapshot, then fill
 # A route run with ROUTE_SNAPSHOTS=1 writes route_snapshots/drt_iterN.odb after each pass
@@ -266,15 +281,19 @@ flow-eco:
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS_ROUTE) do-finish do-gds
 
-# instances moved off a marker that the detailed route's passes left, then their nets routed again
-# (ECO_MOVES: instance names), fill, report and GDS; the stage reads the unfilled route database and
-# writes 5_4_eco.odb, so it can be run again from the same input (flow/eco_move.tcl)
-.PHONY: flow-eco-move
-flow-eco-move:
+# edits on the routed database (ECO_EDITS: a script of netlist and placement commands for named
+# instances, ECO_MOVES: instances moved off a marker that the detailed route's passes left), the
+# global and detailed route of the nets they touch, fill, report and GDS; the stage reads the unfilled
+# route database and writes 5_4_eco.odb, so it can be run again from the same input
+# (flow/eco_edit.tcl)
+.PHONY: flow-eco-edit
+flow-eco-edit:
 	test -f $(FLOW_RESULTS)/5_2_route.odb && test -f $(FLOW_RESULTS)/5_route.sdc
-	test -n "$(ECO_MOVES)"
+	test -n "$(ECO_EDITS)$(ECO_MOVES)"
+	$(if $(ECO_EDITS),test -f $(ECO_EDITS))
 	rm -f $(FLOW_RESULTS)/5_4_eco_repaired.odb $(FLOW_RESULTS)/5_4_eco_grt.odb $(FLOW_RESULTS)/5_4_eco.odb
-	ECO_MOVES="$(ECO_MOVES)" $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_move.tcl RUN_LOG_NAME_STEM=5_4_eco_move
+	ECO_EDIT_SCRIPT="$(if $(ECO_EDITS),$(abspath $(ECO_EDITS)))" ECO_MOVES="$(ECO_MOVES)" \
+		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_edit.tcl RUN_LOG_NAME_STEM=5_4_eco_edit
 	test -f $(FLOW_RESULTS)/5_4_eco_repaired.odb
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco_grt.tcl RUN_LOG_NAME_STEM=5_4_eco_grt
 	test -f $(FLOW_RESULTS)/5_4_eco_grt.odb
