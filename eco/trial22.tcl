@@ -37,8 +37,8 @@ $compare disconnect
 $compare connect $register_out
 
 # hold at every corner below 5 ps
-# Each register input below gets a hold delay cell beside it. At FF it adds about 25 ps and at SS
-# about 70 ps, and each of these inputs has 144 ps or more of setup slack at SS.
+# Each register input below gets a hold delay cell beside it (HB1xp67, 13 to 21 ps at FF and 27 to
+# 49 ps at SS), and each of these inputs has 144 ps or more of setup slack at SS.
 set hold_inputs {
   {u_lane[0].u_lane/res_data[71]$_SDFFE_PP0P_/SI}
   {u_partition/dfar_data[0]$_SDFFE_PP0P_/SI}
@@ -119,3 +119,71 @@ foreach leaf {37 38 40 41 60 61 62 63 64 65 66 67} {
 lappend cluster [eco_pin clock_pad_6/A]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins $cluster -buffer_name eco_lane2_clock \
   -net_name eco_lane2_clock_net -location {319.5 73.0}
+
+# hold in lane 2 behind that buffer
+# With the buffer the 12 leaves reach the clock 42 to 60 ps earlier at SS and 57 to 76 ps earlier
+# at FF, measured on this script's database without the block below. Paths from their registers
+# then hold by up to 41 ps less at FF, so the inputs below get delay cells for the slack they had
+# there: two HB4xp67 (about 70 ps at FF) below -20 ps, one (about 35 ps) below -5 ps, and one
+# HB1xp67 (about 15 ps) below 5 ps. Each has 215 ps or more of setup slack at SS.
+set cluster_hold_inputs {
+  {u_lane[2].u_lane/recv_reg_data[97]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[208]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[235]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[221]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_addr[1]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[92]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[234]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_addr[2]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/stream_words[9]$_SDFFE_PP0P_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[94]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[93]$_SDFF_PP0_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[42]$_SDFFE_PP0P_/SI} {HB4xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[4]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[5]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[2]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/state[1]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/stream_next[6]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[3]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[61]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[42]$_SDFFE_PP0P_/D} {HB4xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[11]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[43]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[44]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[45]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[41]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_range/high_mask[19]$_SDFF_PP0_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[1]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_sum[16]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[14]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_sum[5]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_sum[14]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_tag[11]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_sum[8]$_SDFFE_PP0P_/SI} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_count_next[8]$_SDFF_PP0_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[7]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[10]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_tag[6]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/out_tag[4]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/kept_read_addr[0]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[13]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[12]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[48]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s2_tag[49]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/u_add/s1_tag[37]$_SDFFE_PP0P_/D} {HB1xp67_ASAP7_75t_R}
+  {u_lane[2].u_lane/recv_reg_data[93]$_SDFF_PP0_/D} {HB1xp67_ASAP7_75t_R}
+}
+foreach {name cells} $cluster_hold_inputs {
+  set pin [eco_pin $name]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set origin [$register getLocation]
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name eco_hold_$count \
+      -net_name eco_hold_net_$count \
+      -location [list [expr {double([lindex $origin 0]) / $units}] [expr {double([lindex $origin 1]) / $units}]]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set pin [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    incr count
+  }
+}
+puts "eco: $count hold delay cells in all"

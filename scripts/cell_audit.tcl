@@ -83,8 +83,9 @@ foreach inst [$block getInsts] {
   if {[string match "*_ASAP7_75t_SL" $name]} {
     incr slvt
   }
-  # repair_timing names its hold buffers hold1, hold2 and so on
-  if {[regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  # repair_timing names its hold buffers hold1, hold2 and so on, and the routed database's ECO
+  # eco_hold_ with a number
+  if {[regexp {(^|/)(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
     incr hold
     set hold_area [expr {$hold_area + $area}]
   }
