@@ -8,7 +8,7 @@ registers and behaviour are defined in the Ixia-RSE interface specification, and
 and estimates in the Ixia-RSE specification.
 
 The committed views (abstract, timing models and pin order) and the measured figures in these notes
-come from the routed database of run trial22 (second start), its whole sign-off run and the project's
+come from the routed database of run trial22 after its ECO, its whole sign-off run and the project's
 checks on that database. The block is not signed off, and its open items are given under Open items.
 
 Outline
@@ -138,7 +138,7 @@ A port delay is the share of the cycle used outside the block, so the ``func`` i
 is the latest arrival at the pin and the output delay of 560 ps the time the receiver needs after it.
 Every input is driven by a BUFx2_ASAP7_75t_R in both modes, and every output carries 5 fF in
 ``shift``. ``dma_out_ready`` is the one DMA input without a register at its pin, since it steers the
-output skid directly. Its paths meet the budget at SS with 35.5 ps to spare (``make ready-timing``).
+output skid directly. Its paths meet the budget at SS with 40.3 ps to spare (``make ready-timing``).
 
 The scan ports have no functional budget, so in ``func`` each path through them is bounded by one core
 period. ``rst_n`` and ``ring_rst_n`` are bounded by one core period from the pin in ``func``, with no
@@ -167,8 +167,8 @@ Clocks and resets
      - The register ring, asynchronous to ``clk``
 
 Both clocks must run while either reset is asserted. The Liberty models hold the latency of the block's
-trees, which the NIC's tree must allow for. The insertion delay at SS is 668.2 ps on ``clk`` and
-313.9 ps on ``ring_clk`` (``make clock-skew``).
+trees, which the NIC's tree must allow for. The insertion delay at SS is 670.3 ps on ``clk`` and
+313.2 ps on ``ring_clk`` (``make clock-skew``).
 
 .. list-table::
    :header-rows: 1
@@ -301,7 +301,7 @@ testbench's workload run (``test=workload``) in the ``func`` mode at TT.
    * - Combinational cells
      - 15.2 mW
    * - Clock tree
-     - 13.2 mW
+     - 13.1 mW
    * - Total, estimate
      - 129.1 mW
 
@@ -345,8 +345,8 @@ derate and no clock uncertainty. The kit's extraction rules hold one RC corner, 
 the corners hold the same parasitics. The banks are empty cells in the GDS, because the kit ships no
 layout for ``fakeram7_64x256``.
 
-The views were built from a routed database that has had no repair after routing (slow-corner setup
--43.9 ps at one endpoint inside the block), so their timing is not final.
+The views were built from the database that passes sign-off's timing checks, so their figures are
+final for this RTL, with the estimates that the bank's typical-only view gives.
 
 Host programming
 ----------------
@@ -382,7 +382,7 @@ chains are stitched in the block, and the netlist gives their order.
 Open items
 ----------
 
-The following items of the sign-off's list of open items bear on integration.
+The project's clock tree target is the open item that bears on integration.
 
 .. list-table::
    :header-rows: 1
@@ -390,21 +390,11 @@ The following items of the sign-off's list of open items bear on integration.
 
    * - Item
      - State
-   * - Setup and hold
-     - Slow-corner setup -43.9 ps at one endpoint. Hold misses in both modes, -25.2 ps at SS and
-       -12.7 ps at TT on the path from ``scan_in[0]`` to lane 0's ``res_data[71]`` scan input, and
-       -5.3 ps at FF at 13 endpoints (4 scan inputs and 9 register data inputs in lanes 0 and 2). The routed
-       database has had no repair after routing.
    * - Clock tree
-     - ``clk`` register skew 163.0 ps and insertion 668.2 ps at SS against 40 ps and 350 ps
-       (``ring_clk`` 67.3 ps and 313.9 ps). Clock pin slew and port register skew pass.
-   * - Slew
-     - 10 pins over the slew limit at SS (worst 370.2 ps), 9 at TT and 10 at FF. No pin is over the
-       capacitance limit.
-   * - Routing
-     - One M1 spacing marker between two abutting cells in lane 3's adder.
+     - ``clk`` register skew 165.3 ps and insertion 670.3 ps at SS against 40 ps and 350 ps
+       (``ring_clk`` 67.3 ps and 313.2 ps). Clock pin slew and port register skew pass.
 
-The static drop passes (1.65% on VDD and 1.72% on VSS with the feed points above), and so do the die
-area (105,522 µm²), LVS and DRC. The rule for a core reset in mid-segment has not been simulated
-with two engines, since the testbench emulates the partner. The partner's side of it, ``rx_error`` on a
+Setup and hold in both modes at every corner, slew and capacitance, routing, the static drop (1.65%
+on VDD and 1.72% on VSS with the feed points above), the die area (105,522 µm²), LVS and DRC pass.
+The rule for a core reset in mid-segment has not been simulated with two engines, since the testbench emulates the partner. The partner's side of it, ``rx_error`` on a
 step's last beat, is covered by the testbench's errors run.

@@ -321,9 +321,19 @@ SS hold to lane 3's bank read data, whose bank clock is 95.5 ps early (trial 11)
        overflow; routed and signed off at -43.9 ps on one endpoint (TNS -43.9 ps), against trial
        18b's -109.6 ps at 208, with hold misses of -25.2 ps at SS on one scan input and -5.3 ps at
        FF on 13 inputs, 4 of them scan inputs, and no repair after routing (trial 22).
+   * - ECO on trial 22's routed database: the range compare taken off the hold cell of the one
+       failing path, hold delay cells at every input under 5 ps, a buffer on a long scan wire and
+       one at the centre of lane 2's slow leaf cluster, then the route of the touched nets
+     - ebc2a98, 81cc714
+     - trial 22 ECO
+     - Sign-off's timing checks on each round, then a whole run
+     - First round: setup +0.6 ps, slew and the M1 marker cleared, but the leaf buffer took 57 to
+       76 ps off 12 leaves at FF and hold fell to -41.2 ps at 33 lane 2 inputs. Second round, with
+       delay cells at those inputs: setup +0.6 ps, hold +4.2 ps, no slew pin over, routing clean
+       (trial 22).
 
-Fourteen attempts have a result. The best routed figure is trial 22's, from sign-off (-43.9 ps on one
-endpoint). Up to trial 18
+Fifteen attempts have a result. The best routed figure is trial 22's after its ECO, from sign-off
+(+0.6 ps). Up to trial 18
 every stage's estimate ran on the platform's wire parasitics, so every estimate in this section before
 trial 19 is optimistic against the extraction.
 

@@ -81,3 +81,5 @@ trial22-2,b6b7332,3_5_place_dp,-6.9,-32.1,-8.2,,,,116679
 trial22-2,b6b7332,4_1_cts,-6.5,-395.9,6.2,,,,
 trial22-2,b6b7332,5_1_grt,20.2,0.0,2.6,0,,,
 trial22-2,dba2b70,6_final (signoff whole run; second start),-43.9,-43.9,-25.2,,1,16561,130130
+trial22-eco1,ebc2a98,6_final (ECO first round; signoff slack electrical clocks routing),0.6,0.0,-41.2,0,0,,
+trial22-eco2,81cc714,6_final (ECO second round; signoff whole run),0.6,0.0,4.2,0,0,16569,130234

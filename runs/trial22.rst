@@ -187,16 +187,11 @@ final report and the GDS followed (13 min), and the routed database went to sign
 Marker ECO
 ~~~~~~~~~~
 
-``make flow-eco-move ECO_MOVES='u_lane[3].u_lane/u_add/_3226_'`` (``flow/eco_move.tcl``) moves each
-named instance to the nearest free place in its row, at least one site away, removes the wires of its
-signal nets, and hands them to the repair stage's global and detailed route (``flow/eco_grt.tcl``,
-``flow/eco_route.tcl``), then fill, report and GDS. Run on a copy of the route results
-(``build/flow-t22e``), it moved ``_3226_`` one site (0.054 µm) to the right, took the wires off its
-six nets, and routed them globally with no overflow. Its detailed route was stopped by hand 14 min
-in, at 10% of its first pass: that pass's workers cover the whole die (3 min 34 s for the first
-10%, 26.4 GB in the router and 30.6 GB resident), and with the whole sign-off run beside it the
-machine had 1.9 GB left. The stage has not been run to its end, so whether the move clears the marker
-is not known.
+The marker move stage (then ``make flow-eco-move``, now part of ``make flow-eco-edit``) was first run
+on a copy of the route results (``build/flow-t22e``). It moved ``_3226_`` one site (0.054 µm) to the
+right, took the wires off its six nets, and routed them globally with no overflow. Its detailed
+route was stopped by hand at 10% of its first pass, because that pass's workers cover the whole die
+(26.4 GB in the router after 3 min 34 s) and the whole sign-off run beside it left the machine 1.9 GB.
 
 Sign-off (second start)
 -----------------------
@@ -248,3 +243,120 @@ project's targets (``clk`` 163.0 ps of skew and 668.2 ps of insertion, ``ring_cl
 
 A test on the platform's ``gcd`` outside the repository routed it with and without the snapshot hook
 (``ROUTE_SNAPSHOTS=1``, 2 threads): the two routed databases wrote byte-identical DEF.
+
+ECO on the routed database
+--------------------------
+
+The whole run's misses were read path by path on its database and parasitics, and each got an edit
+in ``eco/trial22.tcl``, which ``make flow-eco-edit`` (``flow/eco_edit.tcl``) applies to the unfilled
+route database with the marker move, before the global and detailed route of the nets it touches.
+
+- Setup: the hold cell ``hold12109`` (``HB4xp67``, 128 ps at SS) drove both the scan hop to
+  ``next_base[9]`` and lane 3's range compare ``_0825_``, whose paths to registers hold by 78 ps or
+  more at FF. The compare takes ``rank_shift[15]``'s output again.
+- Hold: every input that held by less than 5 ps at any corner, 45 of them, 10 scan inputs and 35
+  data inputs with 144 ps or more of setup slack at SS, gets an ``HB1xp67_ASAP7_75t_R`` beside it.
+  The FF misses were not all scan hops, as the records had said: 4 of the 13 were scan inputs and 9
+  were data inputs in lanes 0 and 2.
+- Slew at ``res_data[183]``'s scan input: ``hold14183`` drove a 72 µm wire (15.1 fF). A
+  ``BUFx4f_ASAP7_75t_R`` beside it drives the wire.
+- Slew at lane 2's leaf buffers: ``clkbuf_3_7_0`` drives 12 leaf buffers and a pad cell 65 µm
+  away, which got the clock 96 to 111 ps after its output at SS, with up to 357 ps of slew at FF. A
+  ``BUFx16f_ASAP7_75t_L`` at the centre of those loads drives them.
+
+First round (``build/flow-t22x``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The edits and the move took 48 cells and left 102 nets to route. The global route found no
+overflow. The detailed route took 52 min 32 s on 14 threads with a peak of 46.3 GB resident, close
+to the machine's 47 GB, and went 259, 93, 94, 5, 5 and 0 violations in six passes. Fill, report and
+GDS took 11 min.
+
+``signoff run --only slack,electrical,clocks,routing`` on the result (``build/signoff-t22x-q``):
+
+=======================  ======================================  ===================================
+Item                     Before (whole run)                      First round
+=======================  ======================================  ===================================
+setup, SS                -43.9 ps at 1 endpoint                  +0.6 ps
+hold, SS / TT / FF       -25.2 / -12.7 / -5.3 ps                 -3.3 / -17.4 / -41.2 ps (1 / 12 /
+                                                                 33 endpoints)
+slew                     10 / 9 / 10 pins over                   none over
+routing                  1 M1 spacing marker                     none
+clocks                   pass                                    pass
+=======================  ======================================  ===================================
+
+Every new hold miss is in lane 2. The leaf buffer took much more than its own delay off the 12
+leaves: they now reach the clock 42 to 60 ps earlier at SS and 57 to 76 ps earlier at FF
+(arrivals read on both databases with their parasitics), because the long wire had been carrying
+every leaf's input. Paths launched from those leaves' registers lost that much hold. The worst is
+the scan hop from ``recv_reg_data[193]`` to ``recv_reg_data[97]`` at -41.2 ps at FF.
+
+Second round (``build/flow-t22y``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The leaf buffer stays, since it fixes the slew and leaves the 12 leaves balanced with the rest of
+lane 2. Instead, the 45 lane 2 inputs that held by less than 5 ps at any corner in the first round
+get delay cells for the slack they had: two ``HB4xp67_ASAP7_75t_R`` in series below -20 ps (12
+scan inputs), one below -5 ps (8 data inputs), and one ``HB1xp67_ASAP7_75t_R`` below 5 ps (25
+inputs). Each has 215 ps or more of setup slack at SS. The delays come from the first round's
+cells: ``HB1xp67`` 13 to 21 ps at FF and 27 to 49 ps at SS, ``HB4xp67`` 33 to 42 ps and 67 to 93 ps.
+The stage ran again from the route stage's database with the whole script.
+
+The edits and the move took 105 cells (102 hold delay cells) and left 204 nets to route; the largest
+placement move was 1.6 µm. The global route found no overflow. The detailed route took 40 min 35 s
+on 14 threads, peak 46.6 GB resident, and went 314, 93, 94, 5, 4, 3, 3 and 0 violations in eight
+passes.
+
+``signoff run --only slack,electrical`` on the result (``build/signoff-t22y-q``) passed every timing
+item and failed only on the pending rows of the misses that the ECO had cleared:
+
+==============  ================  ================  ================
+Mode, corner    Setup             Hold              Slew
+==============  ================  ================  ================
+func, SS        +0.6 ps           +7.1 ps           none over
+func, TT        +183.2 ps         +4.2 ps           none over
+func, FF        +261.4 ps         +5.0 ps           none over
+shift, SS       +478.6 ps         +7.1 ps           none over
+shift, TT       +627.4 ps         +4.2 ps           none over
+shift, FF       +711.1 ps         +4.2 ps           none over
+==============  ================  ================  ================
+
+Those rows were removed, and ``make views`` built the views from this database (``views-check`` and
+its bad cases pass), which ``make views-commit`` committed with the pin order.
+
+Sign-off after the ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff --record`` run on the second round's database (``build/signoff-t22y``, ``-D
+results=build/flow-t22y/results/asap7/ixia_rse/base``, 10 cores, at commit 81cc714 with the views of
+that database in the working tree) ran from 16:17 to 17:05 and read SIGNOFF OPEN: 28 checks passed,
+``goals`` was open on its pending row (3.40 pairs per cycle over the whole workload run against 3.5),
+and ``frozen``, ``antenna``, ``levels``, ``faults`` and ``record`` did not apply. Its figures are in
+``runs/signoff.csv``.
+
+=====================================  =====================================================
+Check                                  Result
+=====================================  =====================================================
+slack                                  setup +0.6 ps at SS, hold +7.1 ps at SS, +4.2 ps at TT
+                                       and FF, both modes
+electrical                             no slew, capacitance or fanout miss
+clocks                                 clock pin slew 46.4 ps at TT, port register skew 29.5 ps
+                                       on ``clk`` and 45.5 ps on ``ring_clk``
+routing, lvs, drc                      pass; DRC on 214 of 1,066 windows
+ir, power                              1.65% (VDD) and 1.72% (VSS); 129.1 mW, 79.4 mW in the
+                                       banks
+rebuilt                                the committed views equal the ones built from the
+                                       database
+=====================================  =====================================================
+
+The project's routed checks on the same database: ``make cell-audit`` passes (130,234 cells, SLVT
+25.35%, 5,623 hold buffers at 3.44% of the cell area, once the audit counted the ECO's ``eco_hold_``
+cells, which its name pattern had left out at 5,521); ``make bank-hold`` passes (worst bank input
+hold 33.2 ps, clock advance 67.4 ps or more, no hold buffer on a bank input); ``make ready-timing``
+passes (+40.3 ps over 790 endpoints); ``make scan-shift-final`` passes (16 chains, 17,300 flops);
+``make reset4-final`` passes; ``make clock-skew`` misses the project's targets (``clk`` 165.3 ps of
+skew and 670.3 ps of insertion, ``ring_clk`` 67.3 ps and 313.2 ps).
+
+Not run: a rebuild of the whole flow from a clean checkout. ``make flow-final`` now runs each stage at
+this trial's thread counts and then the ECO, whose script stops on an instance name that the database
+does not hold, but whether a rebuild reproduces this database has not been shown.

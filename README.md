@@ -9,14 +9,16 @@ banks, through OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed and filled database of run trial22 (trial 22's second start, the RTL of
-commit a7d1e91, `make layout-image`): the L-shaped core with the packet engine's notch at the upper
-right, lanes 0 to 2 along the bottom and lane 3 at the top, each a tile of four banks with its logic
-in the channel between them, and the repacker's two banks at the left.
+The picture is the routed and filled database of run trial22 after its ECO (`build/flow-t22y`, the
+RTL of commit a7d1e91, `make layout-image`): the L-shaped core with the packet engine's notch at the
+upper right, lanes 0 to 2 along the bottom and lane 3 at the top, each a tile of four banks with its
+logic in the channel between them, and the repacker's two banks at the left.
 
 ## Status
 
-The block is not signed off.
+The block is not signed off. Every check of the layout passes, and the whole `signoff --record` run
+reads SIGNOFF OPEN, open only on the specification's sustained throughput over the whole workload run
+(3.40 pairs per cycle against 3.5), which has a row in `signoff/pending`.
 
 The RTL is that of commit a7d1e91. It mends five faults at the ports (the output flags of the segment
 being unloaded, the TX error of the segment on the link, the start behind a held TX segment, the first
@@ -24,44 +26,37 @@ beat on a configuration copy that changes, and a ring frame cut by a reset), eac
 fails on the earlier RTL, and it keeps the steering's pop decision out of the lanes' clock enables. The
 RTL freeze is declared again in `runs/rtl_freeze.rst`.
 
-Trial 22 (`runs/trial22.rst`, second start) is the first routed layout of this RTL. It ran from
-synthesis with the flow of commit b10945e (the placement hook that sizes or buffers weak drivers of
-long nets before the placement repair): -6.9 ps after placement, -6.5 ps after the tree stage, and
-+20.2 ps (TNS 0) with no overflow at the end of the global route stage. The detailed route took
-2 h 0 min on 14 threads and ended with one M1 spacing marker between two abutting cells in lane 3's
-adder, which no pass cleared. Its whole `signoff --record` run (`build/signoff-t22`, at commit
-dba2b70 with the figures in `runs/signoff.csv`) reads SIGNOFF FAIL, with 23 checks passed:
+Trial 22 (`runs/trial22.rst`, second start) is the routed layout of this RTL. It ran from synthesis
+with the flow of commit b10945e: -6.9 ps after placement, -6.5 ps after the tree stage, and +20.2 ps
+(TNS 0) with no overflow at the end of the global route stage. The detailed route took 2 h 0 min on
+14 threads and left one M1 spacing marker. Its first whole sign-off run (`build/signoff-t22`) failed on
+setup (-43.9 ps at one endpoint), hold (-25.2 ps at SS, -5.3 ps at FF at 13 endpoints), slew (10 pins
+over at SS) and that marker.
 
-- **Pass:** LVS, DRC, IR drop (1.72%), power (129.1 mW), placement, grid, macros, parasitics,
-  corners, bench (3.67 pairs per cycle over the step phases), coverage (99.47% and 99.06%), mutants (28 of
-  30, 20 of 20), gate-level simulation of both netlists, equivalence, RTL match, structure, crossings,
-  constraints, exceptions, sdc, size, lock and design; `clocks` passes on every item (port register
-  skew 30.4 ps on `clk` and 45.5 ps on `ring_clk`, clock pin slew 46.4 ps at TT) and fails only on its stale pending row, since removed.
-- **Setup at SS:** -43.9 ps at one of 39,388 endpoints (TNS -43.9 ps), against trial 18b's -109.6 ps at
-  208. The path runs from lane 3's step range (`rank_shift[15]`) into lane 2's kept write data,
-  through a hold delay cell (`HB4xp67`, 128 ps) that the tree stage put on the start register's
-  output and a net into lane 2 at 287 ps of slew.
-- **Hold:** -25.2 ps at SS and -12.7 ps at TT on one scan path from the `scan_in[0]` port to lane 0's
-  `res_data[71]`, and -5.3 ps at FF at 13 endpoints, in both modes: 4 scan inputs (the partitioner's `dfar_data[0]` the worst) and 9 register data inputs in lanes 0 and 2.
-- **Slew:** 10 pins over 320 ps at SS (worst 370.2 ps), 9 at TT and 10 at FF, the TT and FF worst at
-  the inputs of lane 2's lane clock leaf buffers. No capacitance pin is over.
-- **Routing:** one marker, the M1 spacing marker that the detailed route left.
-- `rebuilt` failed because the run started before `make views` had built the views from the same
-  database. They were built and committed after it (`make views`, `views-check` and its bad cases
-  pass), so the next run compares them.
+An ECO on the routed database (`eco/trial22.tcl`, applied by `make flow-eco-edit` in two rounds,
+`runs/trial22.rst`) fixed each miss at its cause: lane 3's range compare taken off the hold cell that
+delayed the setup path, 102 hold delay cells at the inputs under 5 ps, a buffer on a 72 µm scan wire,
+a buffer at the centre of a lane 2 leaf cluster that a 65 µm wire had slowed to 357 ps of slew, and
+the marker's cell moved one site. The first round cleared setup, slew and the marker but made lane 2's
+leaf cluster 57 to 76 ps earlier at FF, and hold fell to -41.2 ps. The second round added delay cells
+at the 45 lane 2 inputs that this left under 5 ps. The whole `signoff --record` run on the result
+(`build/signoff-t22y`, at commit 81cc714 with the views of this database, figures in
+`runs/signoff.csv`) passes 28 checks: LVS, DRC, routing, slack (setup +0.6 ps at SS, hold +4.2 ps),
+electrical, clocks, IR drop (1.72%), power (129.1 mW), placement, grid, macros, parasitics, corners,
+bench, coverage (99.47% and 99.06%), mutants (28 of 30, 20 of 20), gate-level simulation of both
+netlists, equivalence, RTL match, structure, crossings, sdc, constrained, exceptions, size, rebuilt,
+lock and design.
 
-None of these has had a repair after routing. The marker ECO stage (`make flow-eco-move`) moved one of
-the two cells by a site and routed its six nets globally, but its detailed route was stopped at 10% of
-its first pass for memory (`runs/trial22.rst`, Marker ECO).
+Open:
 
-Open, each with a row in `signoff/pending` keyed at its failing items:
-
-- routed setup at SS, hold at every corner, and slew at every corner, from trial 22;
-- the M1 spacing marker in lane 3's adder;
-- the `clk` register skew and insertion, a target of the project: 163.0 ps and 668.2 ps against
-  40 ps and 350 ps in trial 22, and `ring_clk` 67.3 ps of skew (`make clock-skew` on the routed and
-  extracted database at SS);
-- the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below).
+- the sustained throughput over the whole workload run, 3.40 pairs per cycle against 3.5 (see below),
+  a goal of the specification with a row in `signoff/pending`;
+- the `clk` register skew and insertion, a target of the project: 165.3 ps and 670.3 ps against
+  40 ps and 350 ps, and `ring_clk` 67.3 ps of skew (`make clock-skew` on the routed and extracted
+  database at SS), with a row in `signoff/pending`;
+- `make signoff` rebuilds the layout at trial 22's thread counts and then applies the ECO, which
+  names that database's instances and stops on a name it does not find. A rebuild from a clean
+  checkout has not been run to show that it reproduces trial 22's database.
 
 Changed in the flow for trial 22: the placement stage's design repair had built chains of small wire
 buffers, up to 20 BUFx2 about 4 µm apart on one 83 µm net, 604 chains of five or more in trial 21,
@@ -85,36 +80,36 @@ four lanes, as the specification's Size section sets out.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Slow-corner setup at 1,111 ps | 0 ps | -43.9 ps, 1 endpoint, TNS -43.9 ps | `signoff` slack, trial22 whole run |
-| Hold, every mode and corner | 0 ps | in both modes: -25.2 ps at SS and -12.7 ps at TT (1 endpoint, from `scan_in[0]`), -5.3 ps at FF (13: 4 scan inputs, 9 data inputs) | `signoff` slack, trial22 whole run |
+| Slow-corner setup at 1,111 ps | 0 ps | +0.6 ps (before the ECO -43.9 ps at 1 endpoint) | `signoff` slack, trial22 ECO whole run |
+| Hold, every mode and corner | 0 ps | +4.2 ps (TT and FF), +7.1 ps at SS (before the ECO -25.2 ps at SS, -5.3 ps at FF at 13 endpoints) | `signoff` slack, trial22 ECO whole run |
 | Slow-corner setup after the clock tree and after global routing | | trial 22 second start (RTL of commit a7d1e91, flow of b10945e): -6.5 ps and +20.2 ps; trial 22 first start, whose placement repair had the hold delay cells free: -15.7 ps and +3.1 ps; trial 21 (commit a7d1e91): -27.1 ps and +3.6 ps; trial 19 (RTL of commit c8ade89): -34.2 ps and -2.9 ps | trial22, trial21 and trial19, flow reports |
-| Paths from `dma_out_ready` at SS | 0 ps | +35.5 ps, 790 endpoints | `make ready-timing`, trial22 routed |
-| Detailed route markers | 0 | 1, an M1 spacing marker between two abutting cells in lane 3's adder; no open, no wire above M7 | `signoff` routing, trial22 whole run |
-| LVS (GDS trace) | clean | clean | `signoff` lvs, trial22 whole run |
-| DRC beyond a stock block | none | none, on the 214 of 1,066 windows that the check draws | `signoff` drc, trial22 whole run |
-| Static IR drop per rail | 3% | 1.65% VDD, 1.72% VSS | `signoff` ir, 32 feed points per rail, trial22 whole run |
-| Slew and capacitance | kit limits | 10 slew pins over at SS (worst 370.2 ps), 9 at TT, 10 at FF; no capacitance pin over | `signoff` electrical, trial22 whole run |
-| Clock pin slew at TT | 60 ps | 0 of 17,312 pins over, worst 46.4 ps | `signoff` clocks, trial22 whole run |
-| Port register skew | 5% of the period | passes: 30.4 ps on `clk`, 45.5 ps on `ring_clk` | `signoff` clocks, trial22 whole run |
-| Power, workload at TT | | 129.1 mW, 79.4 mW of it in the banks | `signoff` power, trial22 whole run |
-| Sustained throughput over the whole run (the workload of the specification's Verification plan) | at least 3.5 pairs per cycle | 3.40, missed: each segment's load of 384 DMA beats does not overlap the previous segment's merges | `signoff` bench, trial22 whole run |
-| Throughput over the step phases (the same workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench, trial22 whole run |
-| Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench, trial22 whole run |
-| Bench runs on both netlists | all pass | pass on trial 22's netlists | `signoff` gatesim, trial22 whole run |
-| Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage, trial22 whole run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants, trial22 whole run |
-| Standard cells | about 115,000 planned (see below) | 116,679 after synthesis, 130,130 routed (`make cell-audit`) | trial22 synthesis and routed database |
-| SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial22 whole run |
+| Paths from `dma_out_ready` at SS | 0 ps | +40.3 ps, 790 endpoints | `make ready-timing`, trial22 ECO |
+| Detailed route markers | 0 | 0 (before the ECO one M1 spacing marker in lane 3's adder); no open | `signoff` routing, trial22 ECO whole run |
+| LVS (GDS trace) | clean | clean | `signoff` lvs, trial22 ECO whole run |
+| DRC beyond a stock block | none | none, on the 214 of 1,066 windows that the check draws | `signoff` drc, trial22 ECO whole run |
+| Static IR drop per rail | 3% | 1.65% VDD, 1.72% VSS | `signoff` ir, 32 feed points per rail, trial22 ECO whole run |
+| Slew and capacitance | kit limits | no pin over at any corner (before the ECO 10 slew pins over at SS) | `signoff` electrical, trial22 ECO whole run |
+| Clock pin slew at TT | 60 ps | 0 of 17,312 pins over, worst 46.4 ps | `signoff` clocks, trial22 ECO whole run |
+| Port register skew | 5% of the period | passes: 29.5 ps on `clk`, 45.5 ps on `ring_clk` | `signoff` clocks, trial22 ECO whole run |
+| Power, workload at TT | | 129.1 mW, 79.4 mW of it in the banks | `signoff` power, trial22 ECO whole run |
+| Sustained throughput over the whole run (the workload of the specification's Verification plan) | at least 3.5 pairs per cycle | 3.40, missed: each segment's load of 384 DMA beats does not overlap the previous segment's merges | `signoff` bench, trial22 ECO whole run |
+| Throughput over the step phases (the same workload) | at least 3.5 pairs per cycle | 3.67 | `signoff` bench, trial22 ECO whole run |
+| Bench runs on the RTL | all pass | pass, with the cases of the five port faults | `signoff` bench, trial22 ECO whole run |
+| Bench runs on both netlists | all pass | pass on the synthesized netlist and the netlist after the ECO | `signoff` gatesim, trial22 ECO whole run |
+| Coverage | 90% of lines and branches | 99.47% and 99.06% | `signoff` coverage, trial22 ECO whole run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | `signoff` mutants, trial22 ECO whole run |
+| Standard cells | about 115,000 planned (see below) | 116,679 after synthesis, 130,234 routed (`make cell-audit`) | trial22 synthesis and ECO database |
+| SRAM macros | 4L + 2 = 18 | 18 | `signoff` macros, trial22 ECO whole run |
 | Starting utilization on the L | 53% | 53.0% | trial18 floorplan |
-| Die area (bounding box) | at most 106,000 µm² | 105,522 µm² (407.106 x 259.2 µm) | `signoff` goals, trial22 whole run |
-| Off-list instances | 0 | 0 | `make cell-audit`, trial22 routed |
-| SLVT share of instances | at most 32% | 25.37% | `make cell-audit`, trial22 routed |
-| Hold buffers | under 10% of cell area | 3.40% (5,521 instances) | `make cell-audit`, trial22 routed |
-| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 163.0 ps and 668.2 ps, `ring_clk` 67.3 ps and 313.9 ps | `make clock-skew`, trial22 routed |
-| Bank clock advance at FF | at least 45 ps | 65.7 ps or more; all 4,752 bank inputs meet hold (worst 33.4 ps) with no hold buffer | `make bank-hold`, trial22 routed |
+| Die area (bounding box) | at most 106,000 µm² | 105,522 µm² (407.106 x 259.2 µm) | `signoff` goals, trial22 ECO whole run |
+| Off-list instances | 0 | 0 | `make cell-audit`, trial22 ECO |
+| SLVT share of instances | at most 32% | 25.35% | `make cell-audit`, trial22 ECO |
+| Hold buffers | under 10% of cell area | 3.44% (5,623 instances, 102 of them from the ECO) | `make cell-audit`, trial22 ECO |
+| Register skew and insertion at SS | 40 ps, 350 ps | `clk` 165.3 ps and 670.3 ps, `ring_clk` 67.3 ps and 313.2 ps | `make clock-skew`, trial22 ECO |
+| Bank clock advance at FF | at least 45 ps | 67.4 ps or more; all 4,752 bank inputs meet hold (worst 33.2 ps) with no hold buffer | `make bank-hold`, trial22 ECO |
 | RX beat to bank write | at most 4 cycles | RTL assertion holds in every run; credit within 3 cycles at the ports | bench `test=latency` |
-| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the routed netlist (17,300 flops) | `make scan-shift-final`, trial22 |
-| Four-state reset | no control output unknown | passes on the routed netlist of trial 22 | `make reset4-final`, trial22 |
+| Scan chains | 16, each in one clock domain | 16 (15 on clk, 1 on ring_clk), shift simulation passes on the netlist after the ECO (17,300 flops) | `make scan-shift-final`, trial22 ECO |
+| Four-state reset | no control output unknown | passes on the netlist after the ECO | `make reset4-final`, trial22 ECO |
 
 The requirements' figure of about 50,000 standard cells was an estimate. The frozen RTL at four lanes
 synthesizes to 115,184 cells in trial 11, and the specification now plans that size. Every unit is
@@ -152,7 +147,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-step STEP=do-cts` | One stage again from the saved database before it; steps up to placement run with the hold delay cells barred, as `make flow-place` runs them, and a list that mixes them with later steps is refused |
 | `ROUTE_SNAPSHOTS=1 make flow-step STEP=do-5_2_route`, `make flow-route-resume` | The detailed route with its database written after each pass (`route_snapshots/drt_iterN.odb`), and the route resumed from the newest such snapshot, then fill (`flow/detail_route.tcl`, `flow/route_resume.tcl`) |
 | `make wire-chains CHAIN_STAGE=3_5_place_dp` | The placement repair's wire buffers and their chains in one stage's database, with its setup slack and area |
-| `make signoff` | The flow to the GDS, the hand-off views, the full `signoff` run and the routed checks |
+| `make signoff` | The flow to the GDS with the ECO (`make flow-final`), the hand-off views, the full `signoff` run and the routed checks |
 | `make routed-checks` | The project's checks of the detailed placement, the netlists (scan shift on the placed and the final netlist, four-state reset of the synthesized and the final netlist) and the routed database, with their bad cases |
 | `make views` | GDS, LEF abstract on the L, netlist, pin order, SPEF and Liberty at SS, TT and FF, and SDC of both modes in `build/views`; `make views-commit` copies the abstract and models to `views/`, which sign-off compares with the rebuilt ones |
 | `make bank-hold`, `make ready-timing` | The bank-input hold and clock advance at FF, and the paths from `dma_out_ready` at SS |
