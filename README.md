@@ -40,8 +40,8 @@ a buffer at the centre of a lane 2 leaf cluster that a 65 µm wire had slowed to
 the marker's cell moved one site. The first round cleared setup, slew and the marker but made lane 2's
 leaf cluster 57 to 76 ps earlier at FF, and hold fell to -41.2 ps. The second round added delay cells
 at the 45 lane 2 inputs that this left under 5 ps. The whole `signoff --record` run on the result
-(`build/signoff-t22y`, at commit 81cc714 with the views of this database, figures in
-`runs/signoff.csv`) passes 28 checks: LVS, DRC, routing, slack (setup +0.6 ps at SS, hold +4.2 ps),
+(`build/signoff-t22y`, at commit 81cc714 with this database's views, which 73008e7 committed, figures
+in `runs/signoff.csv`) passes 28 checks: LVS, DRC, routing, slack (setup +0.6 ps at SS, hold +4.2 ps),
 electrical, clocks, IR drop (1.72%), power (129.1 mW), placement, grid, macros, parasitics, corners,
 bench, coverage (99.47% and 99.06%), mutants (28 of 30, 20 of 20), gate-level simulation of both
 netlists, equivalence, RTL match, structure, crossings, sdc, constrained, exceptions, size, rebuilt,
@@ -157,8 +157,8 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 `.ci/run` installs what it needs and runs `make ci`. CI places in its own folder, `build/flow-ci`,
 with the global placer's routability iterations off. They take most of the global placement, and they
 move cells, not the netlist, floorplan or pins that CI's placed checks read; the trials and `make
-signoff` keep them. From a clean clone of commit 8783b70 with an empty HOME, `.ci/run` passed in
-19 min 3 s on 15 cores; the commits after it change records and documents only. The netlist
+signoff` keep them. From a clean clone of commit 73008e7 with an empty HOME, `.ci/run` passed in
+11 min 6 s on 15 cores; the commits after it change records and documents only. The netlist
 simulations run in `make routed-checks`.
 
 `build/` holds every result and can be a link to a cache folder; `make` rebuilds it from the
