@@ -139,7 +139,7 @@ ASAP7 platform (`/opt/orfs/flow`), `yosys` with `read_slang`, `openroad`, `veril
 | `make flow-place` | Synthesis, floorplan and placement under `build/flow` |
 | `make flow-final` | The flow to the GDS at trial 22's thread counts (8 to global placement, 7 for the placement repair, the tree and the global route, 14 for the detailed route), then the ECO of `eco/trial22.tcl` on the routed database (`FLOW_ECO_EDITS=` and `FLOW_ECO_MOVES=` leave it out) |
 | `make flow-final FLOW_VARIANT_NAME=NAME` | The same in `build/flow-NAME`, for a trial beside the main build (`signoff run ... -D results=build/flow-NAME/results/asap7/ixia_rse/base` signs it off) |
-| `make flow-eco-edit ECO_EDITS=FILE ECO_MOVES='NAMES'` | Edits on the unfilled routed database from an ECO script of named instances, then the named instances moved off a detailed route marker, the new cells placed with every other cell locked, the global and detailed route of the nets they touch, fill, report and GDS (`flow/eco_edit.tcl`) |
+| `make flow-eco-edit ECO_EDITS=FILE ECO_MOVES='NAMES'` | Edits on the unfilled routed database from an ECO script of named instances, then the named instances moved off a detailed route marker, the new cells placed with every other cell locked, the global and detailed route of the nets they touch, fill, report and GDS (`flow/eco_edit.tcl`); its detailed route sweeps the whole die and peaked at 46.6 GB in trial 22's ECO, so it runs alone on this machine |
 | `make flow-eco` | Repair on the routed database: the extraction, the timing and design repair with the routed parasitics, the global route of the changed nets and their detailed route, each in a process of its own, then fill, report and GDS again (the detailed route took 2 h 21 min and 44.0 GB in trial 18r, so it runs alone on this machine) |
 | `make flow-bridges` | The grid's M8 bridges on a database routed before the grid stage drew them (since commit fa9c138 it does), then fill, report and GDS again; it made trial 18b from trial 18's route at commit b9369d5, and a new layout does not need it |
 | `make grid-drop DROP_STAGE=4_cts` | The project's static drop analysis of both supplies on a placed or routed database, to compare grids (sign-off's ir check measures the block) |
